@@ -1,0 +1,241 @@
+BANBURY-SMEM interface
+======================
+
+This page gives every top-level port of ``smem_top``, the register map of
+the AHB-Lite slave, and the ports between the partitions. The behaviour
+behind the ports is in the specification (``doc/spec.rst``). All numbers here
+are for the design point ``BANKS`` = 32.
+
+Every signal is active high unless its name ends in ``_n`` or is ``HRESETn``.
+A valid/ready interface transfers on a rising edge of its clock at which both
+valid and ready are high. A source must hold valid and its payload stable
+from the cycle in which it raises valid until the transfer. Ready may
+change at any time and does not depend on valid.
+
+Clocks, resets and test
+-----------------------
+
+=============== ===== ====== ==========================================================
+port            dir   width  meaning
+=============== ===== ====== ==========================================================
+core_clk        in    1      core clock, 1.0 GHz; clocks every port below but ``H*``
+core_rst_n      in    1      core-domain reset, asynchronous assertion, any length
+HCLK            in    1      fabric clock, 500 MHz, asynchronous to ``core_clk``
+HRESETn         in    1      fabric-domain reset, asynchronous assertion, any length
+scan_en         in    1      scan shift enable; 0 in functional mode
+test_mode       in    1      1 in scan modes: reset synchronizers are bypassed
+scan_in         in    37     scan chain inputs
+scan_out        out   37     scan chain outputs
+=============== ===== ====== ==========================================================
+
+Both resets are synchronized inside the block (two stages, asynchronous
+assertion, synchronous release). The block needs at least three cycles of
+the domain's clock with the reset asserted for a clean reset of that domain.
+
+Scan chains are split as follows. Chains 0 to 7 are the top core
+(``core_clk``), chain 8 is the west end (``HCLK``), chains 9 to 24 are the
+bank groups (four each, group 0 first) and chains 25 to 36 are the
+collector.
+
+Request (south edge)
+--------------------
+
+=============== ===== ====== ==========================================================
+port            dir   width  meaning
+=============== ===== ====== ==========================================================
+req_valid       in    1      request valid
+req_ready       out   1      request accepted when high with ``req_valid``
+req_op          in    1      0 load, 1 store
+req_size        in    3      access size per lane, log2 of bytes: 0 = 1 B ... 4 = 16 B;
+                             5 to 7 are reserved and taken as 4
+req_signed      in    1      loads of 1 and 2 bytes are sign-extended when set
+req_space       in    1      0 scratchpad, 1 L1
+req_mask        in    32     lane enable, bit L for lane L
+req_addr        in    480    byte address of lane L in bits [15L+14:15L]
+req_tag         in    16     returned with the pass status and with every writeback beat
+=============== ===== ====== ==========================================================
+
+A lane's access covers ``2**req_size`` bytes starting at its byte address.
+Word address means the byte address divided by four.
+
+Store data (north edge)
+-----------------------
+
+=============== ===== ====== ==========================================================
+port            dir   width  meaning
+=============== ===== ====== ==========================================================
+st_valid        in    1      store beat valid
+st_ready        out   1      beat accepted when high with ``st_valid``
+st_data         in    1024   one beat, 32 slots of 32 bits, slot s in bits [32s+31:32s]
+=============== ===== ====== ==========================================================
+
+A store of size ``n`` bytes takes ``max(1, n/4)`` beats, sent in order, one
+per lane group (beat j carries lane group j). Beats of successive stores
+follow each other in the order of the requests. A beat may be sent before or
+after its request is accepted. Every store consumes its beats, even when no
+lane is performed.
+
+Slot packing of a beat, for lane group j:
+
+========= ================ ============ =================================================
+size      lanes per group  lane of slot data in the slot
+========= ================ ============ =================================================
+1, 2, 4 B 32               s            the lane's value in the low ``8n`` bits; higher
+                                        bits are ignored
+8 B       16               16j + s/2    bits [32w+31:32w] of the lane's 64-bit value,
+                                        w = s mod 2
+16 B      8                8j + s/4     bits [32w+31:32w] of the 128-bit value, w = s mod 4
+========= ================ ============ =================================================
+
+Values are little-endian: the byte at address ``a + k`` is bits
+[8k+7:8k] of the lane's value.
+
+L2 fill (south edge)
+--------------------
+
+=============== ===== ====== ==========================================================
+port            dir   width  meaning
+=============== ===== ====== ==========================================================
+fill_valid      in    1      fill valid
+fill_ready      out   1      fill accepted when high with ``fill_valid``
+fill_addr       in    10     sector index: word addresses ``8*fill_addr`` to
+                             ``8*fill_addr + 7``
+fill_data       in    256    word w of the sector in bits [32w+31:32w]
+=============== ===== ====== ==========================================================
+
+Writeback (north edge)
+----------------------
+
+=============== ===== ====== ==========================================================
+port            dir   width  meaning
+=============== ===== ====== ==========================================================
+wb_valid        out   1      writeback beat valid
+wb_ready        in    1      beat taken when high with ``wb_valid``
+wb_tag          out   16     tag of the load
+wb_beat         out   2      register index of this beat within the load
+wb_last         out   1      last beat of the load
+wb_mask         out   32     bit L set when lane L was enabled and performed
+wb_data         out   1024   lane L's register in bits [32L+31:32L]
+=============== ===== ====== ==========================================================
+
+A load of size ``n`` returns ``max(1, n/4)`` beats, beat b holding word b
+of every lane's value (bytes ``4b`` to ``4b+3``). Loads of 1 and 2 bytes are
+zero- or sign-extended to 32 bits. A lane whose ``wb_mask`` bit is clear
+returns zero. Loads are written back in the order they were accepted.
+
+Pass status (west end)
+----------------------
+
+=============== ===== ====== ==========================================================
+port            dir   width  meaning
+=============== ===== ====== ==========================================================
+stat_valid      out   1      one cycle per request, at its last pass
+stat_tag        out   16     tag of the request
+stat_store      out   1      the request was a store
+stat_passes     out   6      passes the request took (32 at most)
+stat_error      out   32     bit L set when lane L was enabled and not performed
+=============== ===== ====== ==========================================================
+
+The warp scheduler always accepts a status beat; there is no ready.
+
+AHB-Lite slave (west end)
+-------------------------
+
+=============== ===== ====== ==========================================================
+port            dir   width  meaning
+=============== ===== ====== ==========================================================
+HSEL            in    1      slave select
+HADDR           in    12     byte address within the block's 4 KB window
+HTRANS          in    2      IDLE, BUSY, NONSEQ, SEQ
+HWRITE          in    1      write when high
+HSIZE           in    3      only 2 (32 bits) is legal
+HWDATA          in    32     write data, in the data phase
+HREADY          in    1      previous transfer complete
+HREADYOUT       out   1      low only in the first cycle of an ERROR response
+HRESP           out   1      0 OKAY, 1 ERROR
+HRDATA          out   32     read data
+=============== ===== ====== ==========================================================
+
+A transfer is an address phase with ``HSEL``, ``HREADY`` and ``HTRANS`` of
+NONSEQ or SEQ. A transfer whose ``HSIZE`` is not 2, or whose ``HADDR[1:0]``
+is not 0, gets the two-cycle ERROR response and changes nothing. Every other
+transfer completes with no wait state. Addresses that the map does not name
+read zero and ignore writes.
+
+Registers
+~~~~~~~~~
+
+====== =========== ====== ====== =======================================================
+offset name        bits   access meaning
+====== =========== ====== ====== =======================================================
+0x000  CARVE       [5:0]  RW     carve-out boundary in units of 1 KB, reset 16. Word
+                                 addresses below ``256*BOUNDARY`` are scratchpad, the
+                                 rest L1. 32 and above make all of it scratchpad.
+0x004  SWIZZLE     [1:0]  RW     bank swizzle mode, reset 0
+0x008  STATUS      [0]    RO     CFG_BUSY: the core has not yet applied the registers
+                   [1]    RO     CORE_IDLE: no request, fill or load outstanding
+0x00C  FILL_DROPS  [15:0] RO     fills dropped on the scratchpad side, modulo 2^16
+0x010  LANE_ERRORS [15:0] RO     requests with at least one lane not performed,
+                                 modulo 2^16
+====== =========== ====== ====== =======================================================
+
+Unlisted bits read zero. CFG_BUSY is set from the cycle after a write to
+CARVE or SWIZZLE, and while the core is in reset or has asked for the
+configuration again, until the core has applied the values. The counters
+count in the core domain and are cleared by a core reset; a read returns a
+value that is at most a few cycles old.
+
+Partition ports
+---------------
+
+These ports are internal and are listed for the partition budgets and the
+pin orders. ``PASS_W`` is 518 and ``RET_W`` is 1,056.
+
+Pass bus (``pass_in``, ``pass_out``): driven by the top's pass register.
+
+=================== ======= ====================================================
+bits                field   meaning
+=================== ======= ====================================================
+[0]                 valid   a pass is issued this cycle
+[2:1]               op      0 load, 1 store, 2 fill
+[5:3]               size    log2 of the access size
+[6+16s]             grant   slot s takes part in this pass
+[11+16s:7+16s]      bank    bank of slot s's word
+[19+16s:12+16s]     row     row of slot s's word
+[21+16s:20+16s]     offset  byte offset of slot s within its word
+=================== ======= ====================================================
+
+In a fill pass, slots 0 to 7 carry the eight words' grant, bank and row, and
+the fill data is bits [255:0] of the concatenated 16-bit fields of slots 8 to
+31 (slot 8 lowest).
+
+Return bus (``chain_in``, ``ret_out``, ``ret_west``, ``ret_east``): bits
+[32s+31:32s] are slot s's word and bit 1024+s is its valid bit.
+
+Store bus (``st_in``, ``st_out``, ``st_west``, ``st_east``): the beat of the
+store lane group that is in the pass register, in the slot packing of the
+``st_data`` port.
+
+The collector's metadata input (``meta``) comes from the top's pass stage in
+the same cycle as the pass bus:
+
+=========== ============ =====================================================
+bits        field        meaning
+=========== ============ =====================================================
+[0]         valid        a pass is issued
+[1]         load         the pass belongs to a load
+[2]         store        the pass belongs to a store
+[3]         group_last   last pass of its lane group
+[4]         last         last pass of the request
+[6:5]       group        lane group index
+[9:7]       size         log2 of the access size
+[10]        signed       sign-extend 1- and 2-byte loads
+[14:11]     slot         fragment slot of the load
+[30:15]     tag          request tag
+[62:31]     lane_ok      lanes enabled and performed
+[126:63]    offset       byte offset of slot s in bits [64+2s:63+2s]
+=========== ============ =====================================================
+
+The collector sends ``st_pushed`` (one cycle high for each store beat it
+accepts) and ``slot_free`` (one cycle high when a load's last writeback beat
+is taken) to the top, both from registers.

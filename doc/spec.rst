@@ -1,0 +1,269 @@
+BANBURY-SMEM specification
+==========================
+
+BANBURY-SMEM is the shared-memory and load-return datapath of one streaming
+multiprocessor. It holds 32 KB in 32 single-port banks of one 256x32 SRAM
+each. A programmable carve-out boundary splits the banks' address space
+between the scratchpad and the L1 data array. The address and tag stage sends
+warp requests, 32 lanes at a time. A conflict resolver splits each request
+into replay passes, one per cycle. Four bank groups read and write the banks,
+and a collector gathers load data into a pending-fragment buffer and writes
+whole register rows of 1,024 bits back to the register file.
+
+The ports and registers are in ``doc/interface.rst``. This page says what the
+block does with them. Anything that the testbench checks is stated here once.
+
+Addresses and banks
+-------------------
+
+A lane gives a 15-bit byte address. Its word address ``a`` is the byte
+address divided by four (13 bits). The bank and row of word ``a`` are::
+
+    row  = a[12:5]
+    bank = a[4:0] XOR S(row)
+
+where ``S`` is the swizzle term of the applied swizzle mode:
+
+==== ======================= ================================================
+mode S(row)                  use
+==== ======================= ================================================
+0    0                       linear
+1    row[4:0]                strided accesses spread over all banks
+2    {row[1:0], 3'b000}      consecutive rows move to another bank group
+3    row[7:3]                large strides spread over all banks
+==== ======================= ================================================
+
+Every mode keeps the four words of an aligned 16-byte vector in four banks
+and the eight words of a 32-byte sector in one bank group, since ``S`` is the
+same for all words of one row.
+
+The carve-out boundary ``B`` (CARVE register, 1 KB units) splits the word
+addresses. Word ``a`` is on the scratchpad side when ``a[12:8] < B``, and on
+the L1 side otherwise. ``B`` = 0 puts everything on the L1 side, and any
+``B`` of 32 or more puts everything on the scratchpad side.
+
+Changing the swizzle mode or the boundary moves no data. Software that
+changes the swizzle mode must treat the old contents as lost.
+
+Requests and lane groups
+------------------------
+
+A request carries an operation, a size ``n = 2**req_size`` bytes, a signed
+flag, an address space, a lane mask, 32 byte addresses and a tag. A lane is
+*enabled* when its mask bit is set. An enabled lane is *performed* when its
+byte address is a multiple of ``n`` and its word address lies on the side of
+the boundary that ``req_space`` names. An enabled lane that is not performed
+is in *error*. Lanes that are not enabled are neither performed nor in
+error.
+
+The resolver works on lane groups of 32 slots. With ``W = max(1, n/4)`` words
+per lane, a request has ``W`` lane groups of ``32/W`` lanes. Slot ``s`` of
+lane group ``j`` is lane ``j*32/W + s/W`` and word ``s mod W`` of that lane,
+at word address ``addr/4 + (s mod W)``. A slot is *active* when its lane is
+performed. Lane groups are served in order 0 to ``W-1``.
+
+Passes
+------
+
+Each cycle the resolver may issue one pass of the current lane group. In a
+pass every bank serves at most one word. On each bank the served word is the
+word of the lowest-numbered pending slot on that bank, and every pending slot
+on that word takes part. A slot stops being pending once it has taken part.
+So the passes of a lane group number the largest count of distinct words
+that its active slots touch on any one bank, and at least one: a lane group
+with no active slot takes one empty pass.
+
+Examples for a 4-byte load with no swizzle, all lanes enabled:
+
+====================================================== ===========
+addresses                                              passes
+====================================================== ===========
+lane L at word L                                       1
+every lane at word 0 (broadcast)                       1
+lane L at word 32L (all in bank 0, 32 rows)            32
+lanes 0 and 1 at word 0, lane 2 at word 32             2
+====================================================== ===========
+
+The order of passes within a lane group follows the rule above. In the third
+example lane L is served in pass L. A request's ``stat_passes`` is the sum of
+its lane groups' passes, 32 at most.
+
+Inactive slots take no part in any pass and never hold back an active one.
+For example, with lane 0 masked off at word 0, lane 3 at word 32 and lane 5
+at word 0 (all bank 0), lane 3 goes in pass 1 and lane 5 in pass 2.
+
+Loads
+-----
+
+Each slot of a load pass reads its word. A lane's value is assembled from its
+words. For ``n`` of 1 or 2 the bytes at the lane's address are taken from the
+word and zero-extended, or sign-extended when ``req_signed`` is set.
+``req_signed`` is ignored for other sizes.
+
+Every load takes a fragment slot when it is accepted and gives it back when
+its last writeback beat is taken. There are 16 fragment slots, and a request
+of either kind is not accepted while all 16 are taken.
+
+A load is written back once all its passes have read, in the order loads were
+accepted, as ``W`` beats (beat ``b`` carries word ``b`` of every lane). The
+writeback mask has bit L set when lane L is performed. Lanes whose mask bit
+is clear return zero, including lanes that were not enabled. Beats wait
+while ``wb_ready`` is low, and none is lost or repeated.
+
+Stores
+------
+
+A store request takes ``W`` beats of store data, one per lane group, in the
+order given in ``doc/interface.rst``. A lane group is not served before its
+beat has arrived. Beats of later stores may arrive early. Up to three beats
+wait in the block. Each store consumes exactly ``W`` beats, also when none of
+its lanes is performed.
+
+Within one pass, all slots on one word are merged byte by byte. Where two
+slots write the same byte the higher slot wins, so the result is as if the
+lanes had stored one after another in ascending lane order. Bytes that no
+slot writes keep their old value. Stores of 1 and 2 bytes read the word and
+write it back merged in the following cycle (read-modify-write); the resolver
+leaves that cycle empty, so no other pass touches any bank in it.
+
+Fills
+-----
+
+A fill writes the 32-byte sector ``fill_addr`` (word addresses ``8*fill_addr``
+to ``8*fill_addr+7``) in one pass of its own. The eight words are in one row
+of one bank group. A fill whose sector lies on the scratchpad side of the
+applied boundary is dropped: it takes its pass, writes nothing and adds one
+to FILL_DROPS.
+
+Order
+-----
+
+Requests and fills are served in the order in which they were accepted. A
+fill and a request accepted on the same edge are served fill first. A fill is
+never served between the lane groups of one request. Every pass sees the
+effects of all earlier passes and none of later ones, read-modify-write
+included. So:
+
+=============================================== =====================================
+case                                            outcome
+=============================================== =====================================
+load after store to the same word               load returns the stored data
+store after load to the same word               load returns the old data
+fill, then load of a word in that sector        load returns the fill data
+load, then fill of its sector                   load returns the old data
+fill and load accepted on the same edge         load returns the fill data
+sub-word store, then load or fill, back to back load sees the merged word; the fill
+                                                overwrites the merged word
+two lanes store to one byte in one request      the higher lane's byte remains
+two requests store to one word                  the later request's bytes remain
+=============================================== =====================================
+
+The pass status of a request is sent one cycle after its last pass, in
+acceptance order.
+
+Configuration
+-------------
+
+The AHB-Lite registers CARVE and SWIZZLE accept writes at any time and read
+back the written value at once. The core uses an *applied* copy, which
+changes only when no request or fill is in flight between acceptance and its
+pass. A new configuration reaches the core through a request and acknowledge
+handshake from a transfer copy that changes only while no transfer is
+outstanding. Back-to-back writes are therefore never sampled half-changed:
+the last value written is always applied.
+
+Once the core has captured a configuration that differs from the applied
+one, ``req_ready`` and ``fill_ready`` fall, accepted work drains through the
+resolver, the new values are applied, and the ready signals rise again. A
+request accepted before ``req_ready`` falls uses the old configuration in all
+its lane groups, and every request accepted afterwards uses the new one.
+Under sustained traffic a new configuration is therefore applied within
+about 40 core cycles of the AHB write, plus the drain of any work that was
+waiting.
+
+STATUS.CFG_BUSY reads 1 until the values in CARVE and SWIZZLE are applied.
+
+Resets
+------
+
+Each domain can be reset alone. While a domain is in reset, no port of that
+domain accepts a transfer: ``req_ready``, ``st_ready`` and ``fill_ready`` are
+low and ``wb_valid`` and ``stat_valid`` are low during a core reset, and
+during a fabric reset ``HREADYOUT`` is high and ``HRESP`` is OKAY, and
+transfers are ignored.
+
+A core reset discards every accepted request, fill, store beat, pass and
+outstanding load, clears the error counters, and leaves the bank contents
+and the AHB registers as they were. A store that is cut by the reset may be
+partly written. When the reset ends, the core asks the fabric side for the
+configuration again. ``st_ready`` rises in the first cycle after the reset,
+but ``req_ready`` and ``fill_ready`` stay low until the configuration has
+been applied. If the fabric side is itself in reset, the core waits for it.
+
+A fabric reset returns CARVE and SWIZZLE to their reset values, and these are
+then sent to the core like any other write. Traffic in the core goes on
+meanwhile, and the defaults are applied as above. A fabric reset in the
+middle of a configuration transfer is safe: the fabric side starts no new
+transfer until the core has dropped its acknowledge.
+
+Performance
+-----------
+
+The design point is 128 bytes per cycle of load writeback: conflict-free
+4-byte loads of all 32 lanes, accepted one per cycle, are written back one
+beat per cycle with ``wb_ready`` held high. A 16-byte load takes at least four
+passes.
+
+Load latency counts from the edge at which a load is accepted to the edge at
+which its first writeback beat is taken. It is read for a conflict-free load
+that finds no older request or fill waiting, with ``wb_ready`` high. A
+single-pass load takes 8 cycles, and a conflict-free 16-byte load takes 11,
+within the required 12.
+
+Pipeline
+--------
+
+Edges count from the edge at which the request is accepted (edge 1).
+
+==== =============================================================== =============
+edge stage                                                           where
+==== =============================================================== =============
+1    request, fill and store beat input registers                   top, collector
+2    lane-group expansion, swizzle, range and alignment check,       top core
+     blocker matrix
+3    grant, pass register                                            top core
+4    bank SRAM access, with row decode and write crossbar before it  bank group
+5    return register after the read crossbar                         bank group
+6    fragment SRAM write, after merge, extraction and slot mapping   collector
+7    fragment SRAM read of the completed row                         collector
+8    writeback register                                              collector
+==== =============================================================== =============
+
+The grant loop reads and writes only the pending mask. A static blocker
+matrix is computed at edge 2: slot ``j`` blocks slot ``i`` when both are
+active, they are on the same bank and on different words, and ``j`` is lower
+than every active slot on ``i``'s word. A slot is granted when it is pending
+and no pending slot blocks it. A lane group whose matrix is empty takes its
+one pass and hands over to the next lane group at once. A lane group with
+conflicts hands over one cycle after its last pass. A pass of a 1- or 2-byte
+store is followed by one empty cycle.
+
+Fragment buffer
+---------------
+
+The pending-fragment buffer holds 16 slots of four rows of 1,024 bits in
+sixteen 64x64 two-port SRAMs with a bit write mask. Word ``b`` of lane
+``L = 8q + r`` is kept in SRAM ``4*(q XOR rev(b)) + r/2``, in its half
+``r mod 2`` and row ``4*slot + b``, where ``rev`` swaps the two bits of ``b``.
+A pass of any size then writes at most one row of each SRAM, and a
+writeback beat reads exactly one row of each.
+
+The ``BANKS`` parameter
+-----------------------
+
+``BANKS`` is 32 at the design point. With 16, each bank group holds four
+banks, the block holds 16 KB, ``bank = a[3:0] XOR S(row)`` with the low four
+bits of the same ``S``, ``row = a[11:4]``, and word addresses of 4,096 and
+above are out of range on both sides. A lane group then takes at least two
+passes and peak bandwidth falls to 64 bytes per cycle. That value is built
+for trial synthesis only.
