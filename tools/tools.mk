@@ -1,0 +1,39 @@
+# Tool commands and synthesis rules
+
+SYNTH ?= gatesyn
+ROUTER ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+# tool invocations for other makefiles
+# PNR runs a Tcl script in the router, SIM_RUN compiles and runs a testbench
+# in the four-state simulator, EQUIV_RUN runs an equivalence job file.
+PNR = $(ROUTER) -exit -no_init -threads $(THREADS)
+SIM_RUN = $(SIM) sim
+EQUIV_RUN = $(EQUIV) --config
+
+# synthesis
+# The design point writes to build/synth, other bank counts to a folder of
+# their own (build/synth16), so trial netlists never replace the real ones.
+SYNTH_DIR := $(BUILD)/synth$(filter-out 32,$(BANKS))
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CACHE := $(BUILD)/synth_cache
+
+# Timing views of the hardened partitions, used by the top once they exist.
+# Their netlists are for BANKS = 32 only.
+BLOCK_LIBS = $(if $(filter 32,$(BANKS)),$(wildcard $(foreach level,$(PARTITIONS),$(BUILD)/pnr/$(level)/$(level)_slow.lib)))
+
+.PHONY: $(addprefix synth-,$(LEVELS))
+
+synth: $(addprefix synth-,$(LEVELS))
+
+$(addprefix synth-,$(LEVELS)): synth-%: $(SYNTH_DIR)/%/synth.v
+
+$(SYNTH_DIR)/smem_top/synth.v: $(BLOCK_LIBS)
+
+$(SYNTH_DIR)/%/synth.v: $(RTL) constraints/%.sdc $(SYNTH_SCRIPT) tools/tools.mk
+	@mkdir -p $(@D) $(SYNTH_CACHE)
+	GATESYN_CACHE=$(SYNTH_CACHE) BLOCK_LIBS="$(BLOCK_LIBS)" \
+	  $(SYNTH) $(SYNTH_SCRIPT) $* $(@D) $(BANKS) $(THREADS) constraints/$*.sdc $(RTL) \
+	  > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
