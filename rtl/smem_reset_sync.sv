@@ -20,6 +20,23 @@ module smem_reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage_2;
+  // test bypass
+  // Built from kit cells because synthesis turned a plain mux into a form
+  // with a consensus term, through which the raw reset reached the core
+  // with test_mode low.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (functional_mode),
+    .B2 (stage_2),
+    .Y  (rst_out_n)
+  );
 
 endmodule

@@ -395,9 +395,9 @@ module smem_top
   );
 
   // bank groups, inner ones next to the collector
-  smem_bank_group #(
-    .BANKS (BANKS)
-  ) u_bank_group_0 (
+  // A hardened partition takes no parameter override, so the groups keep
+  // their default BANKS; a trial at BANKS = 16 synthesizes each level apart.
+  smem_bank_group u_bank_group_0 (
     .core_clk   (core_clk),
     .core_rst_n (core_reset_n),
     .scan_en    (scan_en),
@@ -412,9 +412,7 @@ module smem_top
     .ret_out    (ret_outer_west)
   );
 
-  smem_bank_group #(
-    .BANKS (BANKS)
-  ) u_bank_group_1 (
+  smem_bank_group u_bank_group_1 (
     .core_clk   (core_clk),
     .core_rst_n (core_reset_n),
     .scan_en    (scan_en),
@@ -429,9 +427,7 @@ module smem_top
     .ret_out    (ret_west)
   );
 
-  smem_bank_group #(
-    .BANKS (BANKS)
-  ) u_bank_group_2 (
+  smem_bank_group u_bank_group_2 (
     .core_clk   (core_clk),
     .core_rst_n (core_reset_n),
     .scan_en    (scan_en),
@@ -446,9 +442,7 @@ module smem_top
     .ret_out    (ret_east)
   );
 
-  smem_bank_group #(
-    .BANKS (BANKS)
-  ) u_bank_group_3 (
+  smem_bank_group u_bank_group_3 (
     .core_clk   (core_clk),
     .core_rst_n (core_reset_n),
     .scan_en    (scan_en),
