@@ -173,7 +173,9 @@ offset name        bits   access meaning
                                  rest L1. 32 and above make all of it scratchpad.
 0x004  SWIZZLE     [1:0]  RW     bank swizzle mode, reset 0
 0x008  STATUS      [0]    RO     CFG_BUSY: the core has not yet applied the registers
-                   [1]    RO     CORE_IDLE: no request, fill or load outstanding
+                   [1]    RO     CORE_IDLE: queues, lane-group and pass registers
+                                 empty and no load holding a fragment slot; 1
+                                 during a core reset
 0x00C  FILL_DROPS  [15:0] RO     fills dropped on the scratchpad side, modulo 2^16
 0x010  LANE_ERRORS [15:0] RO     requests with at least one lane not performed,
                                  modulo 2^16
@@ -209,8 +211,16 @@ In a fill pass, slots 0 to 7 carry the eight words' grant, bank and row, and
 the fill data is bits [255:0] of the concatenated 16-bit fields of slots 8 to
 31 (slot 8 lowest).
 
+When valid is 0 every grant bit is 0 and the other fields are undefined. A
+lane group with no active slot takes a pass with valid set and no grant. In a
+fill pass the size field is 2, and the size and offset fields are ignored, as
+is the offset of stores of 8 and 16 bytes. Op 3 is never sent. The pass valid
+is low during a core reset.
+
 Return bus (``chain_in``, ``ret_out``, ``ret_west``, ``ret_east``): bits
-[32s+31:32s] are slot s's word and bit 1024+s is its valid bit.
+[32s+31:32s] are slot s's word and bit 1024+s is its valid bit, set only for a
+load slot served by the driving group. Store, fill and ungranted slots return
+zero, and a bank group's return reads zero from the second reset edge on.
 
 Store bus (``st_in``, ``st_out``, ``st_west``, ``st_east``): the beat of the
 store lane group that is in the pass register, in the slot packing of the
@@ -238,4 +248,6 @@ bits        field        meaning
 
 The collector sends ``st_pushed`` (one cycle high for each store beat it
 accepts) and ``slot_free`` (one cycle high when a load's last writeback beat
-is taken) to the top, both from registers.
+is taken) to the top, both from registers. In the metadata of a fill pass,
+load and store are 0, group_last and last are 1, and the other fields are
+undefined.

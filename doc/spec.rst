@@ -34,8 +34,8 @@ mode S(row)                  use
 ==== ======================= ================================================
 
 Every mode keeps the four words of an aligned 16-byte vector in four banks
-and the eight words of a 32-byte sector in one bank group, since ``S`` is the
-same for all words of one row.
+and the eight words of a 32-byte sector in one bank group (two adjacent
+groups at ``BANKS`` = 16), since ``S`` is the same for all words of one row.
 
 The carve-out boundary ``B`` (CARVE register, 1 KB units) splits the word
 addresses. Word ``a`` is on the scratchpad side when ``a[12:8] < B``, and on
@@ -115,8 +115,8 @@ Stores
 
 A store request takes ``W`` beats of store data, one per lane group, in the
 order given in ``doc/interface.rst``. A lane group is not served before its
-beat has arrived. Beats of later stores may arrive early. Up to three beats
-wait in the block. Each store consumes exactly ``W`` beats, also when none of
+beat has arrived. Beats of later stores may arrive early. Up to four beats wait in the block:
+three in the store queue and one in the store output register. Each store consumes exactly ``W`` beats, also when none of
 its lanes is performed.
 
 Within one pass, all slots on one word are merged byte by byte. Where two
@@ -131,7 +131,7 @@ Fills
 
 A fill writes the 32-byte sector ``fill_addr`` (word addresses ``8*fill_addr``
 to ``8*fill_addr+7``) in one pass of its own. The eight words are in one row
-of one bank group. A fill whose sector lies on the scratchpad side of the
+of one bank group, one word per bank. A fill whose sector lies on the scratchpad side of the
 applied boundary is dropped: it takes its pass, writes nothing and adds one
 to FILL_DROPS.
 
@@ -181,12 +181,18 @@ Under sustained traffic a new configuration is therefore applied within
 about 40 core cycles of the AHB write, plus the drain of any work that was
 waiting.
 
-STATUS.CFG_BUSY reads 1 until the values in CARVE and SWIZZLE are applied.
+STATUS.CFG_BUSY reads 1 from any write to CARVE or SWIZZLE, equal values
+included, until the core has applied the register values. Each write starts a
+transfer.
 
 Resets
 ------
 
-Each domain can be reset alone. While a domain is in reset, no port of that
+Each domain can be reset alone. Ready and valid outputs, and ``HREADYOUT`` and
+``HRESP``, go to their idle values at the first clock edge of the domain that
+sees the reset, and a handshake on that edge is discarded with the rest of the
+domain's state. The domain leaves reset at the second clock edge after the
+reset input is released. While a domain is in reset, no port of that
 domain accepts a transfer: ``req_ready``, ``st_ready`` and ``fill_ready`` are
 low and ``wb_valid`` and ``stat_valid`` are low during a core reset, and
 during a fabric reset ``HREADYOUT`` is high and ``HRESP`` is OKAY, and
@@ -196,7 +202,8 @@ A core reset discards every accepted request, fill, store beat, pass and
 outstanding load, clears the error counters, and leaves the bank contents
 and the AHB registers as they were. A store that is cut by the reset may be
 partly written. When the reset ends, the core asks the fabric side for the
-configuration again. ``st_ready`` rises in the first cycle after the reset,
+configuration again. ``st_ready`` rises at the third rising edge of ``core_clk`` after
+``core_rst_n`` is released,
 but ``req_ready`` and ``fill_ready`` stay low until the configuration has
 been applied. If the fabric side is itself in reset, the core waits for it.
 
@@ -265,5 +272,7 @@ The ``BANKS`` parameter
 banks, the block holds 16 KB, ``bank = a[3:0] XOR S(row)`` with the low four
 bits of the same ``S``, ``row = a[11:4]``, and word addresses of 4,096 and
 above are out of range on both sides. A lane group then takes at least two
-passes and peak bandwidth falls to 64 bytes per cycle. That value is built
-for trial synthesis only.
+passes and peak bandwidth falls to 64 bytes per cycle. A fill still takes one
+pass, its eight words lying in eight banks of two groups, and a fill at word
+address 4,096 or above is dropped and counted. That value is built for trial
+synthesis only, and the testbench runs at 32.

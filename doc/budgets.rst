@@ -1,0 +1,237 @@
+Partition budgets
+=================
+
+BANBURY-SMEM is built from five hardened partitions and the top logic around
+them. The four bank groups run one netlist, and the collector sits above the
+top core in the middle of the die. Each partition closes on its own against
+the budgets on this page, so every port of both partition types has a fixed
+arrival or due time before either partition is laid out. The figures go into
+``constraints/smem_bank_group.sdc`` and ``constraints/smem_collector.sdc`` and,
+as ``[[timing.port]]`` entries, into the sign-off configurations of both
+partitions.
+
+All times are in picoseconds at the slow corner (SS, 0.63 V, 100 C), counted
+from the mean clock arrival at the registers of the level that is timed. An
+input budget is the latest arrival at the pin. An output budget is written as
+the SDC's output delay, so the data are due at the pin at the period minus
+that figure. Every port has a minimum delay of 0, so a partition meets hold
+for data that change at the clock edge and promises nothing earlier. Skew between
+the partitions' trees is left to the top's clock tree and is checked in flat
+timing.
+
+Floorplan and delays
+--------------------
+
+The die is about 602 x 136 um. From west to east it holds the west end, bank
+groups 0 and 1, the collector over the top core, and bank groups 2 and 3,
+mirrored. Channels between them are at most 12 um wide.
+
+=============== ============ ===============================================
+region          x (um)       contents
+=============== ============ ===============================================
+west end        0 to 22      AHB-Lite slave, pass status, scan ports
+bank group 0    30 to 128    outer group, ``chain_in`` tied low
+bank group 1    136 to 234   inner group
+collector       242 to 390   north 92 um of the centre column
+top core        242 to 390   south 34 um, resolver and pass register
+bank group 2    398 to 496   inner group, mirrored
+bank group 3    504 to 602   outer group, mirrored
+=============== ============ ===============================================
+
+The budgets rest on these delays at the slow corner, with LVT or SLVT on the
+paths that need it and the 5% derate included:
+
+=========================================== ==========
+element                                     delay (ps)
+=========================================== ==========
+flip-flop clock to output, small load       90 to 100
+port buffer, at every partition port        35
+100 um of M4 or M6 with one repeater        55 to 65
+channel of 12 um between facing pins        10
+SRAM setup, 50 ps with the 10% macro derate 55
+setup uncertainty                           30
+=========================================== ==========
+
+Rules for one netlist in four places
+------------------------------------
+
+A bank group sees its inputs late in the outer places (0 and 3) and early in
+the inner places (1 and 2). Each input therefore takes the outer group's
+arrival, which is the latest, and the logic behind it must meet the period
+from there.
+
+The feedthroughs need a second rule. In an inner group, ``pass_in`` reaches
+``pass_out`` without a register, and the outer group expects the pass by its
+own input budget. Timed with the outer arrival at ``pass_in``, that path would
+have no time left. ``pass_out`` has no other path, so its output delay is free
+to choose, and we choose it so that the SDC holds the feedthrough to the
+through-time of the budget. For example, with ``pass_in`` at 300 and a
+through-time of 130, the output delay of ``pass_out`` is 1000 - 300 - 130 = 570.
+In the real inner place the pass arrives by 160, leaves by 290 and reaches the
+outer group by 300. In the outer places ``pass_out`` is unloaded.
+
+The return chain is the mirror case. ``ret_out`` also carries the return
+register, whose due time is set by the outer place, the earliest one. So the
+output delay of ``ret_out`` is fixed, and ``chain_in``, which reaches nothing
+but ``ret_out``, takes the free figure: its input delay is the due time of
+``ret_out`` less the through-time.
+
+Pass bus
+--------
+
+The pass register in the top core drives ``pass_in`` of groups 1 and 2,
+which pass it on to groups 0 and 3. The SRAMs are written at the next edge,
+so the outer group's decode must fit between its ``pass_in`` arrival and the
+SRAM setup.
+
+==================================== =====
+step                                 ps
+==================================== =====
+pass register to inner ``pass_in``   160
+inner feedthrough, buffers included  130
+channel                              10
+outer ``pass_in`` arrival            300
+decode and write crossbar to SRAM    615
+SRAM setup and uncertainty           85
+==================================== =====
+
+============ ===== ================ ===============================
+port         dir   SDC delay (ps)   meaning
+============ ===== ================ ===============================
+``pass_in``  in    300              outer arrival
+``pass_out`` out   570              130 ps from ``pass_in``
+============ ===== ================ ===============================
+
+Store beat
+----------
+
+The collector's store output register drives ``st_west`` and ``st_east``,
+which the inner groups pass on. The beat only feeds the data inputs of the
+last stages of the write crossbar, whose selects come from the pass, so it can
+arrive 100 ps after the pass.
+
+===================================== =====
+step                                  ps
+===================================== =====
+store register to ``st_west`` pin     250
+channel                               10
+inner feedthrough, buffers included   130
+channel                               10
+outer ``st_in`` arrival               400
+crossbar data inputs to SRAM          515
+SRAM setup and uncertainty            85
+===================================== =====
+
+============ ===== ================ ===============================
+port         dir   SDC delay (ps)   meaning
+============ ===== ================ ===============================
+``st_in``    in    400              outer arrival
+``st_out``   out   470              130 ps from ``st_in``
+============ ===== ================ ===============================
+
+Return chain
+------------
+
+Each group loads its return register at edge 5. The outer group's register
+goes to the inner group's ``chain_in``, where it is ORed with the inner
+group's own register, and the inner group's ``ret_out`` goes to the
+collector. The collector ORs the two sides, extracts sub-word loads, maps the
+slots to the fragment SRAMs and writes them at edge 6.
+
+======================================== =====
+step                                     ps
+======================================== =====
+outer return register to ``ret_out``     180
+channel                                  10
+inner ``chain_in`` to ``ret_out``        160
+channel                                  10
+collector ``ret_west`` arrival           360
+merge, extraction and slot mapping       555
+fragment SRAM setup and uncertainty      85
+======================================== =====
+
+============ ===== ================ ======================================
+port         dir   SDC delay (ps)   meaning
+============ ===== ================ ======================================
+``ret_out``  out   820              due at 180, for the outer place
+``chain_in`` in    20               160 ps from ``chain_in`` to ``ret_out``
+============ ===== ================ ======================================
+
+Collector
+---------
+
+The collector's north-edge ports are top-level ports of the block. Their
+budgets are the block's own, moved by 50 ps for the top's port buffer and the
+few microns of route to the collector. ``meta`` and the counter pulses run
+between the collector and the top core just below it.
+
+============================== ===== ============== ================================================
+port                           dir   SDC delay (ps) meaning
+============================== ===== ============== ================================================
+``st_valid``, ``st_data``      in    550            block budget 500, plus 50
+``st_ready``                   out   550            due at 450, block budget 500
+``wb_ready``                   in    500            block budget 450, plus 50
+``wb_*`` outputs               out   500            due at 500, block budget 450
+``st_west``, ``st_east``       out   750            due at 250
+``ret_west``, ``ret_east``     in    360            inner ``ret_out`` at 350, plus the channel
+``meta``                       in    300            metadata register about 100 um away
+``st_pushed``, ``slot_free``   out   700            due at 300, leaving the top 650 for its counters
+============================== ===== ============== ================================================
+
+Reset, strap and scan
+---------------------
+
+The partitions' ``core_rst_n`` is the output of the top's reset synchronizer
+in the top core, so it is an ordinary synchronous input. The outer groups are
+up to 350 um from it. ``group_id`` is tied to a constant at the top and never
+switches. ``scan_en`` is held at 0 by case analysis in the functional sign-off
+mode. The layout flow leaves it free so that the shift paths get hold repair,
+and its figure there only needs to be reachable. The scan ports of the block
+are at the west end, so the top may need up to 350 ps to reach the far groups,
+and a chain must start and end near its partition's scan pins.
+
+============== ===== ============== =========== =========
+port           dir   bank group     collector   meaning
+============== ===== ============== =========== =========
+``core_rst_n`` in    400            300         arrival
+``group_id``   in    100            \-          constant
+``scan_en``    in    400            400         arrival
+``scan_in``    in    850            850         arrival
+``scan_out``   out   850            850         due at 150
+============== ===== ============== =========== =========
+
+In the shift mode both clocks run at 10 ns and every partition port has
+2,500 ps, which is the block's 2,000 plus 500 for the route across the die.
+
+What the top level must meet
+----------------------------
+
+The budgets leave the top these paths, which flat timing checks once the
+partitions are in place:
+
+================================================ =============
+path                                             at most (ps)
+================================================ =============
+pass register to inner ``pass_in``               160
+metadata register to ``meta``                    300
+facing pins across a channel                     10
+reset synchronizer to ``core_rst_n``             400 or 300
+top port to collector north pin, or back         50
+scan port to partition pin, or back              350
+================================================ =============
+
+The pass register drives 518 bits both ways across the top core, so
+160 ps holds only if it stands near the core's middle or is duplicated per
+side.
+
+Status
+------
+
+The figures were checked only against the estimates of the first synthesis of
+each level, which time the partitions without a floorplan and allow a generic
+port buffer at every port. Those estimates put the bank group's store
+feedthrough 9 ps and its return register 4 ps short of their budgets, the pass
+decode within 1 ps of its SRAM setup, and the collector's return path into the
+fragment SRAMs 12 ps inside. The SRAM figures rest on typical-only views with
+the 10% derate, so every path into or out of an SRAM is an estimate until flat
+timing with extracted parasitics has been run, which it has not yet.

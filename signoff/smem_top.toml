@@ -1,0 +1,90 @@
+# BANBURY-SMEM top level
+# The bank groups and the collector are hardened partitions, each signed off
+# at its own level first.
+
+include = "signoff/smem_top.limits.toml"
+design = "designs/smem_top.json"
+
+[files]
+synth = "build/synth/smem_top/synth.v"
+def = "build/pnr/smem_top/final.def"
+gds = "build/pnr/smem_top/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/smem_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smem_top.sdc"]
+
+# hardened partitions
+[[macro]]
+name = "smem_bank_group"
+lef = "build/pnr/smem_bank_group/smem_bank_group.lef"
+gds = "build/pnr/smem_bank_group/final.gds"
+lib = { slow = "build/pnr/smem_bank_group/smem_bank_group_slow.lib", typical = "build/pnr/smem_bank_group/smem_bank_group_typical.lib", fast = "build/pnr/smem_bank_group/smem_bank_group_fast.lib" }
+
+[[macro]]
+name = "smem_collector"
+lef = "build/pnr/smem_collector/smem_collector.lef"
+gds = "build/pnr/smem_collector/final.gds"
+lib = { slow = "build/pnr/smem_collector/smem_collector_slow.lib", typical = "build/pnr/smem_collector/smem_collector_typical.lib", fast = "build/pnr/smem_collector/smem_collector_fast.lib" }
+
+# SRAMs inside the partitions
+# The kit's model of the fragment SRAM has other ports than its LEF.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops after the floorplan and stitches the nine top-level chains after placement"
+
+# configuration crossing, HCLK to core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_fabric.transfer_request*"]
+reason = "request of the four-phase configuration handshake, a level held until acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_fabric.transfer_copy*"]
+reason = "transfer copy of CARVE and SWIZZLE, which changes only while no transfer is outstanding and is captured under the synchronized request"
+
+# configuration crossing and status, core_clk to HCLK
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_core.acknowledge*", "u_config_core.reload*", "u_config_core.busy*"]
+reason = "acknowledge and reload request of the configuration handshake and the core's busy level, each held for many cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_admission.core_idle*"]
+reason = "idle level for STATUS.CORE_IDLE"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fill_drops.gray*", "u_lane_errors.gray*"]
+reason = "FILL_DROPS and LANE_ERRORS counted in the core and sent as Gray codes, one bit changing per core cycle at most"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "HRESETn"]
+modes = ["func"]
+reason = "asserted at any time, released through each domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "HRESETn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets as ordinary inputs"
