@@ -1,0 +1,65 @@
+# Physical flow through placement
+
+PNR ?= openroad -exit -no_init
+OPENROAD ?= openroad
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SYNTH_DIR ?= $(BUILD)/synth
+SDC_DIR ?= constraints
+PNR_ROOT ?= $(BUILD)/pnr
+PICTURES ?= runs/pictures
+
+PNR_ENV = LEVEL=$* PNR_OUT=$(PNR_ROOT)/$* PNR_ROOT=$(PNR_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	THREADS=$(THREADS) NETLIST=$(SYNTH_DIR)/$*/synth.v SDC=$(SDC_DIR)/$*.sdc
+
+.PHONY: place floorplan pictures check-floorplan
+.PHONY: $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS))
+.PHONY: $(addprefix picture-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
+
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+pictures: $(addprefix picture-,$(LEVELS))
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+
+$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(PNR_ROOT)/$(level)/pdn.odb))
+$(foreach level,$(LEVELS),$(eval place-$(level): $(PNR_ROOT)/$(level)/placed.def))
+$(foreach level,$(LEVELS),$(eval picture-$(level): $(PICTURES)/$(level)_placed.png))
+
+# stages
+.PRECIOUS: $(PNR_ROOT)/%/floorplan.odb $(PNR_ROOT)/%/pins.odb $(PNR_ROOT)/%/pdn.odb $(PNR_ROOT)/%/scan.odb
+$(PNR_ROOT)/%/floorplan.odb: $(SYNTH_DIR)/%/synth.v $(SDC_DIR)/%.sdc flow/settings.tcl flow/kit.tcl \
+		flow/floorplan.tcl flow/macros_%.tcl
+	@mkdir -p $(@D)
+	$(PNR_ENV) $(PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(PNR_ROOT)/%/pins.odb: $(PNR_ROOT)/%/floorplan.odb flow/pins.tcl flow/pins_%.tcl
+	$(PNR_ENV) $(PNR) flow/pins.tcl 2>&1 | tee $(@D)/pins.log; test $${PIPESTATUS[0]} -eq 0
+
+$(PNR_ROOT)/%/pdn.odb: $(PNR_ROOT)/%/pins.odb flow/pdn.tcl
+	$(PNR_ENV) $(PNR) flow/pdn.tcl 2>&1 | tee $(@D)/pdn.log; test $${PIPESTATUS[0]} -eq 0
+
+$(PNR_ROOT)/%/scan.odb: $(PNR_ROOT)/%/pdn.odb flow/scan.tcl
+	$(PNR_ENV) $(PNR) flow/scan.tcl 2>&1 | tee $(@D)/scan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(PNR_ROOT)/%/placed.odb $(PNR_ROOT)/%/placed.def: $(PNR_ROOT)/%/scan.odb flow/place.tcl
+	$(PNR_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(@D)/place.log; test $${PIPESTATUS[0]} -eq 0
+
+# The top places each partition from the abstract of its placed layout.
+define abstract_rule
+$(PNR_ROOT)/$(1)/$(1).lef: $(PNR_ROOT)/$(1)/placed.odb flow/abstract.tcl
+	LEVEL=$(1) PNR_OUT=$(PNR_ROOT)/$(1) PNR_ROOT=$(PNR_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+		$(PNR) flow/abstract.tcl 2>&1 | tee $(PNR_ROOT)/$(1)/abstract.log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call abstract_rule,$(partition))))
+
+$(PNR_ROOT)/smem_top/floorplan.odb: $(foreach partition,$(PARTITIONS),$(PNR_ROOT)/$(partition)/$(partition).lef) \
+	flow/outline_smem_top.tcl
+$(PNR_ROOT)/smem_top/pdn.odb: flow/pdn_smem_top.tcl
+
+# pictures
+$(PICTURES)/%_placed.png: $(PNR_ROOT)/%/placed.def flow/picture.tcl
+	@mkdir -p $(@D)
+	$(PNR_ENV) QT_QPA_PLATFORM=offscreen PICTURE=$@ $(OPENROAD) -exit flow/picture.tcl > $(PNR_ROOT)/$*/picture.log 2>&1
+
+# floorplan and scan targets on the placed layout
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(PNR_ROOT)/%/placed.def scripts/check_floorplan.tcl
+	$(PNR_ENV) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(PNR_ROOT)/$*/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0

@@ -1,0 +1,61 @@
+# Fragment SRAMs of the collector
+
+# SRAM k holds the words of lanes 8q + r with r / 2 = k mod 4, so one
+# writeback beat reads the lanes of one such group from SRAMs j, j + 4, j + 8
+# and j + 12. Each group gets two neighbouring columns, north of the middle,
+# under its own stretch of wb_data pins, and the columns spread over the whole
+# width so that the returns from both sides reach them alike. Every SRAM has
+# a channel of its own for its pins: the western four columns face west, the
+# eastern four are mirrored and face east, and the two middle columns stand
+# back to back.
+set sram_master [level_setting $level macro]
+set srams [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  $inst getName
+}]
+set srams [lsort -dictionary $srams]
+set sram_width [microns [[[$block findInst [lindex $srams 0]] getMaster] getWidth]]
+set sram_height [microns [[[$block findInst [lindex $srams 0]] getMaster] getHeight]]
+
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set column_pitch [expr {($core_right - $core_left) / 8}]
+set channel [expr {$column_pitch - $sram_width}]
+if {$channel < 8.0} {
+  error "SRAM channels of [format %.2f $channel] um leave no room for the pins"
+}
+
+# Row A ends 10.8 um under the north edge, which leaves a band for the
+# writeback register, and row B stands 4.32 um below row A.
+set row_a [snap_down [expr {$collector_height - 10.8 - $sram_height}] 2.16]
+set row_b [snap_down [expr {$row_a - $sram_height - 4.32}] 2.16]
+puts [format "SRAM columns: pitch %.2f um, channels %.2f um, rows at y %.2f and %.2f um" \
+  $column_pitch $channel $row_b $row_a]
+
+proc sram_named {index} {
+  foreach sram $::srams {
+    if {[string first "g_sram\[$index\]" [string map {\\ {}} $sram]] >= 0} {
+      return $sram
+    }
+  }
+  error "no fragment SRAM $index"
+}
+
+for {set column 0} {$column < 8} {incr column} {
+  set group [expr {$column / 2}]
+  set upper [expr {$group + 8 * ($column % 2)}]
+  if {$column < 4} {
+    set x [expr {$core_left + $column * $column_pitch + $channel}]
+    set orientation R0
+  } else {
+    set x [expr {$core_left + $column * $column_pitch}]
+    set orientation MY
+  }
+  set x [snap_down $x 0.054]
+  place_macro -macro_name [sram_named $upper] -location [list $x $row_a] -orientation $orientation -exact
+  place_macro -macro_name [sram_named [expr {$upper + 4}]] -location [list $x $row_b] -orientation $orientation -exact
+}
+
+set macro_halo_x 0.864
+set macro_halo_y 0.54

@@ -1,0 +1,133 @@
+# Top outline from the partitions' abstracts
+
+# The partitions stand in one row between a south and a north margin of
+# 5.184 um, 27 times the 0.192 um in which the M4 and M6 tracks repeat, so
+# that their side pins stay on the top's tracks. The south margin carries the
+# clock trunk and the routes between the west end and the top core. Every
+# partition starts on a 0.576 um grid, where M3, M5 and M7 come back in step,
+# and the channels come out between 5.76 and 6.34 um.
+set db [ord::get_db]
+set margin $top_margin
+set channel 5.76
+set grid 0.576
+set group_width [microns [[$db findMaster smem_bank_group] getWidth]]
+set collector_width [microns [[$db findMaster smem_collector] getWidth]]
+
+# West-end registers are known by name, but synthesis leaves logic cells
+# unnamed, so each one goes where its loads are: the cones behind west-end
+# registers and ports, and those behind every other register, port and
+# partition, are traced back to the registers. A cell in both cones belongs
+# to neither region.
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]
+}
+
+proc named_west {inst} {
+  foreach pattern $::west_end_names {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc trace_back {side nets} {
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $::visited $side $net]} {
+        continue
+      }
+      dict set ::visited $side $net 1
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock] || [is_register $inst]} {
+        continue
+      }
+      dict set ::cone $side $inst 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+}
+
+set visited [dict create west {} core {}]
+set cone [dict create west {} core {}]
+set sinks [dict create west {} core {}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![is_register $inst]} {
+    continue
+  }
+  set side [expr {![[$inst getMaster] isBlock] && [named_west $inst] ? "west" : "core"}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict lappend sinks $side [$iterm getNet]
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+    dict lappend sinks [expr {[regexp $west_end_ports [$bterm getName]] ? "west" : "core"}] [$bterm getNet]
+  }
+}
+trace_back west [dict get $sinks west]
+trace_back core [dict get $sinks core]
+
+proc region_of {inst} {
+  if {[is_register $inst]} {
+    return [expr {[named_west $inst] ? "west" : "core"}]
+  }
+  set west [dict exists $::cone west $inst]
+  set core [dict exists $::cone core $inst]
+  if {$west && !$core} {
+    return west
+  } elseif {$core && !$west} {
+    return core
+  }
+  return free
+}
+
+set west_area 0.0
+set core_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  dict set region_of_inst $inst [region_of $inst]
+  switch [dict get $region_of_inst $inst] {
+    west {set west_area [expr {$west_area + [master_area [$inst getMaster]]}]}
+    default {set core_area [expr {$core_area + [master_area [$inst getMaster]]}]}
+  }
+}
+
+# The west end takes its cells at 50% over the partitions' height.
+set west_width [snap_up [expr {max(10.0, $west_area / (0.5 * $group_height))}] $grid]
+set west_end [list $die_margin $margin [expr {$die_margin + $west_width}] [expr {$margin + $group_height}]]
+
+set x [snap_up [expr {$die_margin + $west_width + $channel}] $grid]
+foreach partition {u_bank_group_0 u_bank_group_1 u_collector u_bank_group_2 u_bank_group_3} {
+  dict set partition_x $partition $x
+  set width [expr {$partition eq "u_collector" ? $collector_width : $group_width}]
+  set x [snap_up [expr {$x + $width + $channel}] $grid]
+}
+set x_collector [dict get $partition_x u_collector]
+set top_core [list $x_collector $margin [expr {$x_collector + $collector_width}] [expr {$margin + $core_band}]]
+
+set core_width [snap_up [expr {$x - $channel - $die_margin}] $site_width]
+set core_height [snap_down [expr {$group_height + 2 * $margin - 2 * $die_margin}] $row_height]
+set die_width [expr {$core_width + 2 * $die_margin}]
+set die_height [expr {$group_height + 2 * $margin}]
+puts [format "outline: die %.3f x %.3f um (%.2f to 1), west end %.2f um wide with %.0f um2, top core %.0f um2 at %.1f%%" \
+  $die_width $die_height [expr {$die_width / $die_height}] $west_width $west_area $core_area \
+  [expr {100 * $core_area / ($collector_width * $core_band)}]]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]

@@ -1,0 +1,147 @@
+# Level settings, read by every stage and by the floorplan check
+
+set platform_dir $::env(PLATFORM_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+set site_name asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# targets
+set max_chain_length 800
+set max_slvt_share 0.35
+set max_channel 12.0
+
+# outlines
+# Rows (0.27 um) and the M4 and M6 tracks (0.048 and 0.064 um) come back in
+# step every 8.64 um. The collector is four such steps shorter than a bank
+# group, so the two share their north edge with rows and tracks in step, and
+# the top core below the collector is 34.56 um tall.
+set die_margin 1.08
+set group_height 126.09
+set core_band 34.56
+set collector_height [expr {$group_height - $core_band}]
+
+# levels
+dict set levels smem_bank_group {
+  utilization 0.48 chains 4 max_layer M6 density 0.55 macro fakeram7_256x32
+}
+dict set levels smem_collector {
+  utilization 0.52 chains 12 max_layer M6 density 0.60 macro fakeregfile_64x64
+}
+dict set levels smem_top {
+  chains 9 max_layer M7 density 0.70
+}
+dict set levels smem_bank_group height $group_height
+dict set levels smem_collector height $collector_height
+
+proc level_setting {level name} {
+  return [dict get $::levels $level $name]
+}
+
+# west end
+# The west end of the top holds the AHB-Lite slave and its registers, the
+# fabric side of the counter crossings and the pass-status register, known by
+# their registers' names, and the ports of the west edge.
+set top_margin 5.184
+set west_end_names {
+  u_ahb[./]* u_config_fabric[./]* u_fabric_reset[./]* u_status[./]*
+  u_fill_drops.u_sync[./]* u_lane_errors.u_sync[./]*
+}
+set west_end_ports {^(H[A-Za-z]+|stat_.*|scan_.*|test_mode)(\[|$)}
+
+# bank row
+# The banks stand in one row in the middle of the band above the pass band.
+# Over them only M6 crosses, so side pins at their height go on M6 alone, in
+# the collector too, whose side pins face the bank groups' ones.
+set bank_height 42.0
+set bank_row_y 58.32
+set bank_row_depth [list [expr {$group_height - $bank_row_y - $bank_height - 0.5}] \
+  [expr {$group_height - $bank_row_y + 0.5}]]
+
+# supply straps
+# The M6 straps sit at fixed distances from the north edge in every level, so
+# that the side pins, which keep off them, face each other across channels.
+set strap_pitch 5.4
+set m5_strap {-width 0.12 -spacing 0.072}
+set m6_strap {-width 0.288 -spacing 0.096}
+set m6_strap_first 2.7
+set m5_strap_first 2.7
+
+# The top's own grid starts at M7, with VDD and VSS straps evenly apart.
+set m7_strap {-width 0.544}
+set m7_strap_first 2.7
+
+proc m7_strap_free {x} {
+  set half_pitch [expr {$::strap_pitch / 2}]
+  set clearance 0.2
+  set reach [expr {[dict get $::m7_strap -width] / 2 + $clearance}]
+  set phase [expr {fmod($x - $::die_margin - $::m7_strap_first + $reach, $half_pitch)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $half_pitch}]
+  }
+  return [expr {$phase > 2 * $reach}]
+}
+
+proc m5_strap_free {x} {
+  set pair [expr {2 * [dict get $::m5_strap -width] + [dict get $::m5_strap -spacing]}]
+  set clearance 0.06
+  set start [expr {$::die_margin + $::m5_strap_first - [dict get $::m5_strap -width] / 2}]
+  set phase [expr {fmod($x - $start + $clearance, $::strap_pitch)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $::strap_pitch}]
+  }
+  return [expr {$phase > $pair + 2 * $clearance}]
+}
+
+proc m6_strap_free {depth} {
+  set pair [expr {2 * [dict get $::m6_strap -width] + [dict get $::m6_strap -spacing]}]
+  set clearance 0.08
+  set phase [expr {fmod($depth - $::m6_strap_first + $clearance, $::strap_pitch)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $::strap_pitch}]
+  }
+  return [expr {$phase > $pair + 2 * $clearance}]
+}
+
+# side pin sites
+# Horizontal pins go on the tracks of the given layers between depth_from and
+# depth_to, counted down from the north edge, and are spread evenly over the
+# free sites. M2 gives every other one of its six tracks a row clear of the
+# rails, to keep the pins there apart.
+set side_tracks {
+  M2 {0.045 0.27} M2 {0.117 0.27} M2 {0.189 0.27} M4 {0.012 0.048} M6 {0.016 0.064}
+}
+
+proc side_pin_sites {height depth_from depth_to count layers} {
+  set sites {}
+  lassign $::bank_row_depth bank_top bank_bottom
+  foreach {layer track} $::side_tracks {
+    if {$layer ni $layers} {
+      continue
+    }
+    lassign $track offset pitch
+    set first [expr {int(ceil(($height - $depth_to - $offset) / $pitch))}]
+    set last [expr {int(floor(($height - $depth_from - $offset) / $pitch))}]
+    for {set index $first} {$index <= $last} {incr index} {
+      set y [expr {$offset + $index * $pitch}]
+      set depth [expr {$height - $y}]
+      if {$layer eq "M6" && ![m6_strap_free $depth]} {
+        continue
+      }
+      if {$layer ne "M6" && $depth > $bank_top && $depth < $bank_bottom} {
+        continue
+      }
+      lappend sites [list [format %.3f $depth] $layer]
+    }
+  }
+  set sites [lsort -real -index 0 $sites]
+  set free [llength $sites]
+  if {$free < $count} {
+    error "$count pins need more than the $free sites between depths $depth_from and $depth_to"
+  }
+  set chosen {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend chosen [lindex $sites [expr {int(($i + 0.5) * $free / $count)}]]
+  }
+  return $chosen
+}
