@@ -23,6 +23,37 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include tools/equiv.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# placed-stage checks: constraints, macros, supplies
+.PHONY: $(addprefix check-placed-,$(LEVELS))
+$(addprefix check-placed-,$(LEVELS)): check-placed-%: $(PNR_ROOT)/%/placed.def flow/check_placed.tcl
+	$(PNR_ENV) $(PNR) flow/check_placed.tcl > $(PNR_ROOT)/$*/check_placed.log 2>&1 || \
+	  { grep -E "FAIL|Warning" $(PNR_ROOT)/$*/check_placed.log; exit 1; }
+	@tail -n 1 $(PNR_ROOT)/$*/check_placed.log
+
+# sign-off command
+# A run empties its output folder, so every run here has one of its own.
+SIGNOFF_OUT := $(BUILD)/signoff_runs
+FUNCTION_CHECKS := lock,design,bench,mutants
+
+.PHONY: $(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+$(addprefix function-,$(LEVELS)): function-%:
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/$*.function
+
+# The bank group is judged on its placed layout, the other levels on their
+# synthesized netlists.
+early-smem_bank_group: $(PNR_ROOT)/smem_bank_group/placed.def
+	signoff run signoff/smem_bank_group.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/smem_bank_group.early
+early-smem_collector early-smem_top: early-%: $(SYNTH_DIR)/%/synth.v
+	signoff run signoff/$*.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/$*.early
+
+# CI
+.PHONY: ci ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early
+ci-function: $(addprefix function-,$(LEVELS))
+ci-flow: place-smem_bank_group check-placed-smem_bank_group check-floorplan-smem_bank_group equiv-smem_bank_group
+ci-early: $(addprefix early-,$(LEVELS))
