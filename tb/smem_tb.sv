@@ -1,0 +1,1834 @@
+// Self-checking top-level testbench of BANBURY-SMEM.
+`timescale 1ns / 1ps
+
+module smem_tb;
+
+  import smem_ref_model::*;
+  import smem_stimulus::*;
+
+  localparam bit [11:0] CARVE = 12'h000;
+  localparam bit [11:0] SWIZZLE = 12'h004;
+  localparam bit [11:0] STATUS = 12'h008;
+  localparam bit [11:0] FILL_DROPS = 12'h00c;
+  localparam bit [11:0] LANE_ERRORS = 12'h010;
+
+  localparam int READY_RANDOM = 0;
+  localparam int READY_HIGH = 1;
+  localparam int READY_LOW = 2;
+
+  localparam int BEATS_ANY = 0;
+  localparam int BEATS_AHEAD = 1;
+  localparam int BEATS_AFTER = 2;
+  localparam int BEATS_QUEUED = 3;
+
+  // Ports
+
+  logic core_clk;
+  logic core_rst_n;
+  logic HCLK;
+  logic HRESETn;
+  logic scan_en;
+  logic test_mode;
+  logic [36:0] scan_in;
+  logic [36:0] scan_out;
+
+  logic req_valid;
+  logic req_ready;
+  logic req_op;
+  logic [2:0] req_size;
+  logic req_signed;
+  logic req_space;
+  logic [31:0] req_mask;
+  logic [479:0] req_addr;
+  logic [15:0] req_tag;
+
+  logic st_valid;
+  logic st_ready;
+  logic [1023:0] st_data;
+
+  logic fill_valid;
+  logic fill_ready;
+  logic [9:0] fill_addr;
+  logic [255:0] fill_data;
+
+  logic wb_valid;
+  logic wb_ready;
+  logic [15:0] wb_tag;
+  logic [1:0] wb_beat;
+  logic wb_last;
+  logic [31:0] wb_mask;
+  logic [1023:0] wb_data;
+
+  logic stat_valid;
+  logic [15:0] stat_tag;
+  logic stat_store;
+  logic [5:0] stat_passes;
+  logic [31:0] stat_error;
+
+  logic HSEL;
+  logic [11:0] HADDR;
+  logic [1:0] HTRANS;
+  logic HWRITE;
+  logic [2:0] HSIZE;
+  logic [31:0] HWDATA;
+  logic HREADY;
+  logic HREADYOUT;
+  logic HRESP;
+  logic [31:0] HRDATA;
+
+  smem_top dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .HCLK        (HCLK),
+    .HRESETn     (HRESETn),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .req_valid   (req_valid),
+    .req_ready   (req_ready),
+    .req_op      (req_op),
+    .req_size    (req_size),
+    .req_signed  (req_signed),
+    .req_space   (req_space),
+    .req_mask    (req_mask),
+    .req_addr    (req_addr),
+    .req_tag     (req_tag),
+    .st_valid    (st_valid),
+    .st_ready    (st_ready),
+    .st_data     (st_data),
+    .fill_valid  (fill_valid),
+    .fill_ready  (fill_ready),
+    .fill_addr   (fill_addr),
+    .fill_data   (fill_data),
+    .wb_valid    (wb_valid),
+    .wb_ready    (wb_ready),
+    .wb_tag      (wb_tag),
+    .wb_beat     (wb_beat),
+    .wb_last     (wb_last),
+    .wb_mask     (wb_mask),
+    .wb_data     (wb_data),
+    .stat_valid  (stat_valid),
+    .stat_tag    (stat_tag),
+    .stat_store  (stat_store),
+    .stat_passes (stat_passes),
+    .stat_error  (stat_error),
+    .HSEL        (HSEL),
+    .HADDR       (HADDR),
+    .HTRANS      (HTRANS),
+    .HWRITE      (HWRITE),
+    .HSIZE       (HSIZE),
+    .HWDATA      (HWDATA),
+    .HREADY      (HREADY),
+    .HREADYOUT   (HREADYOUT),
+    .HRESP       (HRESP),
+    .HRDATA      (HRDATA)
+  );
+
+  // Run state
+
+  string test_name;
+  longint unsigned seed;
+  real period_ns;
+  int max_errors;
+  int watchdog_cycles;
+  bit verbose;
+  bit ahb_trace;
+  int errors;
+  string first_error;
+  longint cycle;
+  longint hclk_cycle;
+
+  smem_model model;
+  smem_random stimulus_rng;
+  smem_random noise_rng;
+  smem_generator gen;
+
+  // Core-side drivers
+
+  smem_request_entry req_queue [$];
+  smem_store_beat st_queue [$];
+  smem_fill_entry fill_queue [$];
+  int requests_queued;
+  int requests_taken;
+  int fills_queued;
+  int fills_taken;
+  int loads_taken;
+  bit req_presenting;
+  bit st_presenting;
+  bit fill_presenting;
+  bit flush_core;
+  int req_gap_pct;
+  int st_gap_pct;
+  int fill_gap_pct;
+  int wb_ready_pct;
+  int wb_mode;
+  bit core_live;
+  bit powering_on;
+  int core_reset_edges;
+  longint last_progress;
+
+  // Writeback protocol
+  bit wb_waiting;
+  logic [1023+32+16+2+1:0] wb_held;
+
+  // Figures
+  longint peak_start;
+  longint peak_end;
+  longint peak_bytes;
+  int worst_latency;
+  int writeback_beats;
+  int latency_count;
+
+  // Coverage tallies
+  int same_edge_fill_first;
+  int after_subword_store;
+  longint subword_store_cycle;
+  int beats_before_request;
+  int beats_after_request;
+  int stalled_request_cycles;
+  int error_responses;
+  int other_slave_waits;
+  int core_resets;
+  int fabric_resets;
+
+  // Fabric side
+  bit fabric_live;
+  int fabric_reset_edges;
+  int unsigned ahb_carve;
+  int unsigned ahb_swizzle;
+  logic ahb_data_ours;
+  logic ahb_other_ready;
+  bit ahb_error_pending;
+  longint last_settle;
+
+  // Sustained traffic for configuration changes
+  bit traffic_on;
+  bit traffic_abort;
+  int traffic_store_pct;
+  smem_config planned [$];
+
+  assign HREADY = ahb_data_ours ? HREADYOUT : ahb_other_ready;
+
+  // Verdict
+
+  function automatic void end_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %s", first_error);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors == 1) first_error = $sformatf("test %s seed %0d cycle %0d: %s", test_name, seed, cycle, text);
+    $display("ERROR cycle %0d time %0t: %s", cycle, $realtime, text);
+    if (errors >= max_errors) end_run();
+  endfunction
+
+  // Clocks
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    core_clk = 1'b0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // The fabric clock starts off the core grid so that the two never share
+  // an edge at the sign-off period.
+  initial begin
+    HCLK = 1'b0;
+    #0.37;
+    forever #1.0 HCLK = ~HCLK;
+  end
+
+  // Core side: monitors, scoreboard and drivers in one process, so that
+  // acceptance and the next payload are decided on the same edge.
+
+  function automatic smem_request decode_request();
+    smem_request r;
+    r = new();
+    r.store = req_op;
+    r.size = req_size;
+    r.sign_extend = req_signed;
+    r.space = req_space;
+    r.mask = req_mask;
+    r.tag = req_tag;
+    for (int lane = 0; lane < LANES; lane++) r.addr[lane] = req_addr[15*lane +: 15];
+    return r;
+  endfunction
+
+  function automatic void present_request(smem_request r);
+    logic [479:0] addresses;
+    for (int lane = 0; lane < LANES; lane++) addresses[15*lane +: 15] = r.addr[lane];
+    req_op <= r.store;
+    req_size <= r.size;
+    req_signed <= r.sign_extend;
+    req_space <= r.space;
+    req_mask <= r.mask;
+    req_addr <= addresses;
+    req_tag <= r.tag;
+  endfunction
+
+  function automatic void check_core_in_reset();
+    if (req_ready !== 1'b0 || st_ready !== 1'b0 || fill_ready !== 1'b0) begin
+      fail($sformatf("ready high at core edge %0d of a core reset: req_ready %b (valid %b) st_ready %b (valid %b) fill_ready %b (valid %b)",
+                     core_reset_edges, req_ready, req_valid, st_ready, st_valid, fill_ready, fill_valid));
+    end
+    if (wb_valid !== 1'b0 || stat_valid !== 1'b0) begin
+      fail($sformatf("valid high at core edge %0d of a core reset: wb %b stat %b", core_reset_edges, wb_valid, stat_valid));
+    end
+  endfunction
+
+  function automatic void check_core_known();
+    if ($isunknown({req_ready, st_ready, fill_ready, wb_valid, stat_valid})) begin
+      fail($sformatf("unknown core control output: req_ready %b st_ready %b fill_ready %b wb_valid %b stat_valid %b",
+                     req_ready, st_ready, fill_ready, wb_valid, stat_valid));
+    end
+    if (wb_valid === 1'b1 && $isunknown({wb_tag, wb_beat, wb_last, wb_mask, wb_data})) begin
+      fail("unknown writeback payload while wb_valid is high");
+    end
+    if (stat_valid === 1'b1 && $isunknown({stat_tag, stat_store, stat_passes, stat_error})) begin
+      fail("unknown pass status while stat_valid is high");
+    end
+  endfunction
+
+  always @(posedge core_clk) begin : core_side
+    string text;
+    int latency;
+    smem_request r;
+    smem_fill f;
+    smem_request_entry entry;
+    bit fill_taken;
+
+    cycle = cycle + 1;
+    fill_taken = 0;
+
+    if (core_rst_n !== 1'b1) begin
+      core_reset_edges++;
+      if (core_live && (!powering_on || core_reset_edges > 2)) check_core_in_reset();
+      wb_waiting = 0;
+    end else if (core_live) begin
+      core_reset_edges = 0;
+      check_core_known();
+
+      // store beats
+      if (st_valid === 1'b1 && st_ready === 1'b1) begin
+        model.accept_beat(st_data);
+        if (requests_taken > st_queue[0].request_id) beats_after_request++;
+        else beats_before_request++;
+        void'(st_queue.pop_front());
+        st_presenting = 0;
+        last_progress = cycle;
+      end
+
+      // pass status
+      if (stat_valid === 1'b1) begin
+        if (verbose) $display("cycle %0d status tag 0x%04h store %0d passes %0d error 0x%08h", cycle, stat_tag, stat_store, stat_passes, stat_error);
+        text = model.take_status(cycle, stat_tag, stat_store, stat_passes, stat_error);
+        if (text != "") fail(text);
+        last_progress = cycle;
+      end
+
+      // writeback
+      if (wb_waiting) begin
+        if (wb_valid !== 1'b1) begin
+          fail("wb_valid fell before wb_ready");
+        end else if ({wb_tag, wb_beat, wb_last, wb_mask, wb_data} !== wb_held) begin
+          fail("writeback payload changed while waiting for wb_ready");
+        end
+      end
+      if (wb_valid === 1'b1 && wb_ready === 1'b1) begin
+        if (verbose) $display("cycle %0d writeback tag 0x%04h beat %0d mask 0x%08h", cycle, wb_tag, wb_beat, wb_mask);
+        text = model.take_writeback(cycle, wb_tag, wb_beat, wb_last, wb_mask, wb_data, latency);
+        if (text != "") fail(text);
+        writeback_beats++;
+        if (latency >= 0) begin
+          latency_count++;
+          if (latency > worst_latency) worst_latency = latency;
+          if (verbose) $display("cycle %0d load latency %0d", cycle, latency);
+        end
+        if (cycle > peak_start && cycle <= peak_end) peak_bytes += 4 * $countones(wb_mask);
+        last_progress = cycle;
+      end
+      wb_waiting = (wb_valid === 1'b1) && (wb_ready !== 1'b1);
+      wb_held = {wb_tag, wb_beat, wb_last, wb_mask, wb_data};
+
+      // fills come before a request accepted on the same edge
+      if (fill_valid === 1'b1 && fill_ready === 1'b1) begin
+        f = new();
+        f.sector = fill_addr;
+        f.data = fill_data;
+        text = model.accept_fill(f, cycle);
+        if (text != "") fail(text);
+        void'(fill_queue.pop_front());
+        fill_presenting = 0;
+        fills_taken++;
+        fill_taken = 1;
+        if (cycle == subword_store_cycle + 1) after_subword_store++;
+        last_progress = cycle;
+      end
+
+      if (req_valid === 1'b1 && req_ready === 1'b1) begin
+        entry = req_queue.pop_front();
+        r = decode_request();
+        if (r.tag != entry.request.tag) fail("bench: request pins differ from the driven request");
+        r.measure_latency = entry.request.measure_latency;
+        r.id = entry.id;
+        model.accept_request(r, cycle);
+        if (verbose) $display("cycle %0d accepted %s", cycle, r.image());
+        req_presenting = 0;
+        requests_taken++;
+        if (!r.store) loads_taken++;
+        if (fill_taken) same_edge_fill_first++;
+        if (cycle == subword_store_cycle + 1 && !fill_taken) after_subword_store++;
+        if (r.store && r.bytes() < 4) subword_store_cycle = cycle;
+        last_progress = cycle;
+      end else if (req_valid === 1'b1) begin
+        stalled_request_cycles++;
+      end
+    end
+
+    // Drivers
+
+    if (flush_core) begin
+      req_queue.delete();
+      st_queue.delete();
+      fill_queue.delete();
+      req_presenting = 0;
+      st_presenting = 0;
+      fill_presenting = 0;
+      requests_taken = requests_queued;
+      fills_taken = fills_queued;
+      flush_core = 0;
+    end
+
+    if (!req_presenting && req_queue.size() > 0 && !noise_rng.chance(req_gap_pct) &&
+        (req_queue[0].after_fill < 0 || fills_taken > req_queue[0].after_fill)) begin
+      present_request(req_queue[0].request);
+      req_presenting = 1;
+    end
+    req_valid <= req_presenting;
+
+    if (!st_presenting && st_queue.size() > 0 && !noise_rng.chance(st_gap_pct) &&
+        (!st_queue[0].after_request || requests_taken > st_queue[0].request_id)) begin
+      st_data <= st_queue[0].data;
+      st_presenting = 1;
+    end
+    st_valid <= st_presenting;
+
+    if (!fill_presenting && fill_queue.size() > 0 && !noise_rng.chance(fill_gap_pct) &&
+        (fill_queue[0].after_request < 0 || requests_taken > fill_queue[0].after_request)) begin
+      fill_addr <= fill_queue[0].fill.sector;
+      fill_data <= fill_queue[0].fill.data;
+      fill_presenting = 1;
+    end
+    fill_valid <= fill_presenting;
+
+    case (wb_mode)
+      READY_HIGH: wb_ready <= 1'b1;
+      READY_LOW: wb_ready <= 1'b0;
+      default: wb_ready <= noise_rng.chance(wb_ready_pct);
+    endcase
+
+    // watchdogs
+    if (model.pending.size() == 0 && model.expected.size() == 0 && req_queue.size() == 0 && fill_queue.size() == 0) begin
+      last_progress = cycle;
+    end else if (wb_mode != READY_LOW && cycle - last_progress > 3000) begin
+      fail($sformatf("no progress for 3000 cycles: %0d requests and %0d writeback beats outstanding",
+                     model.requests_pending(), model.expected.size()));
+      last_progress = cycle;
+    end
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      end_run();
+    end
+  end
+
+  // Fabric side: protocol of the slave's outputs
+
+  always @(posedge HCLK) begin : fabric_side
+    hclk_cycle = hclk_cycle + 1;
+    if (ahb_trace) begin
+      $display("hclk %0d: HSEL %b HADDR 0x%03h HTRANS %b HWRITE %b HSIZE %0d HWDATA 0x%08h HREADY %b HREADYOUT %b HRESP %b HRDATA 0x%08h",
+               hclk_cycle, HSEL, HADDR, HTRANS, HWRITE, HSIZE, HWDATA, HREADY, HREADYOUT, HRESP, HRDATA);
+    end
+    if (HRESETn !== 1'b1) begin
+      fabric_reset_edges++;
+      if (fabric_live && (!powering_on || fabric_reset_edges > 2) && (HREADYOUT !== 1'b1 || HRESP !== 1'b0)) begin
+        fail($sformatf("during fabric reset HREADYOUT %b HRESP %b", HREADYOUT, HRESP));
+      end
+      ahb_error_pending = 0;
+    end else if (fabric_live) begin
+      fabric_reset_edges = 0;
+      if ($isunknown({HREADYOUT, HRESP})) begin
+        fail($sformatf("unknown AHB response: HREADYOUT %b HRESP %b", HREADYOUT, HRESP));
+      end else if (ahb_error_pending) begin
+        if (HREADYOUT !== 1'b1 || HRESP !== 1'b1) fail("ERROR response without its second cycle");
+        ahb_error_pending = 0;
+      end else if (HREADYOUT === 1'b0) begin
+        if (HRESP !== 1'b1) fail("wait state on an OKAY response");
+        ahb_error_pending = 1;
+      end else if (HRESP === 1'b1) begin
+        fail("ERROR response without HREADYOUT low in its first cycle");
+      end
+    end
+  end
+
+  // AHB-Lite master
+
+  // The master samples the slave at the falling edge and drives just after
+  // the rising edge. Driven on the edge itself from a task, a new value can
+  // reach the slave on that same edge in Verilator.
+  bit ahb_next_select;
+  bit [1:0] ahb_next_trans;
+  bit ahb_next_write;
+  bit [11:0] ahb_next_addr;
+  bit [2:0] ahb_next_size;
+  bit [31:0] ahb_next_wdata;
+  bit ahb_next_ours;
+  bit ahb_next_other_ready;
+
+  function automatic void ahb_idle();
+    ahb_next_select = stimulus_rng.chance(20);
+    ahb_next_trans = 2'b00;
+    ahb_next_write = stimulus_rng.chance(50);
+    ahb_next_addr = stimulus_rng.chance(50) ? CARVE : stimulus_rng.next();
+    ahb_next_size = 3'd2;
+  endfunction
+
+  function automatic void ahb_address(smem_ahb_op op);
+    ahb_next_select = op.select;
+    ahb_next_trans = op.trans;
+    ahb_next_write = op.write;
+    ahb_next_addr = op.addr;
+    ahb_next_size = op.size;
+  endfunction
+
+  task automatic ahb_drive();
+    @(posedge HCLK);
+    #0.1;
+    HSEL = ahb_next_select;
+    HTRANS = ahb_next_trans;
+    HWRITE = ahb_next_write;
+    HADDR = ahb_next_addr;
+    HSIZE = ahb_next_size;
+    HWDATA = ahb_next_wdata;
+    ahb_data_ours = ahb_next_ours;
+    ahb_other_ready = ahb_next_other_ready;
+  endtask
+
+  function automatic void ahb_register_write(bit [11:0] addr, bit [31:0] data);
+    smem_config c;
+    if (addr == CARVE) ahb_carve = data[5:0];
+    else if (addr == SWIZZLE) ahb_swizzle = data[1:0];
+    else return;
+    c = new(ahb_carve, ahb_swizzle);
+    model.register_write(c, cycle);
+  endfunction
+
+  function automatic void ahb_complete(smem_ahb_op op, logic resp, logic [31:0] rdata);
+    logic [31:0] expected;
+    op.done = 1;
+    op.done_cycle = cycle;
+    op.error = resp;
+    op.rdata = rdata;
+    if (op.ignored || op.uncertain) begin
+      if (resp !== 1'b0) fail("ERROR response to a transfer during or just after fabric reset");
+      return;
+    end
+    if (resp !== op.expect_error()) begin
+      fail($sformatf("AHB %s of 0x%03h size %0d: HRESP %b, expected %b", op.write ? "write" : "read", op.addr, op.size,
+                     resp, op.expect_error()));
+      return;
+    end
+    if (resp) begin
+      error_responses++;
+      if (!op.error_first) fail("ERROR response without its first cycle");
+      return;
+    end
+    if (!op.transfer()) return;
+    if (op.write) begin
+      ahb_register_write(op.addr, op.data);
+      return;
+    end
+    if ($isunknown(rdata)) begin
+      fail($sformatf("unknown HRDATA reading 0x%03h", op.addr));
+      return;
+    end
+    case (op.addr)
+      CARVE: expected = ahb_carve;
+      SWIZZLE: expected = ahb_swizzle;
+      STATUS: expected = rdata & 32'h3;
+      FILL_DROPS, LANE_ERRORS: expected = rdata & 32'hffff;
+      default: expected = 0;
+    endcase
+    if (rdata !== expected) fail($sformatf("AHB read of 0x%03h: expected 0x%08h, seen 0x%08h", op.addr, expected, rdata));
+  endfunction
+
+  // Runs a list of transfers, pipelined. An address phase that meets an
+  // ERROR response is cancelled in the response's second cycle and sent
+  // again afterwards, as a master does.
+  task automatic ahb_execute(smem_ahb_op ops [$]);
+    smem_ahb_op queue [$];
+    smem_ahb_op address_op;
+    smem_ahb_op data_op;
+    int idle;
+    int other_count;
+    logic sampled_ready;
+    logic sampled_resp;
+    logic [31:0] sampled_rdata;
+    logic sampled_reset_n;
+
+    queue = ops;
+    address_op = null;
+    data_op = null;
+    idle = 0;
+    other_count = 0;
+    ahb_next_wdata = HWDATA;
+    ahb_next_ours = 1'b0;
+    ahb_next_other_ready = 1'b1;
+    if (queue.size() > 0 && queue[0].idle_before == 0) begin
+      address_op = queue.pop_front();
+      ahb_address(address_op);
+    end else begin
+      ahb_idle();
+    end
+    ahb_drive();
+
+    while (queue.size() > 0 || address_op != null || data_op != null) begin
+      // what the slave shows up to the next rising edge
+      @(negedge HCLK);
+      sampled_ready = HREADY;
+      sampled_resp = HRESP;
+      sampled_rdata = HRDATA;
+      sampled_reset_n = HRESETn;
+
+      if (data_op != null) begin
+        if (sampled_reset_n !== 1'b1) data_op.ignored = 1;
+        if (sampled_ready === 1'b1) begin
+          if (data_op.select) ahb_complete(data_op, sampled_resp, sampled_rdata);
+          else data_op.done = 1;
+          data_op = null;
+        end else if (data_op.select) begin
+          data_op.error_first = (sampled_resp === 1'b1);
+          if (address_op != null) begin
+            queue.push_front(address_op);
+            address_op = null;
+          end
+          ahb_idle();
+        end else begin
+          other_count--;
+          ahb_next_other_ready = (other_count <= 0);
+        end
+      end
+
+      if (sampled_ready === 1'b1) begin
+        if (address_op != null) begin
+          data_op = address_op;
+          address_op = null;
+          if (sampled_reset_n !== 1'b1) data_op.ignored = 1;
+          ahb_next_wdata = data_op.write ? data_op.data : stimulus_rng.next();
+          ahb_next_ours = data_op.select;
+          if (!data_op.select && data_op.trans[1]) begin
+            other_count = data_op.other_waits;
+            other_slave_waits += other_count;
+            ahb_next_other_ready = (other_count == 0);
+          end else begin
+            ahb_next_other_ready = 1'b1;
+          end
+        end else begin
+          ahb_next_ours = 1'b0;
+          ahb_next_other_ready = 1'b1;
+        end
+
+        if (idle > 0) begin
+          idle--;
+          ahb_idle();
+        end else if (queue.size() > 0 && queue[0].idle_before > 0 && !queue[0].idle_done) begin
+          queue[0].idle_done = 1;
+          idle = queue[0].idle_before - 1;
+          ahb_idle();
+        end else if (queue.size() > 0) begin
+          address_op = queue.pop_front();
+          ahb_address(address_op);
+        end else begin
+          ahb_idle();
+        end
+      end
+      ahb_drive();
+    end
+  endtask
+
+  task automatic ahb_write(bit [11:0] addr, bit [31:0] data);
+    smem_ahb_op ops [$];
+    smem_ahb_op op;
+    op = new(1, addr, data);
+    ops.push_back(op);
+    ahb_execute(ops);
+  endtask
+
+  task automatic ahb_read(bit [11:0] addr, output logic [31:0] data);
+    smem_ahb_op ops [$];
+    smem_ahb_op op;
+    op = new(0, addr);
+    ops.push_back(op);
+    ahb_execute(ops);
+    data = op.rdata;
+  endtask
+
+  // Polls STATUS until CFG_BUSY is clear; what is accepted after that uses
+  // the registers' values.
+  task automatic wait_applied(int limit = 300);
+    logic [31:0] status;
+    longint written;
+    written = model.history_cycle[model.latest_index()];
+    for (int i = 0; i < limit; i++) begin
+      ahb_read(STATUS, status);
+      if (status[0] === 1'b0) begin
+        // a new configuration is applied only after earlier work has drained
+        if (model.latest_index() > 0 && written > last_settle && model.requests_accepted_by(written) > 0) begin
+          fail($sformatf("CFG_BUSY clear while %0d requests accepted before the write at cycle %0d have not finished their passes",
+                         model.requests_accepted_by(written), written));
+        end
+        model.settle(cycle);
+        last_settle = cycle;
+        return;
+      end
+    end
+    fail($sformatf("CFG_BUSY still set after %0d reads", limit));
+  endtask
+
+  // Writes both registers back to back, checks CFG_BUSY in the next cycle
+  // and waits until the values are applied.
+  task automatic write_config(int unsigned carve, int unsigned swizzle, bit wait_for_it = 1);
+    smem_ahb_op ops [$];
+    smem_ahb_op status;
+    smem_ahb_op op;
+    op = new(1, CARVE, carve | (stimulus_rng.next() & 32'hffff_ffc0));
+    ops.push_back(op);
+    op = new(1, SWIZZLE, swizzle | (stimulus_rng.next() & 32'hffff_fffc));
+    ops.push_back(op);
+    status = new(0, STATUS);
+    ops.push_back(status);
+    ahb_execute(ops);
+    if (status.rdata[0] !== 1'b1) fail("CFG_BUSY not set in the cycle after a configuration write");
+    if (wait_for_it) wait_applied();
+  endtask
+
+  // Traffic helpers
+
+  function automatic void send(smem_request r, int beat_order = BEATS_ANY, int after_fill = -1);
+    smem_request_entry entry;
+    smem_store_beat beat;
+    entry = new();
+    entry.request = r;
+    entry.id = requests_queued;
+    entry.after_fill = after_fill;
+    r.id = requests_queued;
+    requests_queued++;
+    req_queue.push_back(entry);
+    if (!r.store || beat_order == BEATS_QUEUED) return;
+    for (int unsigned j = 0; j < r.words_per_lane(); j++) begin
+      beat = new();
+      beat.data = r.store_beat(j);
+      beat.request_id = entry.id;
+      case (beat_order)
+        BEATS_AHEAD: beat.after_request = 0;
+        BEATS_AFTER: beat.after_request = 1;
+        default: beat.after_request = stimulus_rng.chance(50);
+      endcase
+      st_queue.push_back(beat);
+    end
+  endfunction
+
+  // Beats first, the request some cycles later.
+  task automatic send_beats_first(smem_request r, int delay);
+    smem_store_beat beat;
+    for (int unsigned j = 0; j < r.words_per_lane(); j++) begin
+      beat = new();
+      beat.data = r.store_beat(j);
+      beat.request_id = requests_queued;
+      beat.after_request = 0;
+      st_queue.push_back(beat);
+    end
+    repeat (delay) @(posedge core_clk);
+    send(r, BEATS_QUEUED);
+  endtask
+
+  function automatic void send_fill(smem_fill f, int after_request = -1);
+    smem_fill_entry entry;
+    entry = new();
+    entry.fill = f;
+    entry.id = fills_queued;
+    entry.after_request = after_request;
+    fills_queued++;
+    fill_queue.push_back(entry);
+  endfunction
+
+  function automatic bit traffic_waiting();
+    return req_queue.size() > 0 || st_queue.size() > 0 || fill_queue.size() > 0 ||
+           model.requests_pending() > 0 || model.expected.size() > 0;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_drained(int limit = 20000);
+    longint start;
+    start = cycle;
+    while (traffic_waiting()) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic did not drain in %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Waits for an idle core and compares the counters with the model.
+  task automatic quiesce();
+    logic [31:0] value;
+    string text;
+    wait_drained();
+    wait_cycles(8);
+    value = 0;
+    for (int i = 0; i < 40 && value[1] !== 1'b1; i++) ahb_read(STATUS, value);
+    if (value[1] !== 1'b1) fail("CORE_IDLE stays clear with nothing outstanding");
+    wait_cycles(24);
+    text = model.commit_all_fills(cycle);
+    if (text != "") fail(text);
+    ahb_read(FILL_DROPS, value);
+    if (value !== model.fill_drops) fail($sformatf("FILL_DROPS: expected %0d, read %0d", model.fill_drops, value));
+    ahb_read(LANE_ERRORS, value);
+    if (value !== model.lane_errors) fail($sformatf("LANE_ERRORS: expected %0d, read %0d", model.lane_errors, value));
+  endtask
+
+  // Writes or reads all 8,192 words with 16-byte full-warp requests.
+  task automatic sweep_memory(bit store);
+    smem_request r;
+    for (int unsigned block = 0; block < 64; block++) begin
+      r = gen.linear(store, 4, block * 512, !model.latest().scratchpad(block * 128));
+      send(r);
+    end
+    wait_drained();
+  endtask
+
+  task automatic set_traffic(int req_gap, int st_gap, int fill_gap, int wb_pct);
+    req_gap_pct = req_gap;
+    st_gap_pct = st_gap;
+    fill_gap_pct = fill_gap;
+    wb_ready_pct = wb_pct;
+    wb_mode = READY_RANDOM;
+  endtask
+
+  // Keeps requests waiting at the port; each one tells apart the planned
+  // configurations.
+  task automatic sustained_traffic();
+    smem_fill f;
+    while (traffic_on) begin
+      if (req_queue.size() < 4) send(gen.distinguishing(planned, traffic_store_pct));
+      if (fill_queue.size() < 2 && stimulus_rng.chance(15)) begin
+        f = gen.steady_fill(planned);
+        if (f != null) send_fill(f);
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic start_traffic(int store_pct);
+    traffic_store_pct = store_pct;
+    traffic_on = 1;
+    fork
+      sustained_traffic();
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+    wait_cycles(2);
+  endtask
+
+  function automatic void plan(int unsigned carve, int unsigned swizzle);
+    smem_config c;
+    c = new(carve, swizzle);
+    planned.push_back(c);
+  endfunction
+
+  function automatic void plan_current();
+    planned.delete();
+    planned.push_back(model.latest());
+  endfunction
+
+  task automatic random_traffic(int count, int store_pct, int error_pct, int mask_pct, int fill_pct, int drop_pct);
+    for (int i = 0; i < count && !traffic_abort; i++) begin
+      if (stimulus_rng.chance(fill_pct)) send_fill(gen.random_fill(drop_pct));
+      else send(gen.random_request(store_pct, error_pct, mask_pct));
+      while ((req_queue.size() > 8 || fill_queue.size() > 4) && !traffic_abort) @(posedge core_clk);
+    end
+  endtask
+
+  // Resets
+
+  task automatic power_on();
+    core_rst_n = 1'b1;
+    HRESETn = 1'b1;
+    #0.2;
+    core_rst_n = 1'b0;
+    HRESETn = 1'b0;
+    core_live = 1;
+    fabric_live = 1;
+    powering_on = 1;
+    wait_cycles(8);
+    #0.3;
+    HRESETn = 1'b1;
+    wait_cycles(6);
+    #0.3;
+    core_rst_n = 1'b1;
+    powering_on = 0;
+    model.restart_core(cycle);
+    wait_ready(500);
+  endtask
+
+  task automatic wait_ready(int limit);
+    for (int i = 0; i < limit && !(req_ready === 1'b1 && fill_ready === 1'b1); i++) @(posedge core_clk);
+    if (!(req_ready === 1'b1 && fill_ready === 1'b1)) fail($sformatf("req_ready and fill_ready not high %0d cycles after reset", limit));
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    smem_request r;
+    int stream_start;
+    int unsigned row;
+    real peak;
+
+    // peak load bandwidth
+    set_traffic(0, 0, 0, 100);
+    wb_mode = READY_HIGH;
+    stream_start = loads_taken;
+    for (int i = 0; i < 700; i++) begin
+      row = (i * 37) % 256;
+      r = gen.linear(0, 2, row * 128, !model.latest().scratchpad(row * 32));
+      send(r);
+    end
+    while (loads_taken - stream_start < 100) @(posedge core_clk);
+    peak_start = cycle;
+    peak_end = cycle + 400;
+    while (cycle <= peak_end) @(posedge core_clk);
+    if (req_queue.size() == 0) fail("bench: the load stream ended inside the measuring window");
+    wait_drained();
+    peak = peak_bytes / 400.0;
+
+    // latency of lone loads of every size
+    for (int size = 0; size <= 4; size++) begin
+      for (int sign = 0; sign < 2; sign++) begin
+        wait_drained();
+        wait_cycles(4);
+        r = gen.linear_random(0, size);
+        r.sign_extend = sign;
+        r.measure_latency = 1;
+        send(r);
+      end
+    end
+    wait_drained();
+
+    // activity for power after the window
+    set_traffic(10, 10, 30, 80);
+    random_traffic(150, 40, 0, 10, 20, 5);
+    wait_drained();
+
+    $display("FIGURE peak_load_bytes_per_cycle %0.2f", peak);
+    $display("FIGURE load_latency_cycles %0d", worst_latency);
+    if (latency_count != 10) fail($sformatf("bench: %0d latency samples, expected 10", latency_count));
+  endtask
+
+  task automatic test_access();
+    smem_request r;
+    set_traffic(20, 20, 20, 70);
+
+    // every size, signed and unsigned, loads and stores
+    for (int size = 0; size < 8; size++) begin
+      for (int store = 0; store < 2; store++) begin
+        for (int sign = 0; sign < 2; sign++) begin
+          r = gen.linear_random(store, size);
+          r.sign_extend = sign;
+          send(r);
+          repeat (2) begin
+            r = gen.random_request(store ? 100 : 0, 0, 0, size);
+            r.sign_extend = sign;
+            send(r);
+          end
+        end
+      end
+    end
+    // sub-word loads at every byte offset
+    for (int size = 0; size < 2; size++) begin
+      for (int sign = 0; sign < 2; sign++) begin
+        r = gen.linear_random(0, size);
+        r.sign_extend = sign;
+        send(r);
+      end
+    end
+    wait_drained();
+
+    // masked-off, misaligned and out-of-range lanes
+    for (int size = 0; size < 5; size++) begin
+      repeat (3) begin
+        send(gen.random_request(30, 0, 100, size));
+        send(gen.random_request(30, 20, 0, size));
+        send(gen.random_request(30, 20, 50, size));
+      end
+    end
+    wait_drained();
+
+    // requests with no lane performed, then ordinary loads
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int store = 0; store < 2; store++) begin
+        r = gen.linear_random(store, stimulus_rng.below(5));
+        case (kind)
+          0: r.mask = '0;
+          1: begin
+            for (int lane = 0; lane < LANES; lane++) r.addr[lane] = r.addr[lane] + ((r.bytes() > 1) ? 1 : 0);
+            if (r.bytes() == 1) r.space = !r.space;
+          end
+          2: r.space = !r.space;
+          default: begin
+            r.mask = stimulus_rng.next();
+            r.space = !r.space;
+          end
+        endcase
+        send(r);
+        send(gen.linear_random(0, 2));
+        send(gen.linear_random(0, 4));
+      end
+    end
+    wait_drained();
+    quiesce();
+  endtask
+
+  task automatic test_conflicts();
+    smem_request r;
+    smem_outcome o;
+    int unsigned ways_list [9] = '{1, 2, 3, 4, 5, 8, 16, 31, 32};
+    int unsigned expected;
+    int unsigned base;
+    int unsigned row;
+    set_traffic(10, 10, 10, 80);
+
+    for (int mode = 0; mode < 4; mode++) begin
+      wait_drained();
+      write_config(16, mode);
+
+      // k-way conflicts with exact pass counts
+      foreach (ways_list[i]) begin
+        for (int size = 0; size <= 4; size += (size == 0) ? 2 : 1) begin
+          for (int store = 0; store < 2; store++) begin
+            r = gen.conflict(store, size, ways_list[i], gen.pick_space());
+            expected = r.words_per_lane() * ((ways_list[i] < 32 / r.words_per_lane()) ? ways_list[i] : 32 / r.words_per_lane());
+            o = evaluate(r, model.latest());
+            if (o.passes != expected) fail($sformatf("bench: conflict pattern of %0d ways gives %0d passes", ways_list[i], o.passes));
+            send(r);
+          end
+        end
+      end
+
+      // broadcast, whole warp and in groups
+      for (int size = 0; size <= 4; size++) begin
+        r = gen.linear_random(0, size);
+        for (int lane = 1; lane < LANES; lane++) r.addr[lane] = r.addr[0];
+        send(r);
+        r = gen.linear_random(stimulus_rng.chance(50), size);
+        for (int lane = 0; lane < LANES; lane++) r.addr[lane] = r.addr[lane % 4];
+        send(r);
+      end
+
+      // random conflicts
+      repeat (20) send(gen.random_request(40, 3, 20));
+    end
+
+    wait_drained();
+    write_config(16, 0);
+
+    // examples of the specification, scratchpad side
+    r = gen.blank(0, 2);
+    r.space = 0;
+    for (int lane = 0; lane < LANES; lane++) r.addr[lane] = 4 * lane;
+    send(r);
+    r = gen.blank(0, 2);
+    r.space = 0;
+    send(r);
+    r = gen.blank(0, 2);
+    r.space = 0;
+    for (int lane = 0; lane < LANES; lane++) r.addr[lane] = 4 * 32 * lane;
+    send(r);
+    r = gen.blank(0, 2);
+    r.space = 0;
+    r.addr[2] = 4 * 32;
+    send(r);
+    r = gen.blank(0, 2);
+    r.space = 0;
+    r.mask = 32'h0000_0028;
+    r.addr[0] = 0;
+    r.addr[3] = 4 * 32;
+    r.addr[5] = 0;
+    send(r);
+
+    // Lanes that take no part share a word with active lanes while another
+    // lane conflicts on the same bank: two rows of one bank must not go in
+    // one pass.
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int store = 0; store < 2; store++) begin
+        for (int size = 0; size <= 4; size += 2) begin
+          r = gen.blank(store, size);
+          row = gen.random_row(1);
+          if (row > 253) row = row - 2;
+          base = row * 32 + (stimulus_rng.below(32) & ~3);
+          r.space = 1;
+          for (int lane = 0; lane < LANES; lane++) r.addr[lane] = (base + 32 * (lane % 3)) * 4;
+          case (kind)
+            0: r.mask[0] = 0;
+            1: if (r.bytes() > 1) r.addr[0] = r.addr[0] + 1;
+               else r.mask[0] = 0;
+            default: begin
+              r.addr[0] = (gen.other_side_row(1) * 32) * 4;
+              r.addr[3] = (gen.other_side_row(1) * 32) * 4;
+            end
+          endcase
+          send(r);
+          send(gen.linear(0, size, base * 4, 1));
+        end
+      end
+    end
+    wait_drained();
+    quiesce();
+  endtask
+
+  task automatic test_stores();
+    smem_request r;
+    smem_request load;
+    smem_request later;
+    int unsigned word;
+    set_traffic(10, 30, 10, 80);
+
+    // two lanes on one byte: the higher lane's byte remains
+    for (int size = 0; size <= 4; size++) begin
+      repeat (3) begin
+        r = gen.linear_random(1, size);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (stimulus_rng.chance(60)) r.addr[lane] = r.addr[stimulus_rng.below(LANES)];
+        end
+        send(r);
+        load = gen.linear(0, 2, (r.addr[0] >> 7) << 7, r.space);
+        send(load);
+      end
+    end
+    wait_drained();
+
+    // sub-word store, then a load of the same words back to back
+    set_traffic(0, 0, 0, 100);
+    for (int size = 0; size < 2; size++) begin
+      repeat (4) begin
+        r = gen.linear_random(1, size);
+        r.mask = stimulus_rng.next();
+        send(r);
+        load = gen.linear(0, 2, (r.addr[0] >> 7) << 7, r.space);
+        send(load);
+      end
+    end
+    wait_drained();
+
+    // sub-word store, then a fill of the same sector back to back, then a load
+    for (int size = 0; size < 2; size++) begin
+      repeat (4) begin
+        if (!gen.side_exists(1)) break;
+        r = gen.blank(1, size);
+        word = gen.random_row(1) * 32 + 8 * stimulus_rng.below(4);
+        r.space = 1;
+        for (int lane = 0; lane < LANES; lane++) r.addr[lane] = word * 4 + stimulus_rng.below(32) * r.bytes() % 32;
+        send(r);
+        send_fill(gen.fill(word / 8), r.id);
+        send(gen.linear(0, 2, (word >> 5) * 128, 1), BEATS_ANY, fills_queued - 1);
+      end
+    end
+    wait_drained();
+
+    // store and fill of one sector on the same edge: the fill goes first
+    repeat (4) begin
+      r = gen.blank(1, stimulus_rng.below(2));
+      word = gen.random_row(1) * 32 + 8 * stimulus_rng.below(4);
+      r.space = 1;
+      for (int lane = 0; lane < LANES; lane++) r.addr[lane] = word * 4 + (lane % 8) * r.bytes();
+      wait_drained();
+      send_fill(gen.fill(word / 8));
+      send(r, BEATS_AHEAD);
+      send(gen.linear(0, 2, (word >> 5) * 128, 1));
+    end
+    wait_drained();
+
+    // 8- and 16-byte stores with gaps in st_valid, beats ahead and after
+    set_traffic(20, 60, 20, 70);
+    for (int size = 3; size <= 4; size++) begin
+      repeat (4) begin
+        r = gen.linear_random(1, size);
+        send_beats_first(r, stimulus_rng.between(2, 12));
+        send(gen.linear_random(1, size), BEATS_AFTER);
+        send(gen.random_request(100, 5, 20), BEATS_ANY);
+        send(gen.linear(0, size, r.addr[0], r.space));
+      end
+    end
+    wait_drained();
+
+    // two requests to one word: the later one's bytes remain
+    set_traffic(0, 10, 10, 90);
+    repeat (6) begin
+      r = gen.linear_random(1, stimulus_rng.below(5));
+      send(r);
+      later = gen.linear(1, r.size, r.addr[0], r.space);
+      later.mask = stimulus_rng.next();
+      send(later);
+      // load after store, store after load
+      send(gen.linear(0, 2, (r.addr[0] >> 7) << 7, r.space));
+      send(gen.linear(1, 2, (r.addr[0] >> 7) << 7, r.space));
+      send(gen.linear(0, 4, (r.addr[0] >> 9) << 9, r.space));
+    end
+    wait_drained();
+
+    if (after_subword_store == 0) fail("bench: no request or fill followed a sub-word store on the next edge");
+
+    // random mix of stores
+    set_traffic(20, 40, 30, 70);
+    random_traffic(80, 80, 3, 20, 10, 10);
+    wait_drained();
+    sweep_memory(0);
+    quiesce();
+  endtask
+
+  task automatic test_fills();
+    smem_request r;
+    smem_fill f;
+    set_traffic(10, 10, 0, 80);
+
+    // fills on both sides, then loads of their sectors
+    repeat (40) begin
+      f = gen.random_fill(25);
+      send_fill(f);
+      if (stimulus_rng.chance(50)) send(gen.linear(0, 4, (f.sector >> 2) * 128, !model.latest().scratchpad(f.sector * 8)));
+    end
+    wait_drained();
+
+    // fill and load of one sector accepted on the same edge
+    set_traffic(0, 0, 0, 100);
+    repeat (8) begin
+      wait_drained();
+      wait_cycles(2);
+      f = gen.random_fill(0);
+      send_fill(f);
+      send(gen.linear(0, stimulus_rng.below(5), (f.sector >> 2) * 128, 1));
+    end
+    wait_drained();
+    if (same_edge_fill_first == 0) fail("bench: no fill and request were accepted on the same edge");
+
+    // fill, then load; load, then fill, back to back
+    repeat (8) begin
+      f = gen.random_fill(0);
+      send_fill(f);
+      send(gen.linear(0, 2, (f.sector >> 2) * 128, 1), BEATS_ANY, fills_queued - 1);
+      r = gen.linear(0, 4, (f.sector >> 2) * 128, 1);
+      send(r);
+      send_fill(gen.fill(f.sector), r.id);
+      send(gen.linear(0, 3, (f.sector >> 2) * 128, 1), BEATS_ANY, fills_queued - 1);
+    end
+    wait_drained();
+
+    // streams of fills with loads in between
+    set_traffic(0, 0, 0, 90);
+    repeat (30) send_fill(gen.random_fill(10));
+    repeat (30) begin
+      f = gen.random_fill(10);
+      send_fill(f);
+      send(gen.linear(0, 2, (f.sector >> 2) * 128, !model.latest().scratchpad(f.sector * 8)));
+    end
+    wait_drained();
+
+    // fills under random back-pressure with stores to the same rows
+    set_traffic(30, 30, 30, 60);
+    random_traffic(120, 40, 2, 10, 40, 20);
+    wait_drained();
+    sweep_memory(0);
+    quiesce();
+  endtask
+
+  task automatic test_swizzle();
+    smem_request r;
+    int unsigned carves [9] = '{0, 16, 32, 1, 31, 8, 24, 40, 63};
+    int unsigned row;
+    set_traffic(10, 10, 20, 80);
+    for (int i = 0; i < 9; i++) begin
+      for (int mode = 0; mode < 4; mode++) begin
+        if (i >= 3 && mode != (i % 4)) continue;
+        wait_drained();
+        write_config(carves[i], mode);
+
+        // lanes on both sides of the boundary
+        repeat (4) begin
+          r = gen.blank(stimulus_rng.chance(40), stimulus_rng.below(5));
+          r.space = stimulus_rng.chance(50);
+          row = (carves[i] > 0 && carves[i] < 32) ? 8 * carves[i] : stimulus_rng.below(256);
+          for (int lane = 0; lane < LANES; lane++) begin
+            gen.window_lane(r, lane, (lane % 2) ? row : (row + 255) % 256);
+          end
+          send(r);
+        end
+        // strides that conflict differently in every mode
+        for (int k = 0; k < 4; k++) begin
+          r = gen.blank(stimulus_rng.chance(30), 2);
+          r.space = gen.pick_space();
+          row = gen.random_row(r.space);
+          for (int lane = 0; lane < LANES; lane++) r.addr[lane] = (row * 32 + lane * (k == 0 ? 32 : k == 1 ? 33 : k == 2 ? 256 : 8)) * 4;
+          send(r);
+        end
+        random_traffic(12, 40, 5, 20, 20, 30);
+      end
+    end
+    wait_drained();
+    sweep_memory(0);
+    quiesce();
+  endtask
+
+  task automatic test_stall();
+    int start;
+    logic [31:0] status;
+
+    // 16 loads wait for writeback; the next requests must not be accepted
+    for (int round = 0; round < 2; round++) begin
+      wait_drained();
+      set_traffic(0, 0, 0, 0);
+      wb_mode = READY_LOW;
+      start = requests_taken;
+      for (int i = 0; i < 16; i++) send(gen.linear_random(0, (round == 0) ? 4 : stimulus_rng.below(5)));
+      send(round == 0 ? gen.linear_random(1, 2) : gen.linear_random(0, 2));
+      send(gen.linear_random(0, 4));
+      for (int i = 0; i < 600 && requests_taken - start < 16; i++) @(posedge core_clk);
+      if (requests_taken - start != 16) fail($sformatf("%0d loads accepted with wb_ready low, expected 16", requests_taken - start));
+      wait_cycles(100);
+      if (requests_taken - start != 16) fail($sformatf("a request was accepted with 16 loads outstanding (%0d accepted)", requests_taken - start));
+      if (wb_valid !== 1'b1) fail("no writeback beat offered with 16 loads outstanding");
+      ahb_read(STATUS, status);
+      if (status[1] !== 1'b0) fail("CORE_IDLE set with 16 loads outstanding");
+      wb_mode = round == 0 ? READY_HIGH : READY_RANDOM;
+      wb_ready_pct = 30;
+      wait_drained();
+    end
+
+    // sustained traffic against slow writeback
+    set_traffic(0, 20, 20, 15);
+    random_traffic(150, 20, 2, 10, 10, 10);
+    wait_drained();
+    set_traffic(0, 0, 0, 50);
+    repeat (2) begin
+      wb_mode = READY_LOW;
+      repeat (30) send(gen.random_request(10, 0, 0));
+      wait_cycles(60);
+      wb_mode = READY_RANDOM;
+      wait_drained();
+    end
+    quiesce();
+  endtask
+
+  task automatic test_random();
+    logic [31:0] status;
+    int req_gap;
+    int st_gap;
+    int fill_gap;
+    int wb_pct;
+    if (!$value$plusargs("wb_ready_pct=%d", wb_pct)) wb_pct = 60;
+    req_gap = stimulus_rng.between(10, 50);
+    st_gap = stimulus_rng.between(10, 60);
+    fill_gap = stimulus_rng.between(10, 60);
+    set_traffic(req_gap, st_gap, fill_gap, wb_pct);
+    $display("random traffic: gaps %0d %0d %0d percent, wb_ready %0d percent", req_gap, st_gap, fill_gap, wb_pct);
+
+    for (int phase = 0; phase < 3; phase++) begin
+      repeat (4) begin
+        random_traffic(40, 40, 4, 15, 15, 15);
+        ahb_read(STATUS, status);
+        if (status[0] !== 1'b0) fail("CFG_BUSY set with no configuration change");
+      end
+      wait_drained();
+      if (phase < 2) write_config(stimulus_rng.between(1, 31), stimulus_rng.below(4));
+    end
+    wait_drained();
+    sweep_memory(0);
+    quiesce();
+  endtask
+
+  task automatic test_config();
+    smem_ahb_op ops [$];
+    smem_ahb_op op;
+    smem_ahb_op reads [$];
+    logic [31:0] value;
+    int start;
+    set_traffic(0, 0, 0, 100);
+    wb_mode = READY_HIGH;
+    model.apply_bound = 100;
+
+    // CARVE, then SWIZZLE, each written under sustained traffic
+    for (int step = 0; step < 2; step++) begin
+      plan_current();
+      if (step == 0) plan(8, 0);
+      else plan(8, 1);
+      start_traffic(40);
+      wait_cycles(60);
+      if (step == 0) ahb_write(CARVE, 8);
+      else ahb_write(SWIZZLE, 1);
+      ahb_read(STATUS, value);
+      if (value[0] !== 1'b1) fail("CFG_BUSY not set in the cycle after a configuration write");
+      wait_applied();
+      wait_cycles(80);
+      stop_traffic();
+      wait_drained();
+      if (!model.settled()) fail("configuration not applied under sustained traffic");
+    end
+
+    // back-to-back writes and reads: the last value written is applied
+    plan_current();
+    plan(24, 1);
+    plan(24, 3);
+    start_traffic(40);
+    wait_cycles(40);
+    ops.delete();
+    op = new(1, CARVE, 24);
+    ops.push_back(op);
+    op = new(1, SWIZZLE, 3);
+    ops.push_back(op);
+    op = new(0, CARVE);
+    ops.push_back(op);
+    op = new(0, SWIZZLE);
+    ops.push_back(op);
+    op = new(0, STATUS);
+    ops.push_back(op);
+    ahb_execute(ops);
+    if (op.rdata[0] !== 1'b1) fail("CFG_BUSY not set after back-to-back writes");
+    wait_applied();
+    wait_cycles(60);
+    stop_traffic();
+    wait_drained();
+    if (model.latest().carve != 24 || model.latest().swizzle != 3 || !model.settled()) fail("back-to-back writes not applied");
+
+    // a write of the same values still sets CFG_BUSY for a while
+    write_config(24, 3);
+
+    $display("longest wait from a configuration write to its first request under traffic: %0d cycles", model.longest_apply);
+
+    // a change behind long conflicting requests waits for them to drain
+    start = requests_taken;
+    for (int i = 0; i < 4; i++) send(gen.conflict(0, 2, 32, gen.pick_space()));
+    while (requests_taken - start < 4) @(posedge core_clk);
+    ahb_write(SWIZZLE, 2);
+    wait_applied();
+    wait_drained();
+
+    // ERROR responses, unmapped addresses and transfers not for this slave,
+    // with light traffic and another slave's wait states in between
+    plan_current();
+    start_traffic(30);
+    ops.delete();
+    op = new(1, CARVE, 5);
+    op.size = 1;
+    ops.push_back(op);
+    op = new(0, CARVE);
+    ops.push_back(op);
+    op = new(1, SWIZZLE + 1, 2);
+    ops.push_back(op);
+    op = new(1, SWIZZLE, 0);
+    op.size = 0;
+    ops.push_back(op);
+    op = new(0, STATUS + 2);
+    ops.push_back(op);
+    op = new(1, CARVE, 9);
+    op.size = 3;
+    ops.push_back(op);
+    op = new(0, SWIZZLE);
+    ops.push_back(op);
+    op = new(1, 12'h014, 32'hffff_ffff);
+    ops.push_back(op);
+    op = new(0, 12'h014);
+    ops.push_back(op);
+    op = new(1, 12'hffc, 1);
+    op.idle_before = 2;
+    ops.push_back(op);
+    op = new(0, 12'h800);
+    ops.push_back(op);
+    op = new(1, CARVE, 3);
+    op.select = 0;
+    op.other_waits = 2;
+    ops.push_back(op);
+    op = new(0, CARVE);
+    ops.push_back(op);
+    op = new(1, SWIZZLE, 2);
+    op.trans = 2'b00;
+    ops.push_back(op);
+    op = new(0, SWIZZLE);
+    op.select = 0;
+    op.other_waits = 1;
+    ops.push_back(op);
+    op = new(0, SWIZZLE);
+    ops.push_back(op);
+    op = new(1, STATUS, 32'h3);
+    ops.push_back(op);
+    op = new(1, LANE_ERRORS, 32'h1234);
+    ops.push_back(op);
+    op = new(1, FILL_DROPS, 32'h4321);
+    ops.push_back(op);
+    op = new(0, CARVE);
+    op.size = 2;
+    op.idle_before = 1;
+    ops.push_back(op);
+    ahb_execute(ops);
+    if (error_responses < 5) fail($sformatf("bench: %0d ERROR responses, expected 5", error_responses));
+    wait_cycles(40);
+    stop_traffic();
+    wait_drained();
+    quiesce();
+
+    // back to the reset values under traffic, then check the whole memory
+    plan_current();
+    plan(16, model.latest().swizzle);
+    plan(16, 0);
+    start_traffic(50);
+    wait_cycles(30);
+    write_config(16, 0);
+    wait_cycles(60);
+    stop_traffic();
+    wait_drained();
+    sweep_memory(0);
+    quiesce();
+  endtask
+
+  task automatic core_reset_round(int length);
+    logic [31:0] value;
+    longint asserted;
+    longint released;
+
+    // assert in mid-cycle, in mid-traffic
+    #(period_ns * 0.3);
+    core_rst_n = 1'b0;
+    asserted = cycle;
+    core_resets++;
+    model.core_reset(cycle);
+    traffic_abort = 1;
+    flush_core = 1;
+    @(posedge core_clk);
+    traffic_abort = 0;
+
+    // requests, a fill and store data wait at the ports through the reset
+    set_traffic(0, 0, 0, 100);
+    send(gen.linear_random(0, 2));
+    send_fill(gen.random_fill(0));
+    send(gen.linear_random(1, 2), BEATS_AHEAD);
+    send(gen.linear_random(0, 4));
+
+    // registers survive; CFG_BUSY is set while the core is in reset
+    repeat (4) @(posedge HCLK);
+    ahb_read(STATUS, value);
+    if (value[0] !== 1'b1) fail("CFG_BUSY clear during core reset");
+    ahb_read(CARVE, value);
+    ahb_read(SWIZZLE, value);
+    while (cycle < asserted + length) @(posedge core_clk);
+
+    #(period_ns * 0.6);
+    core_rst_n = 1'b1;
+    released = cycle;
+    model.restart_core(cycle);
+
+    // store data is taken at once, requests once the configuration is back
+    for (int i = 0; i < 4 && st_ready !== 1'b1; i++) @(posedge core_clk);
+    if (st_ready !== 1'b1) fail("st_ready not high in the first cycles after core reset");
+    wait_ready(300);
+    $display("core reset %0d: requests taken again %0d cycles after release", core_resets, cycle - released);
+    wait_drained();
+  endtask
+
+  task automatic test_core_reset();
+    int unsigned unknown;
+    logic [31:0] value;
+
+    write_config(12, 1);
+    for (int round = 0; round < 2; round++) begin
+      set_traffic(10, 20, 20, 60);
+      fork
+        random_traffic(200, 40, 5, 15, 15, 20);
+      join_none
+      wait_cycles(stimulus_rng.between(120, 260));
+      core_reset_round(stimulus_rng.between(30, 40));
+
+      // counters start again from zero, the banks and registers survive
+      quiesce();
+      ahb_read(CARVE, value);
+      ahb_read(SWIZZLE, value);
+      unknown = model.unknown_words();
+      $display("core reset %0d: %0d words may have been cut", core_resets, unknown);
+      sweep_memory(0);
+      quiesce();
+      sweep_memory(1);
+      random_traffic(40, 40, 5, 10, 10, 10);
+      wait_drained();
+    end
+
+    // a core reset that ends inside a fabric reset waits for the fabric
+    wait_drained();
+    #(period_ns * 0.4);
+    HRESETn = 1'b0;
+    ahb_carve = CARVE_RESET;
+    ahb_swizzle = SWIZZLE_RESET;
+    core_rst_n = 1'b0;
+    model.core_reset(cycle);
+    flush_core = 1;
+    wait_cycles(6);
+    core_rst_n = 1'b1;
+    wait_cycles(40);
+    if (req_ready !== 1'b0 || fill_ready !== 1'b0) fail("core took requests before the fabric side left reset");
+    #(period_ns * 0.2);
+    HRESETn = 1'b1;
+    model.fabric_reset(cycle);
+    model.restart_core(cycle);
+    wait_ready(300);
+    ahb_read(CARVE, value);
+    wait_applied();
+    sweep_memory(0);
+    quiesce();
+  endtask
+
+  task automatic test_fabric_reset();
+    smem_ahb_op ops [$];
+    smem_ahb_op op;
+    smem_ahb_op first;
+    logic [31:0] value;
+    int tentative;
+    string text;
+
+    // first round: a plain fabric reset, then a write in its first cycle
+    write_config(8, 2);
+    set_traffic(0, 10, 10, 80);
+    plan_current();
+    plan(16, 0);
+    plan(20, 0);
+    start_traffic(40);
+    wait_cycles(80);
+
+    @(posedge HCLK);
+    #0.6;
+    HRESETn = 1'b0;
+    fabric_resets++;
+    ahb_carve = CARVE_RESET;
+    ahb_swizzle = SWIZZLE_RESET;
+    ops.delete();
+    op = new(1, CARVE, 5);
+    ops.push_back(op);
+    op = new(0, STATUS);
+    ops.push_back(op);
+    op = new(1, SWIZZLE, 1);
+    ops.push_back(op);
+    ahb_execute(ops);
+    foreach (ops[i]) begin
+      if (!ops[i].ignored) fail("bench: transfer during fabric reset not marked");
+    end
+    repeat (2) @(posedge HCLK);
+
+    // the address phase goes out on the edge before the release
+    ops.delete();
+    first = new(1, CARVE, 20);
+    first.uncertain = 1;
+    ops.push_back(first);
+    fork
+      begin
+        @(posedge HCLK);
+        #0.4;
+        HRESETn = 1'b1;
+        model.fabric_reset(cycle);
+      end
+    join_none
+    ahb_execute(ops);
+    model.register_write(new_config(20, 0), cycle);
+    tentative = model.latest_index();
+    ahb_read(CARVE, value);
+    if (value == 20) begin
+      ahb_carve = 20;
+      $display("write in the first cycle after fabric reset: taken");
+    end else if (value == CARVE_RESET) begin
+      text = model.invalidate(tentative);
+      if (text != "") fail(text);
+      $display("write in the first cycle after fabric reset: ignored");
+    end else begin
+      fail($sformatf("CARVE reads %0d after fabric reset and a write of 20", value));
+    end
+    ahb_read(SWIZZLE, value);
+    wait_applied();
+    wait_cycles(60);
+    stop_traffic();
+    wait_drained();
+    quiesce();
+
+    // second round: fabric reset in the middle of a configuration transfer
+    plan_current();
+    plan(12, 0);
+    plan(16, 0);
+    start_traffic(40);
+    wait_cycles(50);
+    ahb_write(CARVE, 12);
+    repeat (stimulus_rng.between(0, 3)) @(posedge HCLK);
+    #0.3;
+    HRESETn = 1'b0;
+    fabric_resets++;
+    ahb_carve = CARVE_RESET;
+    ahb_swizzle = SWIZZLE_RESET;
+    repeat (4) @(posedge HCLK);
+    #0.5;
+    HRESETn = 1'b1;
+    model.fabric_reset(cycle);
+    repeat (3) @(posedge HCLK);
+    ahb_read(CARVE, value);
+    ahb_read(SWIZZLE, value);
+    wait_applied();
+    wait_cycles(60);
+    stop_traffic();
+    wait_drained();
+    sweep_memory(0);
+    quiesce();
+  endtask
+
+  function automatic smem_config new_config(int unsigned carve, int unsigned swizzle);
+    smem_config c;
+    c = new(carve, swizzle);
+    return c;
+  endfunction
+
+  // Main sequence
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = $urandom;
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
+    if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles)) watchdog_cycles = 60000;
+    verbose = $test$plusargs("verbose");
+    ahb_trace = $test$plusargs("ahb_trace");
+    $display("test %s seed %0d", test_name, seed);
+
+    errors = 0;
+    first_error = "";
+    cycle = 0;
+    hclk_cycle = 0;
+    requests_queued = 0;
+    requests_taken = 0;
+    fills_queued = 0;
+    fills_taken = 0;
+    loads_taken = 0;
+    req_presenting = 0;
+    st_presenting = 0;
+    fill_presenting = 0;
+    flush_core = 0;
+    req_gap_pct = 0;
+    st_gap_pct = 0;
+    fill_gap_pct = 0;
+    wb_ready_pct = 100;
+    core_live = 0;
+    powering_on = 0;
+    core_reset_edges = 0;
+    last_progress = 0;
+    wb_waiting = 0;
+    wb_held = '0;
+    peak_bytes = 0;
+    writeback_beats = 0;
+    latency_count = 0;
+    same_edge_fill_first = 0;
+    after_subword_store = 0;
+    subword_store_cycle = -10;
+    beats_before_request = 0;
+    beats_after_request = 0;
+    stalled_request_cycles = 0;
+    error_responses = 0;
+    other_slave_waits = 0;
+    core_resets = 0;
+    fabric_resets = 0;
+    fabric_live = 0;
+    fabric_reset_edges = 0;
+    ahb_error_pending = 0;
+    last_settle = 0;
+    traffic_on = 0;
+    traffic_abort = 0;
+    traffic_store_pct = 0;
+
+    model = new();
+    stimulus_rng = new(seed);
+    noise_rng = new(seed * 7 + 3);
+    gen = new(stimulus_rng, model);
+    ahb_carve = CARVE_RESET;
+    ahb_swizzle = SWIZZLE_RESET;
+    worst_latency = 0;
+    peak_start = -1;
+    peak_end = -1;
+    wb_mode = READY_HIGH;
+
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    req_valid = 1'b0;
+    req_op = 1'b0;
+    req_size = '0;
+    req_signed = 1'b0;
+    req_space = 1'b0;
+    req_mask = '0;
+    req_addr = '0;
+    req_tag = '0;
+    st_valid = 1'b0;
+    st_data = '0;
+    fill_valid = 1'b0;
+    fill_addr = '0;
+    fill_data = '0;
+    wb_ready = 1'b0;
+    HSEL = 1'b0;
+    HADDR = '0;
+    HTRANS = 2'b00;
+    HWRITE = 1'b0;
+    HSIZE = 3'd2;
+    HWDATA = '0;
+    ahb_data_ours = 1'b0;
+    ahb_other_ready = 1'b1;
+
+    power_on();
+    set_traffic(0, 0, 0, 100);
+    wb_mode = READY_HIGH;
+    sweep_memory(1);
+
+    case (test_name)
+      "workload": test_workload();
+      "access": test_access();
+      "conflicts": test_conflicts();
+      "stores": test_stores();
+      "fills": test_fills();
+      "swizzle": test_swizzle();
+      "stall": test_stall();
+      "config": test_config();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_drained();
+    $display("requests %0d (loads %0d, stores %0d), fills %0d, passes %0d, most passes %0d, cycles %0d",
+             model.requests_done, model.loads_done, model.stores_done, model.fills_done, model.passes_done,
+             model.max_passes, cycle);
+    $display("fill and request on one edge %0d, work right after a sub-word store %0d, beats before their request %0d, after %0d, stalled request cycles %0d",
+             same_edge_fill_first, after_subword_store, beats_before_request, beats_after_request, stalled_request_cycles);
+    $display("AHB ERROR responses %0d, core resets %0d, fabric resets %0d, requests that told configurations apart %0d, inert %0d",
+             error_responses, core_resets, fabric_resets, gen.distinguishing_count, gen.inert_count);
+    $display("status beats checked %0d, writeback beats checked %0d", model.requests_done, writeback_beats);
+    end_run();
+  end
+
+endmodule
