@@ -188,11 +188,11 @@ transfer.
 Resets
 ------
 
-Each domain can be reset alone. Ready and valid outputs, and ``HREADYOUT`` and
-``HRESP``, go to their idle values at the first clock edge of the domain that
-sees the reset, and a handshake on that edge is discarded with the rest of the
-domain's state. The domain leaves reset at the second clock edge after the
-reset input is released. While a domain is in reset, no port of that
+Each domain can be reset alone. Ready and valid outputs fall, ``HREADYOUT``
+rises and ``HRESP`` shows OKAY as soon as the reset input is asserted, before
+any clock edge, so no transfer is taken at the first edge of a reset. The
+domain's registers clear at the following clock edges, and the domain leaves
+reset at the second clock edge after the reset input is released. While a domain is in reset, no port of that
 domain accepts a transfer: ``req_ready``, ``st_ready`` and ``fill_ready`` are
 low and ``wb_valid`` and ``stat_valid`` are low during a core reset, and
 during a fabric reset ``HREADYOUT`` is high and ``HRESP`` is OKAY, and

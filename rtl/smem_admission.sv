@@ -23,6 +23,13 @@ module smem_admission (
 
   logic [4:0] slots_held;
   logic [4:0] slots_held_next;
+  logic       request_open;
+  logic       fill_open;
+
+  // The ports close as soon as the reset is asserted, ahead of the first
+  // edge that clears the registers, so no transfer is taken in reset.
+  assign req_ready = request_open & rst_n;
+  assign fill_ready = fill_open & rst_n;
 
   assign request_push = req_valid && req_ready;
   assign fill_push = fill_valid && fill_ready;
@@ -34,13 +41,13 @@ module smem_admission (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_ready <= 1'b0;
-      fill_ready <= 1'b0;
+      request_open <= 1'b0;
+      fill_open <= 1'b0;
       slots_held <= 5'd0;
       core_idle <= 1'b1;
     end else begin
-      req_ready <= !config_hold && request_room && !slots_held_next[4];
-      fill_ready <= !config_hold && fill_room;
+      request_open <= !config_hold && request_room && !slots_held_next[4];
+      fill_open <= !config_hold && fill_room;
       slots_held <= slots_held_next;
       core_idle <= drained && (slots_held == 5'd0);
     end

@@ -99,8 +99,10 @@ module smem_ahb_slave #(
     end
   end
 
-  assign HREADYOUT = ready_out;
-  assign HRESP = error_out;
+  // In reset the slave shows a completed OKAY at once, ahead of the first
+  // edge that clears its registers.
+  assign HREADYOUT = ready_out | !rst_n;
+  assign HRESP = error_out & rst_n;
   assign HRDATA = {16'd0, read_register};
 
 endmodule

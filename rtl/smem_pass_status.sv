@@ -19,14 +19,18 @@ module smem_pass_status
 
   logic status_event;
   logic status_clk;
+  logic status_out;
+
+  // valid falls as soon as the reset is asserted
+  assign stat_valid = status_out & rst_n;
 
   assign status_event = meta[META_LAST] && (meta[META_LOAD] || meta[META_STORE]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stat_valid <= 1'b0;
+      status_out <= 1'b0;
     end else begin
-      stat_valid <= status_event;
+      status_out <= status_event;
     end
   end
 

@@ -21,6 +21,7 @@ module smem_store_queue
   localparam int DEPTH = 3;
 
   logic                push;
+  logic                ready_out;
   logic                pop;
   logic                held;
   logic [1:0]          count;
@@ -33,6 +34,9 @@ module smem_store_queue
   logic                beat_clk;
 
   // queue control
+  // The port closes as soon as the reset is asserted, ahead of the first
+  // edge that clears the registers.
+  assign st_ready = ready_out & rst_n;
   assign push = st_valid & st_ready;
   assign pop = (count != 2'd0) & (!held | group_done);
 
@@ -51,7 +55,7 @@ module smem_store_queue
       write_select <= 3'b001;
       read_select <= 3'b001;
       held <= 1'b0;
-      st_ready <= 1'b0;
+      ready_out <= 1'b0;
       st_pushed <= 1'b0;
     end else begin
       count <= count_next;
@@ -62,7 +66,7 @@ module smem_store_queue
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       held <= pop | (held & !group_done);
-      st_ready <= (count_next != 2'(DEPTH));
+      ready_out <= (count_next != 2'(DEPTH));
       st_pushed <= push;
     end
   end

@@ -149,6 +149,10 @@ module smem_writeback
   logic output_enable;
   logic output_clk;
 
+  logic valid_out;
+
+  // valid falls as soon as the reset is asserted
+  assign wb_valid = valid_out & rst_n;
   assign output_enable = !rst_n | (wb_valid ? wb_ready : available);
 
   smem_clock_gate u_output_gate (
@@ -162,7 +166,7 @@ module smem_writeback
   // second cycle of a reset on, so the port shows no stale or unknown value
   // while wb_valid is low.
   always_ff @(posedge output_clk) begin
-    wb_valid <= rst_n & available;
+    valid_out <= rst_n & available;
     if (skid_full) begin
       wb_tag <= skid_tag;
       wb_beat <= skid_beat;
