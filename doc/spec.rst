@@ -255,6 +255,39 @@ one pass and hands over to the next lane group at once. A lane group with
 conflicts hands over one cycle after its last pass. A pass of a 1- or 2-byte
 store is followed by one empty cycle.
 
+Store beats and the pass register
+---------------------------------
+
+The collector's store output register drives the store bus while a store
+pass is in the pass register. It loads the beat at the head of the store
+queue at every edge at which it is empty or released, and it is released at
+the edge after the cycle in which the pass register holds the last pass of a
+store lane group. The top counts ``st_pushed`` pulses, subtracts one when it
+grants the first pass of a store lane group, and grants that pass only while
+the count is above zero. Because ``st_pushed`` and the count are registers,
+the grant comes at least one cycle after the beat has reached the output
+register. The bank groups latch the merge data of a read-modify-write when
+they read the word, so the beat may leave the output register before the
+merged word is written.
+
+``req_ready`` is a register that counts a load accepted at the current edge
+and a ``slot_free`` pulse seen at it. ``fill_ready`` depends only on the fill
+queue and the configuration. A fill passes through the lane-group register as
+a lane group of one pass, and waits for the empty cycle after a 1- or 2-byte
+store pass like any other pass. ``stat_passes`` counts every pass, including
+the empty pass of a lane group with no active slot, but neither the hand-over
+cycle of a lane group with conflicts nor the empty cycle after a sub-word
+store pass. The blocker matrix of a lane group is empty exactly when the pass
+rule gives it one pass, so a lane group with one pass never takes a hand-over
+cycle.
+
+These rules were settled with the protocol models (``model/README.rst``). The
+message model found one counterexample: with the beat's move into an empty
+output register as a step of its own, a store pass could reach the banks
+while the register was still empty. Loading the register at the same edge as
+the release, as above, removes it, and the testbench's stores run covers the
+case.
+
 Fragment buffer
 ---------------
 
