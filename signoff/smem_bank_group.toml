@@ -24,6 +24,11 @@ sdc = ["constraints/smem_bank_group.sdc"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+# SRAMs of the rest of the block, which the top-level testbench simulates
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }

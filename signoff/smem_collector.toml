@@ -25,6 +25,11 @@ sdc = ["constraints/smem_collector.sdc"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
+# SRAMs of the rest of the block, which the top-level testbench simulates
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
