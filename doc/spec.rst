@@ -179,7 +179,8 @@ request accepted before ``req_ready`` falls uses the old configuration in all
 its lane groups, and every request accepted afterwards uses the new one.
 Under sustained traffic a new configuration is therefore applied within
 about 40 core cycles of the AHB write, plus the drain of any work that was
-waiting.
+waiting. On an idle core the ready signals are low for at most
+four cycles for each configuration applied.
 
 STATUS.CFG_BUSY reads 1 from any write to CARVE or SWIZZLE, equal values
 included, until the core has applied the register values. Each write starts a

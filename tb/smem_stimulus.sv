@@ -54,10 +54,22 @@ package smem_stimulus;
     int after_request;
   endclass
 
+  // A beat with a delay is taken no earlier than that many edges after its
+  // request.
   class smem_store_beat;
     bit [1023:0] data;
     int request_id;
     bit after_request;
+    int delay = 0;
+  endclass
+
+  class smem_writeback_record;
+    longint cycle;
+    bit [15:0] tag;
+    bit [1:0] beat;
+    bit last;
+    bit [31:0] mask;
+    bit [1023:0] data;
   endclass
 
   class smem_ahb_op;

@@ -15,11 +15,17 @@ module smem_tb;
   localparam int READY_RANDOM = 0;
   localparam int READY_HIGH = 1;
   localparam int READY_LOW = 2;
+  localparam int READY_PATTERN = 3;
 
   localparam int BEATS_ANY = 0;
   localparam int BEATS_AHEAD = 1;
   localparam int BEATS_AFTER = 2;
   localparam int BEATS_QUEUED = 3;
+
+  // With nothing in flight there is nothing to drain, so the ports close for
+  // the apply step alone.
+  localparam int IDLE_APPLY_CYCLES = 4;
+  localparam int APPLY_CYCLES = 40;
 
   // Ports
 
@@ -171,6 +177,29 @@ module smem_tb;
   // Writeback protocol
   bit wb_waiting;
   logic [1023+32+16+2+1:0] wb_held;
+  int loads_held;
+  bit wb_logging;
+
+  // Six cycles of wb_ready from the first cycle of wb_valid, then high
+  bit [5:0] pattern_bits;
+  int pattern_step;
+  bit pattern_started;
+
+  // Transfer records for the directed cases, by request and fill id
+  longint accepted_at [int];
+  longint status_at [int];
+  int unsigned passes_seen [int];
+  bit [31:0] error_seen [int];
+  longint fill_taken_at [int];
+  longint beat_taken_at [$];
+  smem_writeback_record wb_log [$];
+
+  // Ready of the request and fill ports around a configuration change
+  bit window_watch;
+  int window_length;
+  int window_longest;
+  int window_falls;
+  longint window_last_rise;
 
   // Figures
   longint peak_start;
@@ -301,6 +330,7 @@ module smem_tb;
     smem_request r;
     smem_fill f;
     smem_request_entry entry;
+    smem_writeback_record record;
     bit fill_taken;
 
     cycle = cycle + 1;
@@ -310,13 +340,32 @@ module smem_tb;
       core_reset_edges++;
       if (core_live && (!powering_on || core_reset_edges > 2)) check_core_in_reset();
       wb_waiting = 0;
+      loads_held = 0;
     end else if (core_live) begin
       core_reset_edges = 0;
       check_core_known();
 
+      // a slot is given back only when its load's last beat has been taken
+      if (loads_held >= 16 && req_ready === 1'b1) begin
+        fail($sformatf("req_ready high with %0d loads holding fragment slots", loads_held));
+      end
+
+      // ready around a configuration change
+      if (window_watch) begin
+        if (req_ready !== 1'b1 || fill_ready !== 1'b1) begin
+          if (window_length == 0) window_falls++;
+          window_length++;
+          if (window_length > window_longest) window_longest = window_length;
+        end else begin
+          if (window_length > 0) window_last_rise = cycle;
+          window_length = 0;
+        end
+      end
+
       // store beats
       if (st_valid === 1'b1 && st_ready === 1'b1) begin
         model.accept_beat(st_data);
+        beat_taken_at.push_back(cycle);
         if (requests_taken > st_queue[0].request_id) beats_after_request++;
         else beats_before_request++;
         void'(st_queue.pop_front());
@@ -327,6 +376,14 @@ module smem_tb;
       // pass status
       if (stat_valid === 1'b1) begin
         if (verbose) $display("cycle %0d status tag 0x%04h store %0d passes %0d error 0x%08h", cycle, stat_tag, stat_store, stat_passes, stat_error);
+        foreach (model.pending[i]) begin
+          if (!model.pending[i].is_fill) begin
+            status_at[model.pending[i].request.id] = cycle;
+            passes_seen[model.pending[i].request.id] = stat_passes;
+            error_seen[model.pending[i].request.id] = stat_error;
+            break;
+          end
+        end
         text = model.take_status(cycle, stat_tag, stat_store, stat_passes, stat_error);
         if (text != "") fail(text);
         last_progress = cycle;
@@ -345,6 +402,17 @@ module smem_tb;
         text = model.take_writeback(cycle, wb_tag, wb_beat, wb_last, wb_mask, wb_data, latency);
         if (text != "") fail(text);
         writeback_beats++;
+        if (wb_last === 1'b1 && loads_held > 0) loads_held--;
+        if (wb_logging) begin
+          record = new();
+          record.cycle = cycle;
+          record.tag = wb_tag;
+          record.beat = wb_beat;
+          record.last = wb_last;
+          record.mask = wb_mask;
+          record.data = wb_data;
+          wb_log.push_back(record);
+        end
         if (latency >= 0) begin
           latency_count++;
           if (latency > worst_latency) worst_latency = latency;
@@ -363,6 +431,7 @@ module smem_tb;
         f.data = fill_data;
         text = model.accept_fill(f, cycle);
         if (text != "") fail(text);
+        fill_taken_at[fill_queue[0].id] = cycle;
         void'(fill_queue.pop_front());
         fill_presenting = 0;
         fills_taken++;
@@ -378,6 +447,8 @@ module smem_tb;
         r.measure_latency = entry.request.measure_latency;
         r.id = entry.id;
         model.accept_request(r, cycle);
+        accepted_at[entry.id] = cycle;
+        if (!r.store) loads_held++;
         if (verbose) $display("cycle %0d accepted %s", cycle, r.image());
         req_presenting = 0;
         requests_taken++;
@@ -413,7 +484,9 @@ module smem_tb;
     req_valid <= req_presenting;
 
     if (!st_presenting && st_queue.size() > 0 && !noise_rng.chance(st_gap_pct) &&
-        (!st_queue[0].after_request || requests_taken > st_queue[0].request_id)) begin
+        (!st_queue[0].after_request || requests_taken > st_queue[0].request_id) &&
+        (st_queue[0].delay == 0 || (accepted_at.exists(st_queue[0].request_id) &&
+                                    cycle + 1 >= accepted_at[st_queue[0].request_id] + st_queue[0].delay))) begin
       st_data <= st_queue[0].data;
       st_presenting = 1;
     end
@@ -430,6 +503,7 @@ module smem_tb;
     case (wb_mode)
       READY_HIGH: wb_ready <= 1'b1;
       READY_LOW: wb_ready <= 1'b0;
+      READY_PATTERN: ;
       default: wb_ready <= noise_rng.chance(wb_ready_pct);
     endcase
 
@@ -444,6 +518,21 @@ module smem_tb;
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
       end_run();
+    end
+  end
+
+  // The pattern starts in the first cycle with wb_valid high, so wb_ready is
+  // set a quarter period after the edge, once the new wb_valid can be seen.
+  always @(posedge core_clk) begin : writeback_pattern
+    if (wb_mode == READY_PATTERN) begin
+      #(period_ns * 0.25);
+      if (!pattern_started && wb_valid === 1'b1) pattern_started = 1;
+      if (pattern_started && pattern_step < 6) begin
+        wb_ready = pattern_bits[pattern_step];
+        pattern_step++;
+      end else begin
+        wb_ready = 1'b1;
+      end
     end
   end
 
@@ -720,7 +809,7 @@ module smem_tb;
 
   // Traffic helpers
 
-  function automatic void send(smem_request r, int beat_order = BEATS_ANY, int after_fill = -1);
+  function automatic void send(smem_request r, int beat_order = BEATS_ANY, int after_fill = -1, int beat_delay = 0);
     smem_request_entry entry;
     smem_store_beat beat;
     entry = new();
@@ -740,20 +829,26 @@ module smem_tb;
         BEATS_AFTER: beat.after_request = 1;
         default: beat.after_request = stimulus_rng.chance(50);
       endcase
+      if (beat.after_request) beat.delay = beat_delay;
+      st_queue.push_back(beat);
+    end
+  endfunction
+
+  // Beats of a request that is sent later with BEATS_QUEUED, offered at once
+  function automatic void queue_beats(smem_request r, int request_id);
+    smem_store_beat beat;
+    for (int unsigned j = 0; j < r.words_per_lane(); j++) begin
+      beat = new();
+      beat.data = r.store_beat(j);
+      beat.request_id = request_id;
+      beat.after_request = 0;
       st_queue.push_back(beat);
     end
   endfunction
 
   // Beats first, the request some cycles later.
   task automatic send_beats_first(smem_request r, int delay);
-    smem_store_beat beat;
-    for (int unsigned j = 0; j < r.words_per_lane(); j++) begin
-      beat = new();
-      beat.data = r.store_beat(j);
-      beat.request_id = requests_queued;
-      beat.after_request = 0;
-      st_queue.push_back(beat);
-    end
+    queue_beats(r, requests_queued);
     repeat (delay) @(posedge core_clk);
     send(r, BEATS_QUEUED);
   endtask
@@ -898,6 +993,516 @@ module smem_tb;
     if (!(req_ready === 1'b1 && fill_ready === 1'b1)) fail($sformatf("req_ready and fill_ready not high %0d cycles after reset", limit));
   endtask
 
+  // Directed cases
+
+  // Directed cases start from an idle core with no random gaps.
+  task automatic directed_start();
+    wait_drained();
+    set_traffic(0, 0, 0, 100);
+    wb_mode = READY_HIGH;
+    wait_cycles(4);
+    wb_log.delete();
+    wb_logging = 1;
+  endtask
+
+  task automatic directed_end();
+    wait_drained();
+    wait_cycles(4);
+    wb_logging = 0;
+  endtask
+
+  task automatic wait_beats(int count, int limit);
+    for (int i = 0; i < limit && beat_taken_at.size() < count; i++) @(posedge core_clk);
+  endtask
+
+  function automatic longint taken_at(smem_request r);
+    return accepted_at.exists(r.id) ? accepted_at[r.id] : -1;
+  endfunction
+
+  function automatic longint status_cycle(smem_request r);
+    return status_at.exists(r.id) ? status_at[r.id] : -1;
+  endfunction
+
+  function automatic void expect_back_to_back(string what, smem_request first, smem_request second);
+    if (taken_at(first) < 0 || taken_at(second) != taken_at(first) + 1) begin
+      fail($sformatf("%s: requests accepted at cycles %0d and %0d, offered back to back", what, taken_at(first), taken_at(second)));
+    end
+  endfunction
+
+  function automatic void expect_status(string what, smem_request r, int unsigned passes, bit [31:0] error = 0);
+    if (!status_at.exists(r.id)) begin
+      fail($sformatf("%s: no status for %s", what, r.image()));
+    end else if (passes_seen[r.id] != passes || error_seen[r.id] != error) begin
+      fail($sformatf("%s: %s expected passes %0d error 0x%08h, seen passes %0d error 0x%08h", what, r.image(), passes, error,
+                     passes_seen[r.id], error_seen[r.id]));
+    end
+  endfunction
+
+  function automatic smem_writeback_record writeback_of(smem_request load, int beat);
+    foreach (wb_log[i]) begin
+      if (wb_log[i].tag == load.tag && wb_log[i].beat == beat) return wb_log[i];
+    end
+    return null;
+  endfunction
+
+  function automatic void expect_word(string what, smem_request load, int lane, int beat, bit [31:0] value);
+    smem_writeback_record record;
+    record = writeback_of(load, beat);
+    if (record == null) begin
+      fail($sformatf("%s: no writeback beat %0d for %s", what, beat, load.image()));
+    end else if (record.data[32*lane +: 32] !== value) begin
+      fail($sformatf("%s: lane %0d word %0d expected 0x%08h, seen 0x%08h", what, lane, beat, value, record.data[32*lane +: 32]));
+    end
+  endfunction
+
+  // Every lane and word of a load of the same addresses as a store
+  function automatic void expect_stored(string what, smem_request load, smem_request store);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!store.mask[lane]) continue;
+      for (int unsigned k = 0; k < store.words_per_lane(); k++) begin
+        expect_word(what, load, lane, k, store.value[lane][32*k +: 32]);
+      end
+    end
+  endfunction
+
+  function automatic smem_request lone(bit store, int unsigned size, bit space, bit [31:0] mask);
+    smem_request r;
+    r = gen.blank(store, size);
+    r.space = space;
+    r.mask = mask;
+    return r;
+  endfunction
+
+  // A store whose beat comes five edges after it: the status must wait for
+  // the beat.
+  task automatic late_beat();
+    smem_request store;
+    smem_request load;
+    int first_beat;
+    directed_start();
+    first_beat = beat_taken_at.size();
+    store = gen.linear(1, 2, 10 * 128, 0);
+    send(store, BEATS_AFTER, -1, 5);
+    load = gen.linear(0, 2, 10 * 128, 0);
+    send(load);
+    directed_end();
+    if (beat_taken_at.size() <= first_beat || beat_taken_at[first_beat] != taken_at(store) + 5) begin
+      fail("late beat: the beat was not taken five edges after its store");
+    end else if (status_cycle(store) <= beat_taken_at[first_beat]) begin
+      fail($sformatf("late beat: status at cycle %0d, beat taken at cycle %0d", status_cycle(store), beat_taken_at[first_beat]));
+    end
+    expect_status("late beat", store, 1);
+    expect_stored("late beat", load, store);
+  endtask
+
+  // Beats ahead of a 16-byte store until st_ready falls: four may wait,
+  // and the next store's beat must not be taken.
+  task automatic four_beats_waiting();
+    smem_request wide;
+    smem_request next;
+    smem_request load;
+    int first_beat;
+    directed_start();
+    first_beat = beat_taken_at.size();
+    wide = gen.linear(1, 4, 20 * 128, 0);
+    next = gen.linear(1, 2, 30 * 128, 0);
+    queue_beats(wide, requests_queued);
+    queue_beats(next, requests_queued + 1);
+    wait_beats(first_beat + 4, 16);
+    wait_cycles(20);
+    if (beat_taken_at.size() - first_beat != 4) begin
+      fail($sformatf("four beats: %0d beats taken ahead of their requests, four can wait", beat_taken_at.size() - first_beat));
+    end else if (st_ready !== 1'b0) begin
+      fail("four beats: st_ready high with four beats waiting");
+    end else begin
+      $display("four beats ahead of a 16-byte store taken at cycles %0d to %0d", beat_taken_at[first_beat], beat_taken_at[first_beat + 3]);
+    end
+    send(wide, BEATS_QUEUED);
+    send(next, BEATS_QUEUED);
+    load = gen.linear(0, 4, 20 * 128, 0);
+    send(load);
+    directed_end();
+    expect_status("four beats", wide, 4);
+    expect_stored("four beats", load, wide);
+  endtask
+
+  // Two beats wait, then two single-pass stores on consecutive edges: the
+  // second beat must be in place for the very next pass.
+  task automatic consecutive_stores();
+    smem_request first;
+    smem_request second;
+    smem_request load;
+    smem_request later;
+    int first_beat;
+    directed_start();
+    first_beat = beat_taken_at.size();
+    first = gen.linear(1, 2, 40 * 128, 0);
+    second = gen.linear(1, 2, 41 * 128, 0);
+    queue_beats(first, requests_queued);
+    queue_beats(second, requests_queued + 1);
+    wait_beats(first_beat + 2, 16);
+    wait_cycles(4);
+    send(first, BEATS_QUEUED);
+    send(second, BEATS_QUEUED);
+    load = gen.linear(0, 2, 40 * 128, 0);
+    send(load);
+    later = gen.linear(0, 2, 41 * 128, 0);
+    send(later);
+    directed_end();
+    expect_back_to_back("consecutive stores", first, second);
+    if (status_cycle(second) != status_cycle(first) + 1) begin
+      fail($sformatf("consecutive stores: status at cycles %0d and %0d", status_cycle(first), status_cycle(second)));
+    end
+    expect_status("consecutive stores", first, 1);
+    expect_status("consecutive stores", second, 1);
+    expect_stored("consecutive stores", load, first);
+    expect_stored("consecutive stores", later, second);
+  endtask
+
+  // A two-pass store on bank 0, then a store whose beat already waits: the
+  // output register must hold the first beat through both passes.
+  task automatic release_after_last_pass();
+    smem_request first;
+    smem_request second;
+    smem_request load;
+    smem_request later;
+    int first_beat;
+    directed_start();
+    first_beat = beat_taken_at.size();
+    first = lone(1, 2, 0, 32'h3);
+    first.addr[0] = 0;
+    first.addr[1] = 128;
+    second = gen.linear(1, 2, 256, 0);
+    queue_beats(first, requests_queued);
+    queue_beats(second, requests_queued + 1);
+    wait_beats(first_beat + 2, 16);
+    wait_cycles(4);
+    send(first, BEATS_QUEUED);
+    send(second, BEATS_QUEUED);
+    load = lone(0, 2, 0, 32'h3);
+    load.addr[0] = 0;
+    load.addr[1] = 128;
+    send(load);
+    later = gen.linear(0, 2, 256, 0);
+    send(later);
+    directed_end();
+    expect_back_to_back("release after the last pass", first, second);
+    expect_status("release after the last pass", first, 2);
+    expect_status("release after the last pass", second, 1);
+    expect_stored("release after the last pass", load, first);
+    expect_stored("release after the last pass", later, second);
+  endtask
+
+  // A masked lane on another row of an active lane's bank must not cost a
+  // hand-over cycle.
+  task automatic masked_lane_conflict();
+    smem_request load;
+    smem_request next;
+    smem_writeback_record record;
+    directed_start();
+    load = lone(0, 2, 0, 32'h2);
+    load.addr[0] = 128;
+    load.addr[1] = 0;
+    send(load);
+    next = gen.linear(0, 2, 512, 0);
+    send(next);
+    directed_end();
+    expect_back_to_back("masked lane on a conflicting row", load, next);
+    expect_status("masked lane on a conflicting row", load, 1);
+    if (status_cycle(next) != status_cycle(load) + 1) begin
+      fail($sformatf("masked lane on a conflicting row: status at cycles %0d and %0d", status_cycle(load), status_cycle(next)));
+    end
+    record = writeback_of(load, 0);
+    if (record != null && record.mask !== 32'h2) fail($sformatf("masked lane on a conflicting row: wb_mask 0x%08h", record.mask));
+    expect_word("masked lane on a conflicting row", load, 0, 0, 0);
+  endtask
+
+  // A 1-byte store, a load, a fill and a load on consecutive edges: the
+  // read-modify-write cycle must stay empty.
+  task automatic subword_store_then_fill();
+    smem_request preload;
+    smem_request store;
+    smem_request first;
+    smem_request second;
+    smem_fill f;
+    int fill_id;
+    int first_beat;
+    directed_start();
+    preload = lone(1, 2, 1, 32'h1);
+    preload.addr[0] = 15'h4000;
+    preload.value[0] = 32'h1122_3344;
+    send(preload);
+    wait_drained();
+
+    first_beat = beat_taken_at.size();
+    store = lone(1, 0, 1, 32'h1);
+    store.addr[0] = 15'h4001;
+    store.value[0] = 8'hab;
+    queue_beats(store, requests_queued);
+    wait_beats(first_beat + 1, 16);
+    wait_cycles(4);
+    send(store, BEATS_QUEUED);
+    first = gen.linear(0, 2, 15'h4000, 1);
+    send(first);
+    f = new();
+    f.sector = 512;
+    for (int w = 0; w < 8; w++) f.data[32*w +: 32] = 32'hf000_0000 + w;
+    send_fill(f, first.id);
+    fill_id = fills_queued - 1;
+    second = gen.linear(0, 2, 15'h4000, 1);
+    send(second, BEATS_ANY, fill_id);
+    directed_end();
+    expect_back_to_back("1-byte store, load, fill, load", store, first);
+    if (!fill_taken_at.exists(fill_id) || fill_taken_at[fill_id] != taken_at(first) + 1 || taken_at(second) != fill_taken_at[fill_id] + 1) begin
+      fail("1-byte store, load, fill, load: not accepted on consecutive edges");
+    end
+    expect_word("1-byte store, then load", first, 0, 0, 32'h1122_ab44);
+    for (int lane = 0; lane < 8; lane++) expect_word("1-byte store, load, then fill", second, lane, 0, 32'hf000_0000 + lane);
+  endtask
+
+  // Two lanes on one word, lane 1 masked or enabled
+  task automatic masked_lane_merge();
+    smem_request word_store;
+    smem_request byte_store;
+    smem_request both;
+    smem_request load [3];
+    directed_start();
+    word_store = lone(1, 2, 0, 32'h1);
+    byte_store = lone(1, 0, 0, 32'h1);
+    byte_store.addr[0] = 1;
+    byte_store.addr[1] = 1;
+    both = lone(1, 0, 0, 32'h3);
+    both.addr[0] = 1;
+    both.addr[1] = 1;
+    for (int i = 0; i < 3; i++) load[i] = lone(0, 2, 0, 32'h1);
+    send(word_store);
+    send(load[0]);
+    send(byte_store);
+    send(load[1]);
+    send(both);
+    send(load[2]);
+    directed_end();
+    expect_word("masked lane on a stored word", load[0], 0, 0, word_store.value[0][31:0]);
+    expect_word("masked lane on a stored byte", load[1], 0, 0, {word_store.value[0][31:16], byte_store.value[0][7:0], word_store.value[0][7:0]});
+    expect_word("two lanes on one byte", load[2], 0, 0, {word_store.value[0][31:16], both.value[1][7:0], word_store.value[0][7:0]});
+  endtask
+
+  // A fill accepted one edge after an 8-byte store whose second beat is late
+  // must wait for both lane groups.
+  task automatic fill_after_split_store();
+    smem_request store;
+    smem_request load;
+    smem_store_beat beat;
+    smem_fill f;
+    int fill_id;
+    int first_beat;
+    directed_start();
+    first_beat = beat_taken_at.size();
+    store = gen.linear(1, 3, 15'h4000, 1);
+    for (int j = 0; j < 2; j++) begin
+      beat = new();
+      beat.data = store.store_beat(j);
+      beat.request_id = requests_queued;
+      beat.after_request = j;
+      beat.delay = j ? 10 : 0;
+      st_queue.push_back(beat);
+    end
+    send(store, BEATS_QUEUED);
+    f = gen.fill(516);
+    send_fill(f, store.id);
+    fill_id = fills_queued - 1;
+    load = gen.linear(0, 2, 15'h4080, 1);
+    send(load, BEATS_ANY, fill_id);
+    directed_end();
+    if (!fill_taken_at.exists(fill_id) || fill_taken_at[fill_id] != taken_at(store) + 1) begin
+      fail("fill after a split store: fill not accepted one edge after the store");
+    end
+    if (beat_taken_at.size() < first_beat + 2 || beat_taken_at[first_beat + 1] != taken_at(store) + 10) begin
+      fail("fill after a split store: second beat not taken ten edges after the store");
+    end
+    expect_status("fill after a split store", store, 2);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_word("fill after a split store", load, lane, 0, (lane < 8) ? f.data[32*lane +: 32] : store.value[16 + lane / 2][32*(lane % 2) +: 32]);
+    end
+  endtask
+
+  // An 8-byte store with no lane enabled still takes its two beats.
+  task automatic no_lane_store_beats();
+    smem_request empty;
+    smem_request store;
+    smem_request load;
+    directed_start();
+    empty = gen.linear(1, 3, 50 * 128, 0);
+    empty.mask = '0;
+    send(empty);
+    store = gen.linear(1, 2, 60 * 128, 0);
+    send(store);
+    load = gen.linear(0, 2, 60 * 128, 0);
+    send(load);
+    send(gen.linear(0, 3, 50 * 128, 0));
+    directed_end();
+    expect_status("store with no lane enabled", empty, 2);
+    expect_status("store after one with no lane enabled", store, 1);
+    expect_stored("store after one with no lane enabled", load, store);
+  endtask
+
+  // Two multi-beat loads on consecutive edges under every six-cycle wb_ready
+  // pattern: each beat is taken once, in order.
+  task automatic writeback_patterns();
+    smem_request first;
+    smem_request second;
+    smem_request load;
+    int unsigned words;
+    for (int size = 3; size <= 4; size++) begin
+      for (int pattern = 0; pattern < 64; pattern++) begin
+        directed_start();
+        pattern_bits = pattern;
+        pattern_step = 0;
+        pattern_started = 0;
+        wb_mode = READY_PATTERN;
+        first = gen.linear_random(0, size);
+        second = gen.linear_random(0, size);
+        send(first);
+        send(second);
+        directed_end();
+        wb_mode = READY_HIGH;
+        expect_back_to_back("writeback pattern", first, second);
+        words = first.words_per_lane();
+        if (wb_log.size() != 2 * words) begin
+          fail($sformatf("writeback pattern %06b, %0d-byte loads: %0d beats taken, expected %0d", pattern, first.bytes(),
+                         wb_log.size(), 2 * words));
+          continue;
+        end
+        foreach (wb_log[i]) begin
+          load = (i < words) ? first : second;
+          if (wb_log[i].tag != load.tag || wb_log[i].beat != i % words || wb_log[i].last != (i % words == words - 1)) begin
+            fail($sformatf("writeback pattern %06b: transfer %0d has tag 0x%04h beat %0d last %0d, expected tag 0x%04h beat %0d last %0d",
+                           pattern, i, wb_log[i].tag, wb_log[i].beat, wb_log[i].last, load.tag, i % words, i % words == words - 1));
+          end
+        end
+      end
+    end
+  endtask
+
+  // 17 requests offered with wb_ready low: 16 loads take every fragment slot,
+  // and the 17th waits until the first load's beat has been taken.
+  task automatic full_fragment_buffer(bit store_last);
+    smem_request loads [$];
+    smem_request r;
+    smem_request last;
+    smem_writeback_record first_beat;
+    int start;
+    directed_start();
+    wb_mode = READY_LOW;
+    start = requests_taken;
+    for (int i = 0; i < 16; i++) begin
+      r = gen.linear_random(0, 2);
+      loads.push_back(r);
+      send(r);
+    end
+    last = gen.linear_random(store_last, 2);
+    send(last, BEATS_AHEAD);
+    for (int i = 0; i < 100 && requests_taken - start < 16; i++) @(posedge core_clk);
+    wait_cycles(40);
+    if (requests_taken - start != 16) begin
+      fail($sformatf("full fragment buffer: %0d requests accepted with wb_ready low, expected 16", requests_taken - start));
+    end
+    wb_mode = READY_HIGH;
+    directed_end();
+    if (!last.store) loads.push_back(last);
+    first_beat = writeback_of(loads[0], 0);
+    if (first_beat != null && taken_at(last) <= first_beat.cycle) begin
+      fail($sformatf("full fragment buffer: %s accepted at cycle %0d, first writeback beat taken at cycle %0d", last.image(),
+                     taken_at(last), first_beat.cycle));
+    end
+    if (wb_log.size() != loads.size()) fail($sformatf("full fragment buffer: %0d writeback beats, expected %0d", wb_log.size(), loads.size()));
+    foreach (wb_log[i]) begin
+      if (i < loads.size() && wb_log[i].tag != loads[i].tag) begin
+        fail($sformatf("full fragment buffer: writeback %0d has tag 0x%04h, expected 0x%04h", i, wb_log[i].tag, loads[i].tag));
+      end
+    end
+  endtask
+
+  // Two writes with a growing gap, so that the second lands before, during
+  // and after the transfer of the first. On an idle core the ports close only
+  // while the new values are applied, and requests afterwards must see the
+  // last values written.
+  task automatic handshake_writes();
+    smem_ahb_op ops [$];
+    smem_ahb_op op;
+    int unsigned carves [4] = '{8, 20, 12, 24};
+    int gaps [10] = '{0, 1, 2, 3, 4, 5, 6, 8, 11, 15};
+    int unsigned carve;
+    int unsigned second_carve;
+    int unsigned swizzle;
+    bit both_carve;
+
+    foreach (gaps[i]) begin
+      for (int busy = 0; busy < 2; busy++) begin
+        wait_drained();
+        set_traffic(0, 0, 0, 100);
+        wb_mode = READY_HIGH;
+        carve = carves[(2 * i + busy) % 4];
+        if (carve == model.latest().carve) carve = carve + 4;
+        both_carve = (i + busy) % 3 == 2;
+        second_carve = carve + 2;
+        swizzle = (model.latest().swizzle + 1 + i % 3) % 4;
+        plan_current();
+        plan(carve, model.latest().swizzle);
+        if (both_carve) plan(second_carve, model.latest().swizzle);
+        else plan(carve, swizzle);
+
+        if (busy) begin
+          start_traffic(30);
+          wait_cycles(20);
+        end else begin
+          wait_cycles(8);
+          window_length = 0;
+          window_longest = 0;
+          window_falls = 0;
+          window_last_rise = -1;
+          window_watch = 1;
+        end
+
+        ops.delete();
+        op = new(1, CARVE, carve);
+        ops.push_back(op);
+        if (both_carve) op = new(1, CARVE, second_carve);
+        else op = new(1, SWIZZLE, swizzle);
+        op.idle_before = gaps[i];
+        ops.push_back(op);
+        ahb_execute(ops);
+        wait_applied();
+
+        if (busy) begin
+          wait_cycles(30);
+          stop_traffic();
+        end else begin
+          wait_cycles(4);
+          window_watch = 0;
+          $display("writes %0d fabric cycles apart on an idle core: ready low %0d times, at most %0d cycles, up again %0d cycles after the last write",
+                   gaps[i], window_falls, window_longest, window_last_rise - op.done_cycle);
+          if (window_falls == 0) begin
+            fail("req_ready and fill_ready stayed high through a configuration change");
+          end else if (window_length > 0) begin
+            fail("req_ready or fill_ready still low after CFG_BUSY cleared");
+          end else if (window_longest > IDLE_APPLY_CYCLES) begin
+            fail($sformatf("ready low for %0d cycles while an idle core applied a configuration, at most %0d expected",
+                           window_longest, IDLE_APPLY_CYCLES));
+          end else if (window_last_rise - op.done_cycle > APPLY_CYCLES) begin
+            fail($sformatf("idle core: ports open again %0d cycles after the last write", window_last_rise - op.done_cycle));
+          end
+          repeat (6) send(gen.distinguishing(planned, 40));
+        end
+        wait_drained();
+        if (model.latest().carve != (both_carve ? second_carve : carve) || (!both_carve && model.latest().swizzle != swizzle) ||
+            !model.settled()) begin
+          fail($sformatf("writes %0d fabric cycles apart: %s not applied", gaps[i], model.latest().image()));
+        end
+      end
+    end
+  endtask
+
   // Tests
 
   task automatic test_workload();
@@ -986,6 +1591,8 @@ module smem_tb;
     wait_drained();
 
     // requests with no lane performed, then ordinary loads
+    no_lane_store_beats();
+    set_traffic(20, 20, 20, 70);
     for (int kind = 0; kind < 4; kind++) begin
       for (int store = 0; store < 2; store++) begin
         r = gen.linear_random(store, stimulus_rng.below(5));
@@ -1076,6 +1683,8 @@ module smem_tb;
     r.addr[3] = 4 * 32;
     r.addr[5] = 0;
     send(r);
+    masked_lane_conflict();
+    set_traffic(10, 10, 10, 80);
 
     // Lanes that take no part share a word with active lanes while another
     // lane conflicts on the same bank: two rows of one bank must not go in
@@ -1112,6 +1721,16 @@ module smem_tb;
     smem_request load;
     smem_request later;
     int unsigned word;
+
+    // directed cases of store beats, passes and merging
+    late_beat();
+    four_beats_waiting();
+    consecutive_stores();
+    release_after_last_pass();
+    subword_store_then_fill();
+    masked_lane_merge();
+    fill_after_split_store();
+
     set_traffic(10, 30, 10, 80);
 
     // two lanes on one byte: the higher lane's byte remains
@@ -1302,6 +1921,10 @@ module smem_tb;
   task automatic test_stall();
     int start;
     logic [31:0] status;
+
+    full_fragment_buffer(0);
+    full_fragment_buffer(1);
+    writeback_patterns();
 
     // 16 loads wait for writeback; the next requests must not be accepted
     for (int round = 0; round < 2; round++) begin
@@ -1495,7 +2118,10 @@ module smem_tb;
     wait_drained();
     quiesce();
 
+    handshake_writes();
+
     // back to the reset values under traffic, then check the whole memory
+    wb_mode = READY_HIGH;
     plan_current();
     plan(16, model.latest().swizzle);
     plan(16, 0);
@@ -1741,6 +2367,16 @@ module smem_tb;
     last_progress = 0;
     wb_waiting = 0;
     wb_held = '0;
+    loads_held = 0;
+    wb_logging = 0;
+    pattern_bits = '0;
+    pattern_step = 0;
+    pattern_started = 0;
+    window_watch = 0;
+    window_length = 0;
+    window_longest = 0;
+    window_falls = 0;
+    window_last_rise = -1;
     peak_bytes = 0;
     writeback_beats = 0;
     latency_count = 0;
