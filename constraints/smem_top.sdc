@@ -13,9 +13,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # clocks
 set core_period 1000
 set fabric_period 2000
+set shift_period 10000
 if {$mode eq "shift"} {
-  set core_period 10000
-  set fabric_period 10000
+  set core_period $shift_period
+  set fabric_period $shift_period
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name hclk -period $fabric_period [get_ports HCLK]
@@ -43,6 +44,9 @@ set_timing_derate -late 1.05 -net_delay
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# A slew limit at the outputs, so that repairs leave no small driver behind
+# a long wire to a port.
+set_max_transition 150 [all_outputs]
 
 # core_clk and HCLK crossings
 # The clocks are unrelated, in shift mode too, where the tester drives them
@@ -82,73 +86,79 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -min 0 $core_outputs
   set_output_delay {*}$fabric -max 2000 $fabric_outputs
   set_output_delay {*}$fabric -min 0 $fabric_outputs
-  return
+} else {
+  # resets
+  # Asserted at any time and released through the two-stage reset
+  # synchronizers, so they are timed as asynchronous inputs with one core
+  # period to reach the synchronizers.
+  set_max_delay 1000 -ignore_clock_latency -from $resets
+  # No hold check, as assertion is asynchronous and release is synchronized.
+  set_false_path -hold -from $resets
+  if {$mode eq "flow"} {
+    # The raw resets pass the synchronizers' bypass only with test_mode high,
+    # where the tester runs the shift clock, so the flow, which leaves
+    # test_mode free, gives those paths the shift period.
+    set_max_delay $shift_period -from $resets -through [get_pins {u_core_reset/u_bypass/A2 u_fabric_reset/u_bypass/A2}]
+  }
+
+  # request, south edge
+  set_input_delay {*}$core -max 450 [get_ports {req_valid req_op req_size* req_signed req_space req_mask* req_addr* req_tag*}]
+  set_input_delay {*}$core -min 0 [get_ports {req_valid req_op req_size* req_signed req_space req_mask* req_addr* req_tag*}]
+  set_output_delay {*}$core -max 450 [get_ports req_ready]
+  set_output_delay {*}$core -min 0 [get_ports req_ready]
+
+  # L2 fill, south edge
+  set_input_delay {*}$core -max 550 [get_ports {fill_valid fill_addr* fill_data*}]
+  set_input_delay {*}$core -min 0 [get_ports {fill_valid fill_addr* fill_data*}]
+  set_output_delay {*}$core -max 550 [get_ports fill_ready]
+  set_output_delay {*}$core -min 0 [get_ports fill_ready]
+
+  # store data, north edge
+  set_input_delay {*}$core -max 500 [get_ports {st_valid st_data*}]
+  set_input_delay {*}$core -min 0 [get_ports {st_valid st_data*}]
+  set_output_delay {*}$core -max 500 [get_ports st_ready]
+  set_output_delay {*}$core -min 0 [get_ports st_ready]
+
+  # writeback, north edge
+  set_input_delay {*}$core -max 450 [get_ports wb_ready]
+  set_input_delay {*}$core -min 0 [get_ports wb_ready]
+  set_output_delay {*}$core -max 450 [get_ports {wb_valid wb_tag* wb_beat* wb_last wb_mask* wb_data*}]
+  set_output_delay {*}$core -min 0 [get_ports {wb_valid wb_tag* wb_beat* wb_last wb_mask* wb_data*}]
+
+  # pass status to the warp scheduler, west end
+  set_output_delay {*}$core -max 400 [get_ports stat_*]
+  set_output_delay {*}$core -min 0 [get_ports stat_*]
+
+  # AHB-Lite on HCLK, west end
+  set_input_delay {*}$fabric -max 1000 [get_ports {HSEL HADDR* HTRANS* HWRITE HSIZE* HWDATA* HREADY}]
+  set_input_delay {*}$fabric -min 0 [get_ports {HSEL HADDR* HTRANS* HWRITE HSIZE* HWDATA* HREADY}]
+  set_output_delay {*}$fabric -max 1000 [get_ports {HREADYOUT HRESP HRDATA*}]
+  set_output_delay {*}$fabric -min 0 [get_ports {HREADYOUT HRESP HRDATA*}]
+
+  # scan, west end
+  # Chain 8 is the west end's HCLK chain, the others run on core_clk.
+  set core_scan_in [delete_from_list [get_ports scan_in*] [get_ports {scan_in[8]}]]
+  set core_scan_out [delete_from_list [get_ports scan_out*] [get_ports {scan_out[8]}]]
+  set_input_delay {*}$core -max 500 $core_scan_in
+  set_input_delay {*}$core -min 0 $core_scan_in
+  set_input_delay {*}$fabric -max 500 [get_ports {scan_in[8]}]
+  set_input_delay {*}$fabric -min 0 [get_ports {scan_in[8]}]
+  set_output_delay {*}$core -max 500 $core_scan_out
+  set_output_delay {*}$core -min 0 $core_scan_out
+  set_output_delay {*}$fabric -max 500 [get_ports {scan_out[8]}]
+  set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
+
+  # scan enable and test mode, into both domains
+  set_input_delay {*}$core -max 500 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$fabric -max 500 -add_delay [get_ports {scan_en test_mode}]
+  set_input_delay {*}$fabric -min 0 -add_delay [get_ports {scan_en test_mode}]
+  if {$mode eq "flow"} {
+    # The tester switches scan_en and test_mode only at the shift clock, and
+    # both sign-off modes hold them by case analysis. The flow leaves them free
+    # for hold repair on the shift paths, and gives their paths the shift
+    # period, not the core clock's. The bound also takes the place of the
+    # crossings' one for these two ports.
+    set_max_delay $shift_period -from [get_ports {scan_en test_mode}]
+  }
 }
-
-# resets
-# Asserted at any time and released through the two-stage reset
-# synchronizers, so they are timed as asynchronous inputs with one core
-# period to reach the synchronizers.
-set_max_delay 1000 -ignore_clock_latency -from $resets
-# No hold check, as assertion is asynchronous and release is synchronized.
-set_false_path -hold -from $resets
-
-# request, south edge
-set_input_delay {*}$core -max 450 [get_ports {req_valid req_op req_size* req_signed req_space req_mask* req_addr* req_tag*}]
-set_input_delay {*}$core -min 0 [get_ports {req_valid req_op req_size* req_signed req_space req_mask* req_addr* req_tag*}]
-set_output_delay {*}$core -max 450 [get_ports req_ready]
-set_output_delay {*}$core -min 0 [get_ports req_ready]
-
-# L2 fill, south edge
-set_input_delay {*}$core -max 550 [get_ports {fill_valid fill_addr* fill_data*}]
-set_input_delay {*}$core -min 0 [get_ports {fill_valid fill_addr* fill_data*}]
-set_output_delay {*}$core -max 550 [get_ports fill_ready]
-set_output_delay {*}$core -min 0 [get_ports fill_ready]
-
-# store data, north edge
-set_input_delay {*}$core -max 500 [get_ports {st_valid st_data*}]
-set_input_delay {*}$core -min 0 [get_ports {st_valid st_data*}]
-set_output_delay {*}$core -max 500 [get_ports st_ready]
-set_output_delay {*}$core -min 0 [get_ports st_ready]
-
-# writeback, north edge
-set_input_delay {*}$core -max 450 [get_ports wb_ready]
-set_input_delay {*}$core -min 0 [get_ports wb_ready]
-set_output_delay {*}$core -max 450 [get_ports {wb_valid wb_tag* wb_beat* wb_last wb_mask* wb_data*}]
-set_output_delay {*}$core -min 0 [get_ports {wb_valid wb_tag* wb_beat* wb_last wb_mask* wb_data*}]
-
-# pass status to the warp scheduler, west end
-set_output_delay {*}$core -max 400 [get_ports stat_*]
-set_output_delay {*}$core -min 0 [get_ports stat_*]
-
-# AHB-Lite on HCLK, west end
-set_input_delay {*}$fabric -max 1000 [get_ports {HSEL HADDR* HTRANS* HWRITE HSIZE* HWDATA* HREADY}]
-set_input_delay {*}$fabric -min 0 [get_ports {HSEL HADDR* HTRANS* HWRITE HSIZE* HWDATA* HREADY}]
-set_output_delay {*}$fabric -max 1000 [get_ports {HREADYOUT HRESP HRDATA*}]
-set_output_delay {*}$fabric -min 0 [get_ports {HREADYOUT HRESP HRDATA*}]
-
-# scan, west end
-# Chain 8 is the west end's HCLK chain, the others run on core_clk.
-set core_scan_in [delete_from_list [get_ports scan_in*] [get_ports {scan_in[8]}]]
-set core_scan_out [delete_from_list [get_ports scan_out*] [get_ports {scan_out[8]}]]
-set_input_delay {*}$core -max 500 $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
-set_input_delay {*}$fabric -max 500 [get_ports {scan_in[8]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$core -max 500 $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
-set_output_delay {*}$fabric -max 500 [get_ports {scan_out[8]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
-
-# scan enable and test mode, into both domains
-# At speed they matter only to the layout flow, which leaves them free for
-# the sake of hold repair on the shift paths. There they count as settled at
-# the clock edge, since their real timing is the shift mode's.
-set test_delay 500
-if {$mode eq "flow"} {
-  set test_delay 0
-}
-set_input_delay {*}$core -max $test_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$fabric -max $test_delay -add_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports {scan_en test_mode}]

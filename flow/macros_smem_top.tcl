@@ -50,15 +50,18 @@ lset top_core 3 [expr {[lindex $top_core 3] - $macro_halo_y}]
 fence top_core $top_core $core_members
 
 # rows
-# Rows stay only in the top core, the west end and the south margin, which
-# keeps its rows for the clock trunk and the repeaters of the long routes. The
-# channels and the north margin are plain routing space.
+# Rows stay only in the top core, the west end, the tie column east of bank
+# group 3 and the south margin, which keeps its rows for the clock trunk and
+# the repeaters of the long routes. The channels and the north margin are
+# plain routing space.
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_right [microns [$core xMax]]
+set group_3_right [microns [[[$block findInst u_bank_group_3] getBBox] xMax]]
+set tie_rows [list [expr {$group_3_right + $macro_halo_x}] $margin $core_right [expr {$margin + $group_height}]]
 set row_areas [list \
   [list $core_left $die_margin $core_right [expr {$margin - $macro_halo_y}]] \
-  $west_end $top_core]
+  $west_end $top_core $tie_rows]
 foreach row [$block getRows] {
   set y [microns [[$row getBBox] yMin]]
   set orientation [$row getOrient]

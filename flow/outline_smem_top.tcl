@@ -120,7 +120,13 @@ foreach partition {u_bank_group_0 u_bank_group_1 u_collector u_bank_group_2 u_ba
 set x_collector [dict get $partition_x u_collector]
 set top_core [list $x_collector $margin [expr {$x_collector + $collector_width}] [expr {$margin + $core_band}]]
 
-set core_width [snap_up [expr {$x - $channel - $die_margin}] $site_width]
+# East of bank group 3 the core goes on by a column of rows, where the tie
+# cells of that group's chain_in stand next to their pins. Tied from the
+# south margin, its 1,056 pins had asked global routing for up to nine
+# times the tracks of the 1 um strip along the die's edge. Bank group 0 has
+# the west end for the same purpose.
+set tie_column 1.62
+set core_width [snap_up [expr {$x - $channel + $tie_column - $die_margin}] $site_width]
 set core_height [snap_down [expr {$group_height + 2 * $margin - 2 * $die_margin}] $row_height]
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$group_height + 2 * $margin}]

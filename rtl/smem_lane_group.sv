@@ -21,9 +21,9 @@ module smem_lane_group
   input  logic [2:0]                       request_words,
   input  logic [2:0]                       request_words_next,
   input  logic                             request_signed,
-  input  logic                             request_space,
   input  logic [LANES-1:0]                 request_mask,
-  input  logic [LANES*15-1:0]              request_address,
+  input  logic [LANES-1:0]                 request_lane_ok,
+  input  logic [LANES-1:0][14:0]           request_lanes,
   input  logic [15:0]                      request_tag,
   input  logic [9:0]                       fill_address,
   input  logic [255:0]                     fill_data,
@@ -57,9 +57,11 @@ module smem_lane_group
   logic [1:0]                index_next;
   logic [3:0]                index_onehot;
   logic [6:0]                pick_next;
-  logic [3:0][6:0]           pick;
+  logic [7:0][6:0]           pick;
   logic [3:0]                load_slot;
-  logic [LANES-1:0]          lane_ok;
+  logic [LANES-1:0][4:0]     lane_bank;
+  logic [LANES-1:0][7:0]     lane_row;
+  logic [LANES-1:0][1:0]     lane_offset;
   logic [SLOTS-1:0]          request_active;
   logic [SLOTS-1:0][4:0]     request_bank;
   logic [SLOTS-1:0][7:0]     request_row;
@@ -107,7 +109,7 @@ module smem_lane_group
   end
 
   // Lane picks of the expansion, decoded a cycle ahead from the next head
-  // and group index. Each copy drives one quarter of the slots, which keeps
+  // and group index. Each of the eight copies drives four slots, which keeps
   // the fan-out off the expansion path.
   assign index_onehot = 4'b0001 << index_next;
   assign pick_next[0] = request_words_next[0];
@@ -119,26 +121,25 @@ module smem_lane_group
   assign pick_next[6] = request_words_next[2] && index_onehot[3];
 
   always_ff @(posedge clk) begin
-    pick <= {4{pick_next}};
+    pick <= {8{pick_next}};
   end
 
   // request lane group
-  smem_slot_expand #(
-    .BANKS (BANKS)
-  ) u_expand (
-    .size         (request_size),
-    .words        (request_words),
-    .pick         (pick),
-    .space        (request_space),
-    .mask         (request_mask),
-    .address      (request_address),
-    .boundary     (boundary),
-    .swizzle_mode (swizzle_mode),
-    .lane_ok      (lane_ok),
-    .active       (request_active),
-    .bank         (request_bank),
-    .row          (request_row),
-    .offset       (request_offset)
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    assign {lane_row[lane], lane_bank[lane], lane_offset[lane]} = request_lanes[lane];
+  end
+
+  smem_slot_expand u_expand (
+    .single_word (request_words[0]),
+    .pick        (pick),
+    .lane_ok     (request_lane_ok),
+    .lane_bank   (lane_bank),
+    .lane_row    (lane_row),
+    .lane_offset (lane_offset),
+    .active      (request_active),
+    .bank        (request_bank),
+    .row         (request_row),
+    .offset      (request_offset)
   );
 
   smem_blocker_matrix u_matrix (
@@ -207,8 +208,8 @@ module smem_lane_group
     group_slot <= load_slot;
     group_index <= head_is_fill ? 2'd0 : index;
     group_last <= head_is_fill || last_of_request;
-    group_lane_ok <= lane_ok;
-    group_error <= request_mask & ~lane_ok;
+    group_lane_ok <= request_lane_ok;
+    group_error <= request_mask & ~request_lane_ok;
     group_drop <= fill_drop;
   end
 

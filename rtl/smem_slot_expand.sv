@@ -1,65 +1,23 @@
-// Lane checks and expansion of one lane group of the request at the queue
-// head into its 32 slots. Slot s of lane group j is lane j*32/W + s/W, word
-// s mod W. Bank and row are mapped per lane, ahead of the slot select, so the
-// swizzle runs beside the fan-out of the lane picks. The select is an AND-OR
-// over the seven lanes that a slot can come from, under one-hot picks that
-// arrive from registers, one copy for each quarter of the slots.
+// Expansion of one lane group of the request at the queue head into its 32
+// slots. Slot s of lane group j is lane j*32/W + s/W, word s mod W. Each
+// lane's bank, row and checks arrive with the request, so the select is an
+// AND-OR over the seven lanes that a slot can come from, under one-hot picks
+// that arrive from registers, one copy for each four slots.
 module smem_slot_expand
   import smem_pkg::*;
-#(
-  parameter int BANKS = 32
-) (
-  input  logic [2:0]              size,
-  input  logic [2:0]              words,
-  input  logic [3:0][6:0]         pick,
-  input  logic                    space,
-  input  logic [LANES-1:0]        mask,
-  input  logic [LANES*15-1:0]     address,
-  input  logic [5:0]              boundary,
-  input  logic [3:1]              swizzle_mode,
-  output logic [LANES-1:0]        lane_ok,
+(
+  input  logic                    single_word,
+  input  logic [7:0][6:0]         pick,
+  input  logic [LANES-1:0]        lane_ok,
+  input  logic [LANES-1:0][4:0]   lane_bank,
+  input  logic [LANES-1:0][7:0]   lane_row,
+  input  logic [LANES-1:0][1:0]   lane_offset,
   output logic [SLOTS-1:0]        active,
   output logic [SLOTS-1:0][4:0]   bank,
   output logic [SLOTS-1:0][7:0]   row,
   output logic [SLOTS-1:0][1:0]   offset
 );
 
-  logic [3:0]             align_mask;
-  logic [LANES-1:0][4:0]  lane_bank;
-  logic [LANES-1:0][7:0]  lane_row;
-
-  // words is one-hot: bit 0 for one word per lane, bit 1 for two, bit 2 for four
-  assign align_mask[0] = |size;
-  assign align_mask[1] = words[2] || size[1];
-  assign align_mask[2] = words[1] || words[2];
-  assign align_mask[3] = words[2];
-
-  // lane checks and lane banks
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [14:0] byte_address;
-    logic [12:0] word;
-    logic        aligned;
-    logic        scratchpad;
-    logic        in_range;
-
-    assign byte_address = address[15*lane +: 15];
-    assign word = byte_address[14:2];
-    assign aligned = !(|(byte_address[3:0] & align_mask));
-    assign scratchpad = boundary[5] || (word[12:8] < boundary[4:0]);
-    assign in_range = (BANKS > 16) || !word[12];
-    assign lane_ok[lane] = mask[lane] && aligned && in_range && (space ? !scratchpad : scratchpad);
-
-    smem_bank_map #(
-      .BANKS (BANKS)
-    ) u_map (
-      .word    (word),
-      .mode    (swizzle_mode),
-      .bank    (lane_bank[lane]),
-      .row     (lane_row[lane])
-    );
-  end
-
-  // slot expansion
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     localparam int HALF = slot / 2;
     localparam int QUARTER = slot / 4;
@@ -68,7 +26,7 @@ module smem_slot_expand
 
     logic [6:0] take;
 
-    assign take = pick[slot / 8];
+    assign take = pick[slot / 4];
 
     // Word k of an active lane sits at the lane's aligned address plus k,
     // which only flips the low bank bits, since the swizzle term is the
@@ -98,7 +56,7 @@ module smem_slot_expand
                         || (take[5] && lane_ok[16 + QUARTER])
                         || (take[6] && lane_ok[24 + QUARTER]);
 
-    assign offset[slot] = words[0] ? address[15*slot +: 2] : 2'b00;
+    assign offset[slot] = single_word ? lane_offset[slot] : 2'b00;
   end
 
 endmodule

@@ -56,7 +56,8 @@ module smem_top
   output logic [31:0]            HRDATA
 );
 
-  localparam int REQUEST_W = 1 + 3 + 3 + 1 + 1 + LANES + LANES * 15 + 16;
+  localparam int LANE_W = 15;
+  localparam int REQUEST_W = 1 + 3 + 3 + 1 + LANES + LANES + LANES * LANE_W + 16;
   localparam int FILL_W = 10 + 256;
   localparam int GROUP_SCAN0 = TOP_CORE_CHAINS + TOP_FABRIC_CHAINS;
   localparam int COLLECTOR_SCAN0 = GROUP_SCAN0 + 4 * GROUP_CHAINS;
@@ -74,10 +75,13 @@ module smem_top
   logic [2:0]                    head_size;
   logic [2:0]                    head_words;
   logic [2:0]                    req_words;
+  logic [3:0]                    req_align_mask;
+  logic [LANES-1:0]              req_lane_ok;
+  logic [LANES*LANE_W-1:0]       req_lanes;
   logic                          head_signed;
-  logic                          head_space;
   logic [LANES-1:0]              head_mask;
-  logic [LANES*15-1:0]           head_address;
+  logic [LANES-1:0]              head_lane_ok;
+  logic [LANES*LANE_W-1:0]       head_lanes;
   logic [15:0]                   head_tag;
   logic                          fill_push;
   logic                          fill_pop;
@@ -189,6 +193,43 @@ module smem_top
   assign req_words[1] = !req_size[2] && req_size[1] && req_size[0];
   assign req_words[2] = req_size[2];
 
+  // Each lane's checks, bank and row are also worked out on the way in, so
+  // that the blocker matrix starts from registers, and the queue holds them
+  // in place of the address. The applied boundary and swizzle change only
+  // while no request is queued, so a queued lane never holds a stale bank.
+  assign req_align_mask[0] = |req_size;
+  assign req_align_mask[1] = req_words[2] || req_size[1];
+  assign req_align_mask[2] = req_words[1] || req_words[2];
+  assign req_align_mask[3] = req_words[2];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [14:0] byte_address;
+    logic [12:0] word;
+    logic        aligned;
+    logic        scratchpad;
+    logic        in_range;
+    logic [4:0]  bank;
+    logic [7:0]  row;
+
+    assign byte_address = req_addr[15*lane +: 15];
+    assign word = byte_address[14:2];
+    assign aligned = !(|(byte_address[3:0] & req_align_mask));
+    assign scratchpad = applied_boundary[5] || (word[12:8] < applied_boundary[4:0]);
+    assign in_range = (BANKS > 16) || !word[12];
+    assign req_lane_ok[lane] = req_mask[lane] && aligned && in_range && (req_space ? !scratchpad : scratchpad);
+
+    smem_bank_map #(
+      .BANKS (BANKS)
+    ) u_map (
+      .word (word),
+      .mode (applied_swizzle_mode),
+      .bank (bank),
+      .row  (row)
+    );
+
+    assign req_lanes[LANE_W*lane +: LANE_W] = {row, bank, byte_address[1:0]};
+  end
+
   smem_input_queue #(
     .WIDTH (REQUEST_W)
   ) u_request_queue (
@@ -196,7 +237,7 @@ module smem_top
     .rst_n          (core_reset_n),
     .scan_en        (scan_en),
     .push           (request_push),
-    .push_data      ({req_op, req_size, req_words, req_signed, req_space, req_mask, req_addr, req_tag}),
+    .push_data      ({req_op, req_size, req_words, req_signed, req_mask, req_lane_ok, req_lanes, req_tag}),
     .pop            (request_pop),
     .head_valid     (request_valid),
     .head_data      (request_head),
@@ -204,7 +245,7 @@ module smem_top
     .room_next      (request_room)
   );
 
-  assign {head_op, head_size, head_words, head_signed, head_space, head_mask, head_address, head_tag} = request_head;
+  assign {head_op, head_size, head_words, head_signed, head_mask, head_lane_ok, head_lanes, head_tag} = request_head;
 
   smem_input_queue #(
     .WIDTH (FILL_W)
@@ -247,9 +288,9 @@ module smem_top
     .request_words       (head_words),
     .request_words_next  (request_head_next[REQUEST_W-5 -: 3]),
     .request_signed      (head_signed),
-    .request_space       (head_space),
     .request_mask        (head_mask),
-    .request_address     (head_address),
+    .request_lane_ok     (head_lane_ok),
+    .request_lanes       (head_lanes),
     .request_tag         (head_tag),
     .fill_address        (fill_head[FILL_W-1 -: 10]),
     .fill_data           (fill_head[255:0]),
