@@ -236,9 +236,9 @@ Edges count from the edge at which the request is accepted (edge 1).
 ==== =============================================================== =============
 edge stage                                                           where
 ==== =============================================================== =============
-1    request, fill and store beat input registers                   top, collector
-2    lane-group expansion, swizzle, range and alignment check,       top core
-     blocker matrix
+1    request, fill and store beat input registers, each lane's      top, collector
+     swizzled bank, row, range and alignment check ahead of them
+2    lane-group expansion, blocker matrix                            top core
 3    grant, pass register                                            top core
 4    bank SRAM access, with row decode and write crossbar before it  bank group
 5    return register after the read crossbar                         bank group

@@ -47,7 +47,7 @@ model = ["sim/fakeregfile_64x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "the layout flow swaps in scan flops after the floorplan and stitches the nine top-level chains after placement"
+reason = "the layout flow swaps in scan flops after the floorplan, stitches the nine top-level chains after placement, and adds a retiming scan flop and a pin buffer beside each port of the 28 partition chains"
 
 # configuration crossing, HCLK to core_clk
 [[crossing]]
