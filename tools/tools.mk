@@ -29,6 +29,9 @@ synth: $(addprefix synth-,$(LEVELS))
 
 $(addprefix synth-,$(LEVELS)): synth-%: $(SYNTH_DIR)/%/synth.v
 
+# Placement of the top reads the partitions' netlists; keep them.
+.PRECIOUS: $(SYNTH_DIR)/%/synth.v
+
 $(SYNTH_DIR)/smem_top/synth.v: $(BLOCK_LIBS)
 
 $(SYNTH_DIR)/%/synth.v: $(RTL) constraints/%.sdc $(SYNTH_SCRIPT) tools/tools.mk
