@@ -160,3 +160,27 @@ Second set of cases
      - A store output register ahead of a three-beat queue, released after
        each store lane group's last pass; the top counts pushed beats.
      - ``+test=stores``; ``model/smem_pipeline.m``
+
+Changes after the review
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - Trial synthesis of the top put the lane-group register's inputs 65 to
+       79 ps short of the clock: the expansion mux fans out 33 to 44 ways into
+       the pairwise compares after the swizzle and range check.
+     - serious
+     - Each lane's swizzled bank, row, range and alignment check move ahead
+       of the request register, so request inputs no longer go straight into
+       a register (the 450 ps budget leaves 550 ps for them). A queued request
+       holds banks of the applied configuration, which is safe because a new
+       configuration is applied only after the queues have drained.
+     - runs 203 and 206 (placed top); ``+test=config``, ``+test=swizzle``
