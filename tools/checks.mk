@@ -1,0 +1,7 @@
+# Simulator command of the project's own checks
+
+# A testbench runs in four states from an unknown start, with the cells'
+# specify blocks left out:
+#   $(call check_sim,FILE_LIST,TOP,INCLUDE_DIRS,DEFINES)
+CHECK_SIM = $(SIM) sim --timescale 1ns/1ps -nospecify --seed 1 --threads $(THREADS)
+check_sim = $(CHECK_SIM) -f $(1) --top $(2) $(addprefix -I ,$(3)) $(addprefix -D,$(4))
