@@ -24,6 +24,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tools/equiv.mk
+include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

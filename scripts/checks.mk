@@ -1,0 +1,128 @@
+# Checks of our own beside the sign-off command
+
+include tools/checks.mk
+
+SIGNOFF_DIR ?= $(BUILD)/signoff
+NETLIST_DIR ?= $(BUILD)/netlists
+SCAN_DIR ?= $(BUILD)/scan
+XCHECK_DIR ?= $(BUILD)/xcheck
+FLAT_DIR ?= $(BUILD)/flat
+CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
+PYTHON ?= python3
+
+.PHONY: scan-sim xcheck flat-timing ir-total $(addprefix scan-sim-,$(LEVELS))
+
+# netlists
+# A level's netlist comes from its routed layout once there is one, else
+# from its placed layout.
+layout_of = $(PNR_ROOT)/$(1)/$(if $(wildcard $(PNR_ROOT)/$(1)/final.odb),final,placed).odb
+
+define netlist_rule
+$(NETLIST_DIR)/$(1).v: $(call layout_of,$(1)) scripts/write_netlist.tcl
+	@mkdir -p $$(@D)
+	LAYOUT_ODB=$$< NETLIST=$$@ $$(PNR) scripts/write_netlist.tcl > $$(@D)/$(1).log 2>&1 \
+	  || { tail -n 20 $$(@D)/$(1).log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call netlist_rule,$(level))))
+
+# scan shift
+# The kit's cell models are RVT only, and the other flavours behave the
+# same, so the simulated copy names each cell by its RVT twin. Flops and
+# clock gates come from scripts/scan_cells.v. The top's chains 9 to 36 run
+# through the partitions, which take part with their own netlists.
+SCAN_CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v \
+	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	asap7sc7p5t_INVBUF_RVT_TT_201020.v empty.v) scripts/scan_cells.v
+scan_levels = $(if $(filter smem_top,$(1)),$(LEVELS),$(1))
+scan_netlists = $(foreach level,$(call scan_levels,$(1)),$(SCAN_DIR)/netlists/$(level).v)
+
+scan-sim: $(addprefix scan-sim-,$(LEVELS))
+
+$(SCAN_DIR)/netlists/%.v: $(NETLIST_DIR)/%.v
+	@mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $< > $@
+
+define scan_rule
+$(SCAN_DIR)/$(1)/chains.svh: $(call scan_netlists,$(1)) scripts/scan_chains.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/scan_chains.py --top $(1) --facts $$@ $(call scan_netlists,$(1)) \
+	  | tee $$(@D)/chains.txt; test $$$${PIPESTATUS[0]} -eq 0
+
+scan-sim-$(1): $(SCAN_DIR)/$(1)/chains.svh $(SCAN_CELL_MODELS) $(SIM_MODELS) scripts/scan_shift_tb.sv
+	printf '%s\n' $(SCAN_CELL_MODELS) $(SIM_MODELS) $(call scan_netlists,$(1)) scripts/scan_shift_tb.sv \
+	  > $(SCAN_DIR)/$(1)/files.f
+	$$(call check_sim,$(SCAN_DIR)/$(1)/files.f,scan_shift_tb,$(SCAN_DIR)/$(1),SCAN_LEVEL=$(1) \
+	  $(if $(filter smem_top,$(1)),SCAN_TOP)) > $(SCAN_DIR)/$(1)/sim.log 2>&1; status=$$$$?; \
+	  grep -E "wrong|SCAN|rror" $(SCAN_DIR)/$(1)/sim.log; \
+	  test $$$$status -eq 0 && grep -q "^SCAN PASS" $(SCAN_DIR)/$(1)/sim.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_rule,$(level))))
+
+# four-state reset check
+# The RTL builds its clock gates and reset bypass from kit cells, whose
+# models come from the kit.
+XCHECK_CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+
+xcheck: $(RTL) $(SIM_MODELS) tests/smem_xcheck_tb.sv
+	@mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(RTL) $(SIM_MODELS) $(XCHECK_CELL_MODELS) tests/smem_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	$(call check_sim,$(XCHECK_DIR)/files.f,smem_xcheck_tb) > $(XCHECK_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -E "edge:|traffic|XCHECK|rror" $(XCHECK_DIR)/sim.log; \
+	  test $$status -eq 0 && grep -q "^XCHECK PASS" $(XCHECK_DIR)/sim.log
+
+# flat timing
+# Once every level has been through the sign-off command, its final
+# netlist and extracted parasitics are timed with propagated clocks. Before
+# that the placed netlists are timed with ideal clocks and parasitics
+# estimated from placement.
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_SDC ?= constraints/smem_top.sdc
+FLAT_FINAL := $(if $(filter $(words $(LEVELS)),$(words $(wildcard \
+	$(foreach level,$(LEVELS),$(SIGNOFF_DIR)/$(level)/layout/final.v)))),yes)
+
+ifeq ($(FLAT_FINAL),yes)
+flat_netlist = $(SIGNOFF_DIR)/$(1)/layout/final.v
+flat_spef = $(SIGNOFF_DIR)/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+FLAT_CLOCKS := propagated
+FLAT_SOURCE := Final netlists and extracted parasitics of the sign-off runs, clocks propagated.
+else
+flat_netlist = $(NETLIST_DIR)/$(1).v
+flat_spef = $(FLAT_DIR)/estimated/$(1).spef
+FLAT_CLOCKS := ideal
+FLAT_SOURCE := Netlists of the latest layouts, with parasitics estimated from placement and ideal clocks (not sign-off figures).
+endif
+
+define estimate_rule
+$(FLAT_DIR)/estimated/$(1).spef: $(call layout_of,$(1)) scripts/placed_parasitics.tcl scripts/timing_libraries.tcl
+	@mkdir -p $$(@D)
+	PLACED_ODB=$$< SPEF=$$@ PLATFORM_DIR=$$(PLATFORM_DIR) $$(PNR) scripts/placed_parasitics.tcl \
+	  > $$(@D)/$(1).log 2>&1 || { tail -n 20 $$(@D)/$(1).log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call estimate_rule,$(level))))
+
+define flat_rule
+$(FLAT_DIR)/$(1)_$(2).rows: $(foreach level,$(LEVELS),$(call flat_netlist,$(level)) $(call flat_spef,$(level),$(2))) \
+		$(FLAT_SDC) scripts/flat_timing.tcl scripts/timing_libraries.tcl
+	@mkdir -p $$(@D)
+	SIGNOFF_MODE=$(1) CORNER=$(2) CLOCKS=$(FLAT_CLOCKS) SDC=$(FLAT_SDC) PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  NETLISTS="$(foreach level,$(LEVELS),$(call flat_netlist,$(level)))" \
+	  SPEFS="$(foreach level,$(LEVELS),$(level) $(call flat_spef,$(level),$(2)))" \
+	  ROWS=$$@.part PATHS=$(FLAT_DIR)/$(1)_$(2).paths $$(PNR) scripts/flat_timing.tcl \
+	  > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || { tail -n 20 $(FLAT_DIR)/$(1)_$(2).log; exit 1; }
+	mv $$@.part $$@
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,$(mode),$(corner)))))
+
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rows))
+	$(PYTHON) scripts/flat_report.py --out $(FLAT_DIR)/REPORT.txt --source "$(FLAT_SOURCE)" $^
+
+# IR drop across the levels
+# The drops of the top's grid and of a partition's add, so each rail is
+# held to the specification's 3 % as a sum.
+IR_LIMIT_PCT := 3.0
+
+ir-total:
+	$(PYTHON) scripts/ir_total.py --limit $(IR_LIMIT_PCT) --top $(SIGNOFF_DIR)/smem_top/report.json \
+	  $(foreach partition,$(PARTITIONS),--partition $(partition)=$(SIGNOFF_DIR)/$(partition)/report.json)
