@@ -56,5 +56,6 @@ early-smem_collector early-smem_top: early-%: $(SYNTH_DIR)/%/synth.v
 .PHONY: ci ci-function ci-flow ci-early
 ci: ci-function ci-flow ci-early
 ci-function: $(addprefix function-,$(LEVELS))
-ci-flow: place-smem_bank_group check-placed-smem_bank_group check-floorplan-smem_bank_group equiv-smem_bank_group
+ci-flow: place-smem_bank_group check-placed-smem_bank_group check-floorplan-smem_bank_group equiv-smem_bank_group \
+	scan-sim-smem_bank_group xcheck
 ci-early: $(addprefix early-,$(LEVELS))
