@@ -40,3 +40,7 @@ $(SYNTH_DIR)/%/synth.v: $(RTL) constraints/%.sdc $(SYNTH_SCRIPT) tools/tools.mk
 	  $(SYNTH) $(SYNTH_SCRIPT) $* $(@D) $(BANKS) $(THREADS) constraints/$*.sdc $(RTL) \
 	  > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
+
+# clock tree
+# The tree builder spends skew on timing unless it is bounded.
+CTS_ARGS ?= -max_skew 25
