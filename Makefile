@@ -22,6 +22,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/backend.mk
 include model/model.mk
 include tools/equiv.mk
 include scripts/checks.mk
@@ -59,3 +60,24 @@ ci-function: $(addprefix function-,$(LEVELS))
 ci-flow: place-smem_bank_group check-placed-smem_bank_group check-floorplan-smem_bank_group equiv-smem_bank_group \
 	scan-sim-smem_bank_group xcheck
 ci-early: $(addprefix early-,$(LEVELS))
+
+# sign-off
+# Every level is built to GDS, partitions first, and the top is placed from
+# their routed abstracts and timed with their views. The sign-off runs go one
+# at a time, the top last, and then the project's own checks.
+SIGNOFF_LEVELS := smem_bank_group smem_collector smem_top
+OWN_CHECKS := scan-sim xcheck flat-timing ir-total
+
+.PHONY: signoff signoff-runs
+signoff:
+	$(MAKE) ABSTRACT_SOURCE=final $(addprefix final-,$(PARTITIONS))
+	$(MAKE) ABSTRACT_SOURCE=final final-smem_top
+	$(MAKE) ABSTRACT_SOURCE=final signoff-runs
+
+signoff-runs:
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	done; \
+	$(MAKE) -k ABSTRACT_SOURCE=final $(OWN_CHECKS) || status=1; \
+	exit $$status

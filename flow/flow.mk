@@ -44,9 +44,12 @@ $(PNR_ROOT)/%/placed.odb $(PNR_ROOT)/%/placed.def: $(PNR_ROOT)/%/scan.odb flow/p
 	$(PNR_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(@D)/place.log; test $${PIPESTATUS[0]} -eq 0
 
 # The top places each partition from the abstract of its placed layout.
+ABSTRACT_SOURCE ?= placed
+
 define abstract_rule
-$(PNR_ROOT)/$(1)/$(1).lef: $(PNR_ROOT)/$(1)/placed.odb flow/abstract.tcl
+$(PNR_ROOT)/$(1)/$(1).lef: $(PNR_ROOT)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
 	LEVEL=$(1) PNR_OUT=$(PNR_ROOT)/$(1) PNR_ROOT=$(PNR_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+		ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 		$(PNR) flow/abstract.tcl 2>&1 | tee $(PNR_ROOT)/$(1)/abstract.log; test $$$${PIPESTATUS[0]} -eq 0
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call abstract_rule,$(partition))))

@@ -5,10 +5,10 @@
 # that their side pins stay on the top's tracks. The south margin carries the
 # clock trunk and the routes between the west end and the top core. Every
 # partition starts on a 0.576 um grid, where M3, M5 and M7 come back in step,
-# and the channels come out between 5.76 and 6.34 um.
+# and the channels come out between 10.94 and 11.52 um, under the 12 um limit.
 set db [ord::get_db]
 set margin $top_margin
-set channel 5.76
+set channel 10.944
 set grid 0.576
 set group_width [microns [[$db findMaster smem_bank_group] getWidth]]
 set collector_width [microns [[$db findMaster smem_collector] getWidth]]
@@ -107,16 +107,32 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The west end takes its cells at 50% over the partitions' height.
-set west_width [snap_up [expr {max(10.0, $west_area / (0.5 * $group_height))}] $grid]
-set west_end [list $die_margin $margin [expr {$die_margin + $west_width}] [expr {$margin + $group_height}]]
+# columns
+# The SM floorplan asks for 4.5 to 1. The channels take the most that plain
+# channels may have, which eases the 2,600 crossings each, and the west end
+# takes the rest of the width, at least enough for its cells at 50%.
+set aspect 4.5
+set die_height [expr {$group_height + 2 * $margin}]
+set tie_column 1.62
 
-set x [snap_up [expr {$die_margin + $west_width + $channel}] $grid]
-foreach partition {u_bank_group_0 u_bank_group_1 u_collector u_bank_group_2 u_bank_group_3} {
-  dict set partition_x $partition $x
-  set width [expr {$partition eq "u_collector" ? $collector_width : $group_width}]
-  set x [snap_up [expr {$x + $width + $channel}] $grid]
+proc place_columns {west_width} {
+  set x [snap_up [expr {$::die_margin + $west_width + $::channel}] $::grid]
+  foreach partition {u_bank_group_0 u_bank_group_1 u_collector u_bank_group_2 u_bank_group_3} {
+    dict set ::partition_x $partition $x
+    set width [expr {$partition eq "u_collector" ? $::collector_width : $::group_width}]
+    set x [snap_up [expr {$x + $width + $::channel}] $::grid]
+  }
+  return $x
 }
+
+set west_width [snap_up [expr {max(10.0, $west_area / (0.5 * $group_height))}] $grid]
+set x [place_columns $west_width]
+set spare [expr {$aspect * $die_height - ($x - $channel + $tie_column + $die_margin)}]
+if {$spare > 0} {
+  set west_width [snap_down [expr {$west_width + $spare}] $grid]
+  set x [place_columns $west_width]
+}
+set west_end [list $die_margin $margin [expr {$die_margin + $west_width}] [expr {$margin + $group_height}]]
 set x_collector [dict get $partition_x u_collector]
 set top_core [list $x_collector $margin [expr {$x_collector + $collector_width}] [expr {$margin + $core_band}]]
 
@@ -125,11 +141,9 @@ set top_core [list $x_collector $margin [expr {$x_collector + $collector_width}]
 # south margin, its 1,056 pins had asked global routing for up to nine
 # times the tracks of the 1 um strip along the die's edge. Bank group 0 has
 # the west end for the same purpose.
-set tie_column 1.62
 set core_width [snap_up [expr {$x - $channel + $tie_column - $die_margin}] $site_width]
 set core_height [snap_down [expr {$group_height + 2 * $margin - 2 * $die_margin}] $row_height]
 set die_width [expr {$core_width + 2 * $die_margin}]
-set die_height [expr {$group_height + 2 * $margin}]
 puts [format "outline: die %.3f x %.3f um (%.2f to 1), west end %.2f um wide with %.0f um2, top core %.0f um2 at %.1f%%" \
   $die_width $die_height [expr {$die_width / $die_height}] $west_width $west_area $core_area \
   [expr {100 * $core_area / ($collector_width * $core_band)}]]

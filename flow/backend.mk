@@ -1,0 +1,58 @@
+# Physical flow from the clock tree to GDS, abstracts and timing views
+
+KLAYOUT ?= klayout
+VIEW_CORNERS := slow typical fast
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+.PHONY: $(foreach stage,cts route gds views final,$(addprefix $(stage)-,$(LEVELS)))
+
+$(foreach level,$(LEVELS),$(eval cts-$(level): $(PNR_ROOT)/$(level)/cts.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(PNR_ROOT)/$(level)/final.odb))
+$(foreach level,$(LEVELS),$(eval gds-$(level): $(PNR_ROOT)/$(level)/final.gds))
+$(foreach level,$(PARTITIONS),$(eval views-$(level): $(PNR_ROOT)/$(level)/$(level).lef \
+	$(foreach corner,$(VIEW_CORNERS),$(PNR_ROOT)/$(level)/$(level)_$(corner).lib)))
+$(foreach level,$(PARTITIONS),$(eval final-$(level): gds-$(level) views-$(level)))
+final-smem_top: gds-smem_top
+
+# stages
+.PRECIOUS: $(PNR_ROOT)/%/cts.odb $(PNR_ROOT)/%/final.odb
+$(PNR_ROOT)/%/cts.odb: $(PNR_ROOT)/%/placed.odb flow/cts.tcl flow/corners.tcl
+	$(PNR_ENV) CTS_ARGS="$(CTS_ARGS)" $(PNR) flow/cts.tcl 2>&1 | tee $(@D)/cts.log; test $${PIPESTATUS[0]} -eq 0
+
+$(PNR_ROOT)/%/final.odb $(PNR_ROOT)/%/final.def: $(PNR_ROOT)/%/cts.odb flow/route.tcl flow/corners.tcl
+	$(PNR_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(PNR_ROOT)/%/final.gds: $(PNR_ROOT)/%/final.def flow/gds.py
+	$(KLAYOUT) -zz -rd design=$* -rd def=$< -rd out=$@ \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(BLOCK_LEFS)" \
+	  -rd cells="$(CELL_GDS)" -rd blocks="$(BLOCK_GDS)" -r flow/gds.py > $(@D)/gds.log 2>&1 || \
+	  { tail -n 20 $(@D)/gds.log; exit 1; }
+
+# Views of a routed partition, each in a session of its own.
+# The abstract comes from flow.mk's rule, with ABSTRACT_SOURCE = final.
+define views_rule
+$(foreach corner,$(VIEW_CORNERS),$(PNR_ROOT)/$(1)/$(1)_$(corner).lib): $(PNR_ROOT)/$(1)/$(1)_%.lib: \
+		$(PNR_ROOT)/$(1)/final.odb $(SDC_DIR)/$(1).sdc flow/views.tcl flow/corners.tcl
+	LEVEL=$(1) PNR_OUT=$(PNR_ROOT)/$(1) PNR_ROOT=$(PNR_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  SDC=$(SDC_DIR)/$(1).sdc VIEW=$$* $(PNR) flow/views.tcl 2>&1 | tee $(PNR_ROOT)/$(1)/view_$$*.log; \
+	  test $$$${PIPESTATUS[0]} -eq 0
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call views_rule,$(partition))))
+
+# The top is timed with the partitions' views at every stage from the tree
+# on, and its GDS takes in theirs.
+$(PNR_ROOT)/smem_top/cts.odb $(PNR_ROOT)/smem_top/final.odb: \
+	$(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,$(PNR_ROOT)/$(partition)/$(partition)_$(corner).lib))
+$(PNR_ROOT)/smem_top/final.gds: private BLOCK_GDS = $(foreach partition,$(PARTITIONS),$(PNR_ROOT)/$(partition)/final.gds)
+$(PNR_ROOT)/smem_top/final.gds: private BLOCK_LEFS = $(foreach partition,$(PARTITIONS),$(PNR_ROOT)/$(partition)/$(partition).lef)
+$(PNR_ROOT)/smem_top/final.gds: $(foreach partition,$(PARTITIONS),$(PNR_ROOT)/$(partition)/final.gds)
+
+# pictures
+.PHONY: $(addprefix routed-picture-,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval routed-picture-$(level): $(PICTURES)/$(level)_routed.png))
+$(PICTURES)/%_routed.png: $(PNR_ROOT)/%/final.def flow/picture_routed.tcl
+	@mkdir -p $(@D)
+	$(PNR_ENV) QT_QPA_PLATFORM=offscreen PICTURE=$@ $(OPENROAD) -exit flow/picture_routed.tcl > $(PNR_ROOT)/$*/picture_routed.log 2>&1
