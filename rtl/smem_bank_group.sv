@@ -1,9 +1,12 @@
 // A bank group holds BANKS/4 banks with their row decode, write crossbar,
 // read-modify-write merge, read crossbar and return register. The pass comes
 // unregistered from the top's pass register and is decoded in the cycle
-// before the SRAM edge, first per slot and then per bank. The pass, the store
-// beat and the return chain also cross the partition for the outer group, so
-// all four placements run one netlist.
+// before the SRAM edge, first per slot and then per bank. Whole words are
+// written at that edge. The slots of a 1- or 2-byte store are registered
+// instead, and merged by byte in the read-modify-write cycle that follows,
+// through the same write crossbar. The pass, the store beat and the return
+// chain also cross the partition for the outer group, so all four placements
+// run one netlist.
 module smem_bank_group
   import smem_pkg::*;
 #(
@@ -57,48 +60,30 @@ module smem_bank_group
   logic [SLOTS-1:0]                  slot_load;
   logic [SLOTS*BANK_W-1:0]           slot_banks;
   logic [SLOTS*8-1:0]                slot_rows;
-  logic [SLOTS*4-1:0]                slot_covers;
-  logic [SLOTS*32-1:0]               slot_words;
+  logic [SLOTS*32-1:0]               pass_words;
+  logic [SLOTS*2-1:0]                slot_offsets;
   logic [GROUP_BANKS-1:0][SLOTS-1:0] bank_hit;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic [SLOT_W-1:0] field;
     logic              grant;
     logic [4:0]        bank;
-    logic [1:0]        offset;
     logic              in_group;
-    logic [31:0]       store_data;
-    logic [31:0]       store_word;
-    logic [3:0]        store_cover;
 
     assign field = pass_in[PASS_SLOT0 + SLOT_W*s +: SLOT_W];
     assign grant = field[SLOT_GRANT];
     assign bank = field[SLOT_BANK +: 5];
-    assign offset = field[SLOT_OFFSET +: 2];
     assign in_group = bank[BANK_W +: 2] == group_id;
     assign slot_banks[BANK_W*s +: BANK_W] = bank[BANK_W-1:0];
     assign slot_rows[8*s +: 8] = field[SLOT_ROW +: 8];
-
-    // Sub-word data is copied to every byte lane that it can land in, so
-    // only the cover depends on the slot's offset.
-    assign store_data = st_in[32*s +: 32];
-    assign store_word[7:0] = store_data[7:0];
-    assign store_word[15:8] = size_byte ? store_data[7:0] : store_data[15:8];
-    assign store_word[23:16] = (size_byte | size_half) ? store_data[7:0] : store_data[23:16];
-    assign store_word[31:24] = size_byte ? store_data[7:0] : size_half ? store_data[15:8] : store_data[31:24];
-
-    for (genvar b = 0; b < 4; b++) begin : g_cover
-      assign store_cover[b] = size_byte ? offset == 2'(b) : size_half ? offset[1] == 1'(b / 2) : 1'b1;
-    end
+    assign slot_offsets[2*s +: 2] = field[SLOT_OFFSET +: 2];
 
     if (s < FILL_SLOTS) begin : g_fill
       assign slot_member[s] = grant & in_group;
-      assign slot_words[32*s +: 32] = pass_fill ? pass_in[FILL_BASE + 32*s +: 32] : store_word;
-      assign slot_covers[4*s +: 4] = pass_fill ? 4'b1111 : store_cover;
+      assign pass_words[32*s +: 32] = pass_fill ? pass_in[FILL_BASE + 32*s +: 32] : st_in[32*s +: 32];
     end else begin : g_data
       assign slot_member[s] = ~pass_fill & grant & in_group;
-      assign slot_words[32*s +: 32] = store_word;
-      assign slot_covers[4*s +: 4] = store_cover;
+      assign pass_words[32*s +: 32] = st_in[32*s +: 32];
     end
 
     assign slot_load[s] = pass_valid & slot_member[s] & (pass_op == OP_LOAD);
@@ -108,22 +93,90 @@ module smem_bank_group
     end
   end
 
+  // sub-word store slots
+  // A 1- or 2-byte store keeps its slots' banks, offsets and low data bytes
+  // for the read-modify-write cycle. The resolver leaves that cycle empty, so
+  // the crossbar then takes the registered words instead of the pass.
+  logic                    merge_capture;
+  logic                    merge_capture_clk;
+  logic                    merge_cycle;
+  logic                    merge_size_byte;
+  logic [SLOTS-1:0]        merge_member;
+  logic [SLOTS*BANK_W-1:0] merge_banks;
+  logic [SLOTS*2-1:0]      merge_offsets;
+  logic [SLOTS*16-1:0]     merge_data;
+
+  assign merge_capture = pass_valid & merge_pass;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      merge_cycle <= 1'b0;
+    end else begin
+      merge_cycle <= merge_capture;
+    end
+  end
+
+  smem_clock_gate u_merge_gate (
+    .clk         (core_clk),
+    .enable      (merge_capture),
+    .test_enable (scan_en),
+    .gated_clk   (merge_capture_clk)
+  );
+
+  always_ff @(posedge merge_capture_clk) begin
+    merge_size_byte <= size_byte;
+    merge_member <= slot_member;
+    merge_banks <= slot_banks;
+    merge_offsets <= slot_offsets;
+    for (int s = 0; s < SLOTS; s++) begin
+      merge_data[16*s +: 16] <= st_in[32*s +: 16];
+    end
+  end
+
+  // Sub-word data is copied to every byte lane that it can land in, so only
+  // the cover depends on the slot's offset.
+  logic [SLOTS*4-1:0]                merge_covers;
+  logic [SLOTS*32-1:0]               slot_words;
+  logic [GROUP_BANKS-1:0][SLOTS-1:0] merge_hit;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_merge_slot
+    logic [15:0] data;
+    logic [1:0]  offset;
+    logic [31:0] merge_word;
+
+    assign data = merge_data[16*s +: 16];
+    assign offset = merge_offsets[2*s +: 2];
+    assign merge_word = merge_size_byte ? {4{data[7:0]}} : {2{data}};
+    assign slot_words[32*s +: 32] = merge_cycle ? merge_word : pass_words[32*s +: 32];
+
+    for (genvar b = 0; b < 4; b++) begin : g_cover
+      assign merge_covers[4*s+b] = merge_size_byte ? offset == 2'(b) : offset[1] == 1'(b / 2);
+    end
+
+    for (genvar k = 0; k < GROUP_BANKS; k++) begin : g_bank
+      assign merge_hit[k][s] = merge_member[s] & (merge_banks[BANK_W*s +: BANK_W] == BANK_W'(k));
+    end
+  end
+
+  empty_cycle: assert property (@(posedge core_clk) disable iff (!core_rst_n) merge_cycle |-> !(pass_valid & (|slot_member)));
+
   // banks
   logic [GROUP_BANKS*32-1:0] bank_read_data;
 
   for (genvar k = 0; k < GROUP_BANKS; k++) begin : g_bank
     smem_bank_slice u_slice (
-      .core_clk    (core_clk),
-      .core_rst_n  (core_rst_n),
-      .scan_en     (scan_en),
-      .pass_valid  (pass_valid),
-      .hit         (bank_hit[k]),
-      .write_pass  (write_pass),
-      .merge_pass  (merge_pass),
-      .slot_rows   (slot_rows),
-      .slot_covers (slot_covers),
-      .slot_words  (slot_words),
-      .read_data   (bank_read_data[32*k +: 32])
+      .core_clk     (core_clk),
+      .core_rst_n   (core_rst_n),
+      .scan_en      (scan_en),
+      .pass_valid   (pass_valid),
+      .hit          (bank_hit[k]),
+      .write_pass   (write_pass),
+      .merge_pass   (merge_pass),
+      .slot_rows    (slot_rows),
+      .slot_words   (slot_words),
+      .merge_hit    (merge_hit[k]),
+      .merge_covers (merge_covers),
+      .read_data    (bank_read_data[32*k +: 32])
     );
   end
 

@@ -1,8 +1,11 @@
 // One bank of a bank group: its SRAM, row decode, write crossbar and
 // read-modify-write merge. The bank is enabled when any granted slot of the
 // pass is on it, and takes its row from those slots, which all share one
-// word. Sub-word stores read the bank at the pass edge, hold the merged bytes
-// and write the whole word at the next edge, which the resolver keeps free.
+// word. A whole-word write takes the highest slot on the bank. Sub-word
+// stores read the bank at the pass edge, and in the next cycle, which the
+// resolver keeps free, the group's registered slots are merged into the read
+// word byte by byte through the same crossbar, and the whole word is written
+// back.
 module smem_bank_slice
   import smem_pkg::*;
 (
@@ -14,8 +17,9 @@ module smem_bank_slice
   input  logic                write_pass,
   input  logic                merge_pass,
   input  logic [SLOTS*8-1:0]  slot_rows,
-  input  logic [SLOTS*4-1:0]  slot_covers,
   input  logic [SLOTS*32-1:0] slot_words,
+  input  logic [SLOTS-1:0]    merge_hit,
+  input  logic [SLOTS*4-1:0]  merge_covers,
   output logic [31:0]         read_data
 );
 
@@ -32,35 +36,11 @@ module smem_bank_slice
     end
   end
 
-  // write crossbar
-  logic [3:0]  byte_enable;
-  logic [31:0] write_word;
-
-  for (genvar b = 0; b < 4; b++) begin : g_byte
-    logic [SLOTS-1:0]   candidate;
-    logic [SLOTS*8-1:0] lane_bytes;
-
-    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      assign candidate[s] = hit[s] & slot_covers[4*s+b];
-      assign lane_bytes[8*s +: 8] = slot_words[32*s+8*b +: 8];
-    end
-
-    smem_bank_byte_select u_select (
-      .candidate  (candidate),
-      .slot_bytes (lane_bytes),
-      .valid      (byte_enable[b]),
-      .selected   (write_word[8*b +: 8])
-    );
-  end
-
-  // read-modify-write hold
-  logic        merge_load;
-  logic        merge_clk;
-  logic        merge_pending;
-  logic [3:0]  merge_enable;
-  logic [31:0] merge_bytes;
-  logic [7:0]  merge_row;
-  logic [31:0] merged_word;
+  // read-modify-write
+  logic       merge_load;
+  logic       merge_clk;
+  logic       merge_pending;
+  logic [7:0] merge_row;
 
   assign merge_load = merge_pass & access;
 
@@ -72,8 +52,6 @@ module smem_bank_slice
   );
 
   always_ff @(posedge merge_clk) begin
-    merge_enable <= byte_enable;
-    merge_bytes <= write_word;
     merge_row <= row;
   end
 
@@ -85,8 +63,33 @@ module smem_bank_slice
     end
   end
 
-  for (genvar b = 0; b < 4; b++) begin : g_merge
-    assign merged_word[8*b +: 8] = merge_enable[b] ? merge_bytes[8*b +: 8] : read_data[8*b +: 8];
+  // write crossbar
+  // Each byte lane takes the highest candidate slot. In a pass every slot on
+  // the bank is a candidate for every byte, so a whole-word write takes the
+  // highest slot's word. In the read-modify-write cycle the candidates are
+  // the registered slots that cover the byte, and a byte that none covers
+  // keeps the value read at the pass edge.
+  logic [31:0] write_word;
+
+  for (genvar b = 0; b < 4; b++) begin : g_byte
+    logic [SLOTS-1:0]   candidate;
+    logic [SLOTS*8-1:0] lane_bytes;
+    logic               covered;
+    logic [7:0]         selected;
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      assign candidate[s] = merge_pending ? merge_hit[s] & merge_covers[4*s+b] : hit[s];
+      assign lane_bytes[8*s +: 8] = slot_words[32*s+8*b +: 8];
+    end
+
+    smem_bank_byte_select u_select (
+      .candidate  (candidate),
+      .slot_bytes (lane_bytes),
+      .valid      (covered),
+      .selected   (selected)
+    );
+
+    assign write_word[8*b +: 8] = covered ? selected : read_data[8*b +: 8];
   end
 
   // SRAM port
@@ -98,7 +101,7 @@ module smem_bank_slice
   assign sram_enable = access | merge_pending;
   assign sram_write = (access & write_pass) | merge_pending;
   assign sram_address = merge_pending ? merge_row : row;
-  assign sram_write_data = merge_pending ? merged_word : write_word;
+  assign sram_write_data = write_word;
 
   smem_sram_256x32 u_sram (
     .clk        (core_clk),

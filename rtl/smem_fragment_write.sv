@@ -3,7 +3,9 @@
 // returns, which arrive unregistered from both inner groups and are merged by
 // OR. Each valid slot of a load pass is extracted, moved to the SRAM and half
 // that hold its lane's word, and written under a bit mask at the next edge.
-// Every pass size touches at most one row of each SRAM.
+// Every pass size touches at most one row of each SRAM. An SRAM is enabled
+// from the metadata for every pass that may write it, and the returned valid
+// bits only set the mask.
 module smem_fragment_write
   import smem_pkg::*;
 (
@@ -36,9 +38,43 @@ module smem_fragment_write
   logic        sign5;
   logic [3:0]  slot5;
   logic [63:0] offset5;
+  logic [15:0] touch4;
+  logic [15:0] touch5;
 
   // metadata, edge 4
   assign load_pass = meta[META_VALID] & meta[META_LOAD];
+
+  // SRAMs that the pass may write
+  // SRAM m = 4p + t holds lanes 2m and 2m + 1 in a pass of up to four bytes,
+  // lanes 16j + 8(p mod 2) + 2t and one up in an 8-byte pass of lane group
+  // j, and lanes 8j + 2t and one up in a 16-byte pass. A slot returns data
+  // only when its lane is performed.
+  logic [LANES-1:0] lane_ok;
+  logic [1:0]       meta_group;
+  logic [2:0]       meta_size;
+  logic [15:0]      touch_next;
+
+  assign lane_ok = meta[META_LANE_OK +: LANES];
+  assign meta_group = meta[META_GROUP +: 2];
+  assign meta_size = meta[META_SIZE +: 3];
+
+  for (genvar m = 0; m < 16; m++) begin : g_touch
+    localparam int P = m / 4;
+    localparam int T = m % 4;
+    logic [1:0] lanes;
+
+    always_comb begin
+      if (meta_size[2]) begin
+        lanes = lane_ok[8 * meta_group + 2 * T +: 2];
+      end else if (meta_size == 3'd3) begin
+        lanes = lane_ok[16 * meta_group[0] + 8 * (P % 2) + 2 * T +: 2];
+      end else begin
+        lanes = lane_ok[2 * m +: 2];
+      end
+    end
+
+    assign touch_next[m] = |lanes;
+  end
 
   smem_clock_gate u_stage4_gate (
     .clk         (clk),
@@ -62,6 +98,7 @@ module smem_fragment_write
     sign4 <= meta[META_SIGNED];
     slot4 <= meta[META_SLOT +: 4];
     offset4 <= meta[META_OFFSET +: 64];
+    touch4 <= touch_next;
   end
 
   // pass shape, decoded ahead of the returns
@@ -125,6 +162,7 @@ module smem_fragment_write
     sign5 <= sign4;
     slot5 <= slot4;
     offset5 <= offset4;
+    touch5 <= touch4;
     size_byte <= (size4 == 3'd0);
     size_half <= (size4 == 3'd1);
     row_word <= row_word_next;
@@ -157,7 +195,6 @@ module smem_fragment_write
   for (genvar p = 0; p < 4; p++) begin : g_group
     for (genvar t = 0; t < 4; t++) begin : g_sram
       localparam int M = 4 * p + t;
-      logic [1:0] half_valid;
 
       for (genvar h = 0; h < 2; h++) begin : g_half
         localparam int D = 2 * M + h;
@@ -179,12 +216,13 @@ module smem_fragment_write
           end
         end
 
-        assign half_valid[h] = valid;
         assign write_data[64*M + 32*h +: 32] = data;
         assign write_mask[64*M + 32*h +: 32] = {32{valid}};
+
+        enabled: assert property (@(posedge clk) disable iff (!rst_n) load5 & valid |-> touch5[M]);
       end
 
-      assign write_enable[M] = load5 & (|half_valid);
+      assign write_enable[M] = load5 & touch5[M];
       assign write_address[6*M +: 6] = {slot5, row_word[p]};
     end
   end

@@ -56,22 +56,36 @@ module smem_writeback_table
   end
 
   // completion flags
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done <= '0;
-    end else begin
-      for (int k = 0; k < FRAGMENT_SLOTS; k++) begin
-        if (complete & (complete_slot == 4'(k))) begin
-          done[k] <= 1'b1;
-        end else if (retire & (head_slot == 4'(k))) begin
-          done[k] <= 1'b0;
-        end
+  // The flag of the slot that will be the head is looked up a cycle early,
+  // so that the read enable of the fragment SRAMs starts at a register.
+  logic [FRAGMENT_SLOTS-1:0] done_next;
+  logic [3:0]                head_next;
+
+  always_comb begin
+    for (int k = 0; k < FRAGMENT_SLOTS; k++) begin
+      if (complete & (complete_slot == 4'(k))) begin
+        done_next[k] = 1'b1;
+      end else if (retire & (head_slot == 4'(k))) begin
+        done_next[k] = 1'b0;
+      end else begin
+        done_next[k] = done[k];
       end
     end
   end
 
+  assign head_next = retire ? head_slot + 4'd1 : head_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= '0;
+      head_done <= 1'b0;
+    end else begin
+      done <= done_next;
+      head_done <= done_next[head_next];
+    end
+  end
+
   // lookups
-  assign head_done = done[head_slot];
   assign head_last_beat = last_beat[head_slot];
   assign beat_tag = tag[beat_slot];
   assign beat_lanes = lanes[beat_slot];
@@ -79,5 +93,8 @@ module smem_writeback_table
   // A slot is only reused after its last beat was read, so a completion
   // never meets a flag that is still set.
   assert property (@(posedge clk) disable iff (!rst_n) complete |-> !done[complete_slot]);
+
+  // early lookup against the flags
+  assert property (@(posedge clk) disable iff (!rst_n) head_done == done[head_slot]);
 
 endmodule
