@@ -46,7 +46,15 @@ if {![info exists ::timing_view]} {
 }
 set_load 4 [all_outputs]
 
+# The next level times its inputs as driven by a BUFx2, which switches in
+# about 45 ps into the load above and a channel's wire, so the outputs are
+# held to that.
+set_max_transition 50 [all_outputs]
+
 # port budgets
+# Every output ends in a check of another level, which already takes the
+# setup uncertainty, so an output delay is the period less the due time and
+# less the uncertainty.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set inputs [delete_from_list [all_inputs] [get_ports core_clk]]
@@ -71,15 +79,15 @@ set_input_delay {*}$core -min 0 [get_ports st_in*]
 # feedthrough to the outer group
 # The output delays leave the inner group 130 ps from pass_in to pass_out and
 # from st_in to st_out, port buffers included.
-set_output_delay {*}$core -max 570 [get_ports pass_out*]
-set_output_delay {*}$core -max 470 [get_ports st_out*]
+set_output_delay {*}$core -max 540 [get_ports pass_out*]
+set_output_delay {*}$core -max 440 [get_ports st_out*]
 set_output_delay {*}$core -min 0 [get_ports {pass_out* st_out*}]
 
 # return chain
 # ret_out is due at 180 ps, as the outer group must reach the inner group's
 # chain_in by 190 ps. chain_in only reaches ret_out, so its figure sets the
 # 160 ps that the inner group has from chain_in to ret_out.
-set_output_delay {*}$core -max 820 [get_ports ret_out*]
+set_output_delay {*}$core -max 790 [get_ports ret_out*]
 set_output_delay {*}$core -min 0 [get_ports ret_out*]
 set_input_delay {*}$core -max 20 [get_ports chain_in*]
 set_input_delay {*}$core -min 0 [get_ports chain_in*]
@@ -99,5 +107,5 @@ set_input_delay {*}$core -max 400 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max 850 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 850 [get_ports scan_out*]
+set_output_delay {*}$core -max 820 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -46,7 +46,15 @@ if {![info exists ::timing_view]} {
 }
 set_load 4 [all_outputs]
 
+# The next level times its inputs as driven by a BUFx2, which switches in
+# about 45 ps into the load above and a channel's wire, so the outputs are
+# held to that.
+set_max_transition 50 [all_outputs]
+
 # port budgets
+# Every output ends in a check of another level, which already takes the
+# setup uncertainty, so an output delay is the period less the due time and
+# less the uncertainty.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set inputs [delete_from_list [all_inputs] [get_ports core_clk]]
@@ -75,7 +83,7 @@ set_output_delay {*}$core -min 0 [get_ports {wb_valid wb_tag* wb_beat* wb_last w
 
 # store beat to the inner bank groups
 # Due at 250 ps, so that the outer groups see it by 400 ps.
-set_output_delay {*}$core -max 750 [get_ports {st_west* st_east*}]
+set_output_delay {*}$core -max 720 [get_ports {st_west* st_east*}]
 set_output_delay {*}$core -min 0 [get_ports {st_west* st_east*}]
 
 # returns from the inner bank groups
@@ -85,7 +93,7 @@ set_input_delay {*}$core -min 0 [get_ports {ret_west* ret_east*}]
 # pass metadata and counter pulses, to and from the top core below
 set_input_delay {*}$core -max 300 [get_ports meta*]
 set_input_delay {*}$core -min 0 [get_ports meta*]
-set_output_delay {*}$core -max 700 [get_ports {st_pushed slot_free}]
+set_output_delay {*}$core -max 670 [get_ports {st_pushed slot_free}]
 set_output_delay {*}$core -min 0 [get_ports {st_pushed slot_free}]
 
 # synchronous reset from the top's reset synchronizer
@@ -97,5 +105,5 @@ set_input_delay {*}$core -max 400 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max 850 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 850 [get_ports scan_out*]
+set_output_delay {*}$core -max 820 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

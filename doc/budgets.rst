@@ -12,12 +12,21 @@ partitions.
 
 All times are in picoseconds at the slow corner (SS, 0.63 V, 100 C), counted
 from the mean clock arrival at the registers of the level that is timed. An
-input budget is the latest arrival at the pin. An output budget is written as
-the SDC's output delay, so the data are due at the pin at the period minus
-that figure. Every port has a minimum delay of 0, so a partition meets hold
-for data that change at the clock edge and promises nothing earlier. Skew between
-the partitions' trees is left to the top's clock tree and is checked in flat
-timing.
+input budget is the latest arrival at the pin. An output budget is the time
+at which the data are due at the pin. Every port has a minimum delay of 0, so
+a partition meets hold for data that change at the clock edge and promises
+nothing earlier. Skew between the partitions' trees is left to the top's
+clock tree and is checked in flat timing.
+
+A path between two levels takes the setup uncertainty of 30 ps once, in the
+check at its end, and so does each partition's own check of its inputs. An
+output, however, is checked in the partition that drives it as well. Its SDC
+figure is therefore the period less the due time and less the uncertainty,
+so that the data may really take until the due time. For example,
+``st_west`` is due at 250 ps, and its output delay is 1000 - 250 - 30 = 720.
+An output that leaves the block (the collector's north edge) ends at the
+block's own output check, which takes the uncertainty, so the same rule
+holds there.
 
 Floorplan and delays
 --------------------
@@ -66,7 +75,8 @@ own input budget. Timed with the outer arrival at ``pass_in``, that path would
 have no time left. ``pass_out`` has no other path, so its output delay is free
 to choose, and we choose it so that the SDC holds the feedthrough to the
 through-time of the budget. For example, with ``pass_in`` at 300 and a
-through-time of 130, the output delay of ``pass_out`` is 1000 - 300 - 130 = 570.
+through-time of 130, the output delay of ``pass_out`` is
+1000 - 300 - 130 - 30 = 540.
 In the real inner place the pass arrives by 160, leaves by 290 and reaches the
 outer group by 300. In the outer places ``pass_out`` is unloaded.
 
@@ -99,7 +109,7 @@ SRAM setup and uncertainty           85
 port         dir   SDC delay (ps)   meaning
 ============ ===== ================ ===============================
 ``pass_in``  in    300              outer arrival
-``pass_out`` out   570              130 ps from ``pass_in``
+``pass_out`` out   540              130 ps from ``pass_in``
 ============ ===== ================ ===============================
 
 Store beat
@@ -126,7 +136,7 @@ SRAM setup and uncertainty            85
 port         dir   SDC delay (ps)   meaning
 ============ ===== ================ ===============================
 ``st_in``    in    400              outer arrival
-``st_out``   out   470              130 ps from ``st_in``
+``st_out``   out   440              130 ps from ``st_in``
 ============ ===== ================ ===============================
 
 Return chain
@@ -153,7 +163,7 @@ fragment SRAM setup and uncertainty      85
 ============ ===== ================ ======================================
 port         dir   SDC delay (ps)   meaning
 ============ ===== ================ ======================================
-``ret_out``  out   820              due at 180, for the outer place
+``ret_out``  out   790              due at 180, for the outer place
 ``chain_in`` in    20               160 ps from ``chain_in`` to ``ret_out``
 ============ ===== ================ ======================================
 
@@ -169,13 +179,13 @@ between the collector and the top core just below it.
 port                           dir   SDC delay (ps) meaning
 ============================== ===== ============== ================================================
 ``st_valid``, ``st_data``      in    550            block budget 500, plus 50
-``st_ready``                   out   550            due at 450, block budget 500
+``st_ready``                   out   550            due at 420, block budget 500
 ``wb_ready``                   in    500            block budget 450, plus 50
-``wb_*`` outputs               out   500            due at 500, block budget 450
-``st_west``, ``st_east``       out   750            due at 250
+``wb_*`` outputs               out   500            due at 470, block budget 450
+``st_west``, ``st_east``       out   720            due at 250
 ``ret_west``, ``ret_east``     in    360            inner ``ret_out`` at 350, plus the channel
 ``meta``                       in    300            metadata register about 100 um away
-``st_pushed``, ``slot_free``   out   700            due at 300, leaving the top 650 for its counters
+``st_pushed``, ``slot_free``   out   670            due at 300, leaving the top 650 for its counters
 ============================== ===== ============== ================================================
 
 Reset, strap and scan
@@ -197,7 +207,7 @@ port           dir   bank group     collector   meaning
 ``group_id``   in    100            \-          constant
 ``scan_en``    in    400            400         arrival
 ``scan_in``    in    850            850         arrival
-``scan_out``   out   850            850         due at 150
+``scan_out``   out   820            820         due at 150
 ============== ===== ============== =========== =========
 
 In the shift mode both clocks run at 10 ns and every partition port has
@@ -227,11 +237,23 @@ side.
 Status
 ------
 
-The figures were checked only against the estimates of the first synthesis of
-each level, which time the partitions without a floorplan and allow a generic
-port buffer at every port. Those estimates put the bank group's store
-feedthrough 9 ps and its return register 4 ps short of their budgets, the pass
-decode within 1 ps of its SRAM setup, and the collector's return path into the
-fragment SRAMs 12 ps inside. The SRAM figures rest on typical-only views with
-the 10% derate, so every path into or out of an SRAM is an estimate until flat
-timing with extracted parasitics has been run, which it has not yet.
+The figures were first checked against the estimates of the first synthesis
+of each level. Both partitions have since been placed against them at the
+slow corner, with scan flops, clock gates, 5% derates and the uncertainty,
+and with ideal clocks. The collector meets every port with 13 ps to spare.
+The bank group meets them but for its store feedthroughs at bank height, 12
+ps short: their buffers must stand at a corner of the bank row, so the
+crossing runs about 150 um instead of 97. The reset's combinational path
+through the collector, from ``core_rst_n`` on the south edge to ``st_ready``
+on the north edge, has 120 ps for 100 um and meets it with 15 ps to spare.
+
+The first issue of the output figures was written as the period less the
+due time. Each partition then took the setup uncertainty in its own output
+check as well as in the check at the far end, so every path between two
+levels paid it twice, and a feedthrough had 100 ps instead of 130. The
+outputs to other levels are 30 ps lower since. The due times, the sums in
+the tables and what the top must meet are unchanged.
+
+The SRAM figures rest on typical-only views with the 10% derate, so every
+path into or out of an SRAM is an estimate until flat timing with extracted
+parasitics has been run, which it has not yet.

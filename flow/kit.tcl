@@ -36,10 +36,15 @@ proc load_stage {stage} {
   set_layers
 }
 
+# The thin xp cells have poor pin access. Scan flops and clock gates come
+# from the scan stage and the RTL, and DFFHQx4 and the low-clocked flops
+# have no scan twin.
+set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
+
 proc read_timing {} {
   read_sdc $::env(SDC)
   source $::platform_dir/setRC.tcl
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
+  set_dont_use $::kit_dont_use
 }
 
 proc set_layers {} {

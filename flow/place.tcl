@@ -1,26 +1,412 @@
-# Placement: timing-driven global placement, repair and legalization
+# Placement: port buffers, timing-driven global placement, repair and
+# legalization
 
 source [file join [file dirname [info script]] kit.tcl]
+source [file join $flow_dir chains.tcl]
 load_stage scan
 
-# Repairs take LVT and RVT cells only, so that the SLVT share of the
-# synthesized netlist can only fall.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Placement and the repairs of slew and load take LVT and RVT cells only.
 set_dont_use {*_ASAP7_75t_SL}
+
+# port buffers
+# In a partition every port gets a buffer of its own. A feedthrough
+# (st_out from st_in, pass_out from pass_in) runs on a pair of its own, one
+# buffer beside each pin, and the inner loads of its input hang on a third
+# buffer. Without that, the crossing net also carries the write crossbar's
+# loads all over the group.
+proc is_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+proc is_signal_port {bterm} {
+  return [expr {[$bterm getNet] ne "NULL" && [$bterm getSigType] ni {POWER GROUND}
+    && [$bterm getIoType] in {INPUT OUTPUT}}]
+}
+
+proc input_port_net {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set port_cells {}
+set port_nets {}
+set port_net_count 0
+set crossing_cells {}
+set crossing_nets {}
+set crossing_span 40.0
+
+proc add_buffer {master input_net output_net} {
+  set name "port_buffer_[llength $::port_cells]"
+  set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  lappend ::port_cells $buffer
+  return $buffer
+}
+
+# The port buffers and the nets between them and the pins are kept as they
+# are through global placement, which would take the buffers out or put
+# others in between. From their places beside the pins on, the repairs may
+# size them and buffer their nets, but for the buffers that drive one load
+# across the partition (a feedthrough, or chain_in to its return gate). The
+# repairs size those down to save area and let them drift off their pins,
+# so they are sized here and kept to the end of placement.
+proc keep {insts nets state} {
+  foreach inst $insts {
+    $inst setDoNotTouch $state
+  }
+  foreach net $nets {
+    $net setDoNotTouch $state
+  }
+}
+
+proc net_span {net} {
+  set box [$net getTermBBox]
+  return [microns [expr {[$box dx] + [$box dy]}]]
+}
+
+proc size_crossings {} {
+  foreach bterm [$::block getBTerms] {
+    if {![is_signal_port $bterm] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set buffer [$iterm getInst]
+      if {![is_buffer $buffer] || $buffer in $::crossing_cells} {
+        continue
+      }
+      set net [[$buffer findITerm Y] getNet]
+      if {[llength [$net getITerms]] != 2 || [net_span $net] < $::crossing_span} {
+        continue
+      }
+      $buffer swapMaster [$::db findMaster BUFx6f_ASAP7_75t_L]
+      lappend ::crossing_cells $buffer
+      lappend ::crossing_nets $net
+    }
+  }
+}
+
+proc new_net {} {
+  return [odb::dbNet_create $::block "port_net_[incr ::port_net_count]"]
+}
+
+# Moves the loads of a net, all but the given ones, behind a new buffer.
+proc buffer_loads {net keep master} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ni $keep} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    return
+  }
+  set inner [new_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  add_buffer $master $net $inner
+}
+
+# An output that repeats an input through buffers and pairs of inverters,
+# as synthesis leaves a feedthrough, gives that input's net.
+proc feedthrough_source {bterm} {
+  if {![is_signal_port $bterm] || [$bterm getIoType] ne "OUTPUT"} {
+    return NULL
+  }
+  set inverted 0
+  set driver [driver_of [$bterm getNet]]
+  while {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+    set inst [$driver getInst]
+    if {[regexp {^INV} [[$inst getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set input_net [[$inst findITerm A] getNet]
+    if {[input_port_net $input_net]} {
+      return [expr {$inverted ? "NULL" : $input_net}]
+    }
+    set driver [driver_of $input_net]
+  }
+  return NULL
+}
+
+# Takes out repeaters that drive nothing any more, back along their inputs.
+proc remove_unloaded {net} {
+  while {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+proc buffer_ports {clock_ports} {
+  foreach bterm [$::block getBTerms] {
+    set port_net [feedthrough_source $bterm]
+    if {$port_net eq "NULL"} {
+      continue
+    }
+    set out_net [$bterm getNet]
+    set inner [new_net]
+    foreach iterm [$out_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    set crossing [new_net]
+    set through [add_buffer BUFx8_ASAP7_75t_L $port_net $crossing]
+    set repeat [add_buffer BUFx6f_ASAP7_75t_L $crossing $out_net]
+    lappend ::crossing_cells $through $repeat
+    lappend ::crossing_nets $crossing
+    remove_unloaded $inner
+    buffer_loads $port_net [list [$through findITerm A]] BUFx4_ASAP7_75t_L
+  }
+
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {![is_signal_port $bterm] || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set buffered 1
+      foreach iterm [$net getITerms] {
+        if {![is_buffer [$iterm getInst]]} {
+          set buffered 0
+        }
+      }
+      if {!$buffered} {
+        buffer_loads $net {} BUFx4_ASAP7_75t_L
+      }
+    } else {
+      set driver [driver_of $net]
+      if {$driver ne "NULL" && [is_buffer [$driver getInst]] && [llength [$net getITerms]] == 1} {
+        continue
+      }
+      set inner [new_net]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      add_buffer BUFx4_ASAP7_75t_L $inner $net
+    }
+  }
+}
+
+# cells beside the pins
+# Port buffers, and the registers that drive an output through at most one
+# gate, stand beside their pins: a register that reaches pins on both sides
+# (the collector's store beat) halfway between them. Chain heads stand
+# beside their scan inputs. Where a pin faces a macro (the pins at bank
+# height cross the banks on M6) they go just above or below it.
+proc pin_place {bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc free_place {x y} {
+  set core [$::block getCoreArea]
+  set inset [expr {round(0.5 * $::dbu)}]
+  set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, $x))}]
+  set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, $y))}]
+  foreach macro $::macro_boxes {
+    lassign $macro x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      set y [expr {$y - $y1 < $y2 - $y ? $y1 - $inset : $y2 + $inset}]
+    }
+  }
+  return [list $x $y]
+}
+
+# The repeaters on a net back to its source, and the source itself. A
+# repeater fed by an input port belongs to that port, so the walk stops
+# there.
+proc source_chain {net} {
+  set chain {}
+  set driver [driver_of $net]
+  while {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+    set input_net [[[$driver getInst] findITerm A] getNet]
+    if {[input_port_net $input_net]} {
+      return $chain
+    }
+    lappend chain [$driver getInst]
+    set driver [driver_of $input_net]
+  }
+  if {$driver ne "NULL"} {
+    lappend chain [$driver getInst]
+  }
+  return $chain
+}
+
+proc port_cone {bterm} {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set cone {}
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      lappend cone $buffer
+      foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "SI"} {
+          lappend cone [$load getInst]
+        }
+      }
+    }
+    return $cone
+  }
+  set cone [source_chain $net]
+  set gate [lindex $cone end]
+  if {$gate eq "" || [is_register $gate] || [is_repeater $gate]} {
+    return $cone
+  }
+  set registers {}
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set chain [source_chain [$iterm getNet]]
+    if {[llength $chain] && [is_register [lindex $chain end]]} {
+      lappend registers {*}$chain
+    }
+  }
+  if {![llength $registers]} {
+    return [lrange $cone 0 end-1]
+  }
+  return [concat $cone $registers]
+}
+
+proc place_port_cells {bterms} {
+  set places {}
+  foreach bterm $bterms {
+    set place [pin_place $bterm]
+    foreach inst [port_cone $bterm] {
+      dict lappend places $inst $place
+    }
+  }
+  dict for {inst pins} $places {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set x [expr {$x + [lindex $pin 0]}]
+      set y [expr {$y + [lindex $pin 1]}]
+    }
+    $inst setLocation {*}[free_place [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+    $inst setPlacementStatus PLACED
+  }
+  return [dict size $places]
+}
+
+set buffer_level_ports [level_setting $level port_buffers]
+if {$buffer_level_ports} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  buffer_ports $clock_ports
+  foreach bterm [$block getBTerms] {
+    if {[is_signal_port $bterm] && [$bterm getName] ni $clock_ports} {
+      lappend port_nets [$bterm getNet]
+    }
+  }
+  global_connect
+  puts "port buffers: [llength $port_cells]"
+  keep $port_cells [concat $port_nets $crossing_nets] 1
+}
 
 global_placement -timing_driven -density [level_setting $level density]
 
-# Long routes, such as the pass status between the top core and the west
-# end, get repeaters at least every 60 um.
+if {$buffer_level_ports} {
+  set macro_boxes {}
+  set halo [expr {round(1.0 * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set functional {}
+  set scan {}
+  foreach bterm [$block getBTerms] {
+    if {![is_signal_port $bterm] || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
+      lappend scan $bterm
+    } else {
+      lappend functional $bterm
+    }
+  }
+  puts "cells placed beside functional pins: [place_port_cells $functional]"
+}
+
+# The scan chains are stitched again on this placement, after the output
+# registers have moved to their pins.
+stitch_chains
+if {$buffer_level_ports} {
+  puts "cells placed beside scan pins: [place_port_cells $scan]"
+  keep $port_cells $port_nets 0
+  size_crossings
+  keep $crossing_cells $crossing_nets 1
+  puts "buffers kept across the partition: [llength $crossing_cells]"
+}
+
+# repairs
+# The margins keep slew and load clear of the limits for the wires that
+# routing adds. Setup is repaired to a margin that covers legalization, and
+# keeps the port buffers. Timing repair may take SLVT cells and size the scan
+# flops, and the floorplan check holds the SLVT share to its limit.
 estimate_parasitics -placement
-repair_design -max_wire_length 60
+repair_design -slew_margin 20 -cap_margin 20
+unset_dont_use {*_ASAP7_75t_SL SDF*}
+set_dont_use [lsearch -all -inline -not $kit_dont_use SDF*]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20 -skip_buffer_removal
+
+# A level with a placement step of its own, the top, legalizes in it. The
+# partitions are repaired again on their legal placement.
+if {[file exists $flow_dir/place_$level.tcl]} {
+  source $flow_dir/place_$level.tcl
+} else {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 10 -skip_buffer_removal
+}
+
 detailed_placement -report_file_name $out_dir/unplaced.rpt
 check_placement -verbose
+keep $crossing_cells $crossing_nets 0
+global_connect
 
+# reports
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_tns
+report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 3
+report_checks -path_delay min -group_path_count 1
 
 save_stage placed

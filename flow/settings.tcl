@@ -22,14 +22,16 @@ set core_band 34.56
 set collector_height [expr {$group_height - $core_band}]
 
 # levels
+# Partitions buffer every port in placement. The top's ports are handled by
+# its own placement step.
 dict set levels smem_bank_group {
-  utilization 0.48 chains 4 max_layer M6 density 0.55 macro fakeram7_256x32
+  utilization 0.48 chains 4 max_layer M6 density 0.55 macro fakeram7_256x32 port_buffers 1
 }
 dict set levels smem_collector {
-  utilization 0.52 chains 12 max_layer M6 density 0.60 macro fakeregfile_64x64
+  utilization 0.52 chains 12 max_layer M6 density 0.60 macro fakeregfile_64x64 port_buffers 1
 }
 dict set levels smem_top {
-  chains 9 max_layer M7 density 0.70
+  chains 9 max_layer M7 density 0.70 port_buffers 0
 }
 dict set levels smem_bank_group height $group_height
 dict set levels smem_collector height $collector_height
@@ -50,11 +52,12 @@ set west_end_names {
 set west_end_ports {^(H[A-Za-z]+|stat_.*|scan_.*|test_mode)(\[|$)}
 
 # bank row
-# The banks stand in one row in the middle of the band above the pass band.
-# Over them only M6 crosses, so side pins at their height go on M6 alone, in
-# the collector too, whose side pins face the bank groups' ones.
+# The banks stand in one row right on top of the pass band, since their
+# rows, enables and write data come from the pass decode there. Over them
+# only M6 crosses, so side pins at their height go on M6 alone, in the
+# collector too, whose side pins face the bank groups' ones.
 set bank_height 42.0
-set bank_row_y 58.32
+set bank_row_y 35.10
 set bank_row_depth [list [expr {$group_height - $bank_row_y - $bank_height - 0.5}] \
   [expr {$group_height - $bank_row_y + 0.5}]]
 
