@@ -37,10 +37,11 @@ $(PNR_ROOT)/%/pins.odb: $(PNR_ROOT)/%/floorplan.odb flow/pins.tcl flow/pins_%.tc
 $(PNR_ROOT)/%/pdn.odb: $(PNR_ROOT)/%/pins.odb flow/pdn.tcl
 	$(PNR_ENV) $(PNR) flow/pdn.tcl 2>&1 | tee $(@D)/pdn.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_ROOT)/%/scan.odb: $(PNR_ROOT)/%/pdn.odb flow/scan.tcl
+$(PNR_ROOT)/%/scan.odb: $(PNR_ROOT)/%/pdn.odb flow/scan.tcl flow/chains.tcl
 	$(PNR_ENV) $(PNR) flow/scan.tcl 2>&1 | tee $(@D)/scan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_ROOT)/%/placed.odb $(PNR_ROOT)/%/placed.def: $(PNR_ROOT)/%/scan.odb flow/place.tcl
+$(PNR_ROOT)/%/placed.odb $(PNR_ROOT)/%/placed.def: $(PNR_ROOT)/%/scan.odb flow/place.tcl flow/chains.tcl \
+		$(wildcard flow/place_*.tcl)
 	$(PNR_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(@D)/place.log; test $${PIPESTATUS[0]} -eq 0
 
 # The top places each partition from the abstract of its placed layout.

@@ -5,10 +5,10 @@
 # that their side pins stay on the top's tracks. The south margin carries the
 # clock trunk and the routes between the west end and the top core. Every
 # partition starts on a 0.576 um grid, where M3, M5 and M7 come back in step,
-# and the channels come out between 10.94 and 11.52 um, under the 12 um limit.
+# and each channel comes out up to one grid step wider than its setting.
 set db [ord::get_db]
 set margin $top_margin
-set channel 10.944
+set channel 5.76
 set grid 0.576
 set group_width [microns [[$db findMaster smem_bank_group] getWidth]]
 set collector_width [microns [[$db findMaster smem_collector] getWidth]]
@@ -108,12 +108,14 @@ foreach inst [$block getInsts] {
 }
 
 # columns
-# The SM floorplan asks for 4.5 to 1. The channels take the most that plain
-# channels may have, which eases the 2,600 crossings each, and the west end
-# takes the rest of the width, at least enough for its cells at 50%.
+# The SM floorplan asks for 4.5 to 1. What the partitions leave of that width
+# goes first to the channels, up to what plain channels may have, which eases
+# their 2,600 crossings each, and then to the west end, which needs at least
+# enough for its cells at 50%.
 set aspect 4.5
 set die_height [expr {$group_height + 2 * $margin}]
 set tie_column 1.62
+set channel_limit [expr {$max_channel - $grid}]
 
 proc place_columns {west_width} {
   set x [snap_up [expr {$::die_margin + $west_width + $::channel}] $::grid]
@@ -125,9 +127,18 @@ proc place_columns {west_width} {
   return $x
 }
 
+proc spare_width {x} {
+  return [expr {$::aspect * $::die_height - ($x - $::channel + $::tie_column + $::die_margin)}]
+}
+
 set west_width [snap_up [expr {max(10.0, $west_area / (0.5 * $group_height))}] $grid]
 set x [place_columns $west_width]
-set spare [expr {$aspect * $die_height - ($x - $channel + $tie_column + $die_margin)}]
+set spare [spare_width $x]
+if {$spare > 0} {
+  set channel [snap_down [expr {min($channel_limit, $channel + $spare / 6.0)}] $grid]
+  set x [place_columns $west_width]
+  set spare [spare_width $x]
+}
 if {$spare > 0} {
   set west_width [snap_down [expr {$west_width + $spare}] $grid]
   set x [place_columns $west_width]

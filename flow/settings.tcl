@@ -55,9 +55,11 @@ set west_end_ports {^(H[A-Za-z]+|stat_.*|scan_.*|test_mode)(\[|$)}
 # The banks stand in one row right on top of the pass band, since their
 # rows, enables and write data come from the pass decode there. Over them
 # only M6 crosses, so side pins at their height go on M6 alone, in the
-# collector too, whose side pins face the bank groups' ones.
+# collector too, whose side pins face the bank groups' ones. The row's
+# height is a multiple of 2.16 um, which keeps the banks' M4 pins on the
+# M4 tracks; off that grid the router found no access to 600 of them.
 set bank_height 42.0
-set bank_row_y 35.10
+set bank_row_y 34.56
 set bank_row_depth [list [expr {$group_height - $bank_row_y - $bank_height - 0.5}] \
   [expr {$group_height - $bank_row_y + 0.5}]]
 

@@ -50,12 +50,12 @@ input_ns = [0.0, 0.40]
 [[timing.port]]
 name = ["pass_out"]
 modes = ["func"]
-output_ns = [0.0, 0.57]
+output_ns = [0.0, 0.54]
 
 [[timing.port]]
 name = ["st_out"]
 modes = ["func"]
-output_ns = [0.0, 0.47]
+output_ns = [0.0, 0.44]
 
 [[timing.port]]
 name = ["chain_in"]
@@ -65,7 +65,7 @@ input_ns = [0.0, 0.02]
 [[timing.port]]
 name = ["ret_out"]
 modes = ["func"]
-output_ns = [0.0, 0.82]
+output_ns = [0.0, 0.79]
 
 [[timing.port]]
 name = ["group_id"]
@@ -85,7 +85,7 @@ input_ns = [0.0, 0.85]
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.85]
+output_ns = [0.0, 0.82]
 
 # port budgets, shift mode
 [[timing.port]]

@@ -61,7 +61,7 @@ output_ns = [0.0, 0.50]
 [[timing.port]]
 name = ["st_west", "st_east"]
 modes = ["func"]
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.72]
 
 [[timing.port]]
 name = ["ret_west", "ret_east"]
@@ -76,7 +76,7 @@ input_ns = [0.0, 0.30]
 [[timing.port]]
 name = ["st_pushed", "slot_free"]
 modes = ["func"]
-output_ns = [0.0, 0.70]
+output_ns = [0.0, 0.67]
 
 [[timing.port]]
 name = ["scan_en"]
@@ -91,7 +91,7 @@ input_ns = [0.0, 0.85]
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.85]
+output_ns = [0.0, 0.82]
 
 # port budgets, shift mode
 [[timing.port]]
