@@ -184,3 +184,17 @@ Changes after the review
        holds banks of the applied configuration, which is safe because a new
        configuration is applied only after the queues have drained.
      - runs 203 and 206 (placed top); ``+test=config``, ``+test=swizzle``
+   * - 20
+     - The first detailed route of the bank group did not converge: about
+       3,900 nets (2,600 of them the pass and store feedthroughs and the
+       return chain) must cross the bank row, where M1 to M4 are blocked and
+       only M6 runs east to west, so global routing left 1,437 edges short and
+       the router 29,317 violations after 8 rounds (run 302). The collector's
+       side edges, with 4,160 pins, overflowed too (runs 301 and 303).
+     - serious
+     - Open. The cure is architectural and needs its own review: cut the bits
+       that cross a bank group, for example by merging store bytes per bank
+       in the collector and sending each group only its banks' words, and by
+       returning per-bank words to a read crossbar in the collector, which
+       takes an outer group's crossing from about 2,600 to about 650 bits.
+     - bank-group and collector global route (runs 302, 303, 401 on)
