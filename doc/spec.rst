@@ -233,10 +233,10 @@ Pipeline
 
 Edges count from the edge at which the request is accepted (edge 1).
 
-==== =============================================================== =============
+==== =============================================================== ==============
 edge stage                                                           where
-==== =============================================================== =============
-1    request, fill and store beat input registers, each lane's      top, collector
+==== =============================================================== ==============
+1    request, fill and store beat input registers, each lane's       top, collector
      swizzled bank, row, range and alignment check ahead of them
 2    lane-group expansion, blocker matrix                            top core
 3    grant, pass register                                            top core
@@ -245,7 +245,7 @@ edge stage                                                           where
 6    fragment SRAM write, after merge, extraction and slot mapping   collector
 7    fragment SRAM read of the completed row                         collector
 8    writeback register                                              collector
-==== =============================================================== =============
+==== =============================================================== ==============
 
 The grant loop reads and writes only the pending mask. A static blocker
 matrix is computed at edge 2: slot ``j`` blocks slot ``i`` when both are
@@ -298,6 +298,72 @@ sixteen 64x64 two-port SRAMs with a bit write mask. Word ``b`` of lane
 ``r mod 2`` and row ``4*slot + b``, where ``rev`` swaps the two bits of ``b``.
 A pass of any size then writes at most one row of each SRAM, and a
 writeback beat reads exactly one row of each.
+
+Floorplan
+---------
+
+The block is a strip between the register file to the north and the L1 tag
+and miss unit to the south. From west to east it holds the west end, bank
+groups 0 and 1, the collector over the top core, and bank groups 2 and 3,
+which are mirrored about the vertical axis. Every wide bus therefore crosses
+a partition edge at right angles, and the inner groups carry the outer
+groups' traffic through unregistered feedthroughs.
+
+=============== ====================== ==========================================
+region          size (um)              how it is set
+=============== ====================== ==========================================
+die             613.9 x 136.5 (4.5:1)  partitions' height plus margins of 5.18 um
+                                       north and south; width to 4.5 to 1
+bank group      96.9 x 126.1           5,632 um2 of cells and banks at 48%
+collector       163.2 x 91.5           7,479 um2 of cells and SRAMs at 52%
+top core        163.2 x 34.6           under the collector, 58% after placement
+west end        13.8 x 126.1           AHB-Lite, status, scan ports
+channels        9.1 at most            what is left of the width, 12 um allowed
+=============== ====================== ==========================================
+
+The heights come in steps of 8.64 um, in which the 0.27 um rows and the M4
+and M6 tracks repeat, so that facing pins line up across every channel. The
+collector is four steps shorter than a bank group and the top core takes
+those four steps. A bank group's eight banks stand in one row from 34.56 um
+to 76.56 um, right on top of the southern pass band, in mirrored pairs whose
+pin edges face a shared channel. They cover 33% of the group's height, and
+over them only M6 runs east to west. The collector's sixteen fragment SRAMs
+stand in eight columns of two, each under the writeback pins of its lanes.
+The figures are those of the placed layout of each level (``runs/105``,
+``runs/206``, and the pictures in ``runs/pictures``).
+
+Partitions route on M1 to M6 with their supply pins on M6. The top routes
+signals up to M7, which runs north to south over the partitions, and builds
+its grid on M7 to M9. The static drop budget of 3% per rail is shared as 1%
+in each partition and 2% in the top grid.
+
+Clocking and resets
+-------------------
+
+``core_clk`` enters on the south edge under the top core and runs as a trunk
+in the south margin to a clock pin on the south edge of each partition. Each
+partition builds its own tree, and the top's tree is balanced to the
+partitions' insertion delays from their timing views. ``HCLK`` enters on the
+west edge and clocks only the west end. The two clocks are asynchronous.
+
+Only these signals cross between them: the configuration request (fabric to
+core) and acknowledge and reload request (core to fabric), each through a
+two-stage synchronizer; the transfer copy of CARVE and SWIZZLE, captured
+under the synchronized request while it is held stable; the FILL_DROPS and
+LANE_ERRORS counters, Gray coded, one synchronizer per bit; and the core's
+idle and busy levels. Each reset has its own synchronizer with asynchronous
+assertion and release after two edges of its clock. In scan modes
+``test_mode`` passes the raw resets through, and both clocks run at 100 MHz.
+
+Scan
+----
+
+Every flip-flop but the four of the reset synchronizers is a scan flop, and
+every clock gate is transparent while ``scan_en`` is high. Chains are
+stitched by location within one clock domain and hold at most 800 flops:
+eight chains in the top core, one in the west end, four in each bank group
+and twelve in the collector. A partition chain that ends far from its top
+port gets a retiming scan flop beside the port.
 
 The ``BANKS`` parameter
 -----------------------

@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is a run that decided something, with its record beside this page.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock
+gates, 5% derates and 30 ps of setup uncertainty; before the clock tree it
+is with ideal clocks. Overflow is the placer's density overflow at placement,
+or the global router's overflow where marked. Area is the
+placed standard-cell area. "n/r" means not run at that stage.
+
+===== ================ ================== ========= ========= ========= =============== =========== =========
+run   level            stage reached      WNS (ps)  TNS (ns)  hold (ps) overflow        DRC         area um2
+===== ================ ================== ========= ========= ========= =============== =========== =========
+first bank group       placement          -360      -296      n/r       0.099           n/r         6,028
+first collector        placement          -167      -80.8     n/r       0.100           n/r         8,786
+first top              placement          -1018     -1198     n/r       0.098           n/r         n/r
+101   bank group       placement          -148      -142      n/r       n/r             n/r         6,209
+102   collector        placement          -24       -0.04     n/r       n/r             n/r         9,058
+103   bank group       placement          -82       -44.6     n/r       n/r             n/r         6,741
+104   bank group       placement          -19       -1.9      n/r       n/r             n/r         6,770
+105   bank group       placement          -12       -0.29     +16       0.099           n/r         6,864
+105   collector        placement          +13       0         +15       0.099           n/r         9,131
+201   top              placement          -726      -880      -5.1      n/r             n/r         n/r
+202   top              placement          +43.5     0         -9.6      n/r             n/r         n/r
+203   top              placement          +34.1     0         -9.6      n/r             n/r         n/r
+204   top              placement          +56.5     0         -9.6      n/r             n/r         n/r
+205   top              placement          +66.0     0         -11.3     42,617 to 1 GR  n/r         n/r
+206   top              placement          +72.1     0         -9.6      267 GR          n/r         3,513
+301   collector        clock tree         -90.4     -0.7      +9.6 FF   not routed      n/r         n/r
+302   bank group       detailed route     -314 GR   n/r       -21 FF GR 1,437 edges GR  29,317 DRT  n/r
+303   collector        global route       -348 GR   n/r       -37 FF GR 109,778 GR      n/r         n/r
+304   top              global route       -573 GR   -787      -332 FF   163,994 GR      n/r         65,575
+501   bank group       placement          -12.0     -0.99     +14.5     0.099           n/r         6,938
+501   collector        placement          +16.6     0         +15.0     0.098           n/r         9,050
+501   top              placement          +41.9     0         -12.4     0.098           n/r         2,937
+===== ================ ================== ========= ========= ========= =============== =========== =========
+
+"GR" marks a figure read at global route and "FF" one at the fast corner;
+hold is otherwise at the slow corner. DRT counts the detailed router's
+violations when it was stopped. The top's area before run 206 is not in its
+records, and run 304's area counts the partitions' abstracts.
+
+The figures of the sign-off command's function checks come from CI on
+every landing: twelve testbench runs pass, and mutants pass with six
+survivors listed in the README.
