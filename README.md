@@ -8,7 +8,7 @@ replay passes, four identical bank-group partitions read and write the banks,
 and a collector partition gathers load data in sixteen fragment SRAMs and
 writes whole 1,024-bit register rows back to the register file. An AHB-Lite
 slave on the asynchronous 500 MHz fabric clock sets the boundary and the bank
-swizzle. The outline is a long, narrow 4.2:1 strip between the register file
+swizzle. The outline is a long, narrow 4.5:1 strip between the register file
 to the north and the L1 tag and miss unit to the south.
 
 ![Placed top level](runs/pictures/smem_top_placed.png)
@@ -16,35 +16,55 @@ to the north and the L1 tag and miss unit to the south.
 ## Status
 
 **Not signed off.** The RTL, testbench, protocol models, constraints and the
-flow through placement are in for every level. Routing, the full sign-off
-runs and flat timing are open (see below).
+flow through placement are in for every level, and every level is placed
+within 5% of the period at the slow corner. The clock trees and routing are
+scripted but the partitions do not route yet: the feedthroughs across the
+bank row need more tracks than M2 to M6 give there (runs 302 and 303, design
+review row 20). No full sign-off run has passed.
 
-| target | required | measured | run, commit |
+Figures below come from commit d0e0260 (placement, run 501) and from the
+sign-off command's function checks on the same RTL.
+
+| target | required | measured | run |
 | --- | --- | --- | --- |
-| peak load bandwidth | 128 B/cycle | 128 B/cycle | testbench `+test=workload`, 79eec41 |
-| conflict-free load latency, first beat | at most 12 cycles | 11 (16-byte), 8 (single pass) | testbench `+test=workload`, 79eec41 |
-| core clock, slow corner, placed | 1.0 GHz, WNS no worse than -50 ps | see runs/README.rst | |
-| testbench on RTL | BENCH PASS on every run | 12 of 12 | sign-off command, function checks, 79eec41 |
-| mutants | 26 of 30, 14 of 20 control | passed, 6 survivors listed | sign-off command, 79eec41 |
-| cells at BANKS = 32 (synthesis) | about 126,000 | 124,362 | `make synth`, 8a65900 |
+| peak load bandwidth | 128 B/cycle | 128 B/cycle | testbench `+test=workload` |
+| conflict-free load latency, first beat | at most 12 cycles | 11 (16-byte), 8 (single pass) | testbench `+test=workload` |
+| core clock 1.0 GHz, bank group placed | WNS no worse than -50 ps | -12 ps | run 501 |
+| core clock 1.0 GHz, collector placed | WNS no worse than -50 ps | +17 ps | run 501 |
+| core clock 1.0 GHz, top placed | WNS no worse than -50 ps | +42 ps; grant loop +196 ps | runs 501, 206 |
+| outline | about 4.5 to 1 | 613.9 x 136.5 um, 4.50 to 1 | run 501 |
+| starting utilization | bank groups 48%, collector 52% | 48.0%, 52.0% | floorplan check, run 501 |
+| channels between partitions | at most 12 um | 9.1 um widest | floorplan check, run 501 |
+| scan chains | at most 800 flops | 453 (top), 387 (bank group), 610 (collector) | floorplan check, run 501 |
+| SLVT share | at most 35% of cells | 21% (bank group), 14% (collector), 3% (top) | floorplan check, run 501 |
+| testbench on RTL | BENCH PASS on every run | 12 of 12 | sign-off command, function checks |
+| mutants | 26 of 30, 14 of 20 control | passed, survivors listed below | sign-off command, function checks |
+| cells at BANKS = 32 (synthesis) | about 126,000 | 135,028 | `make synth` |
+| routed timing, both modes and corners | no negative slack | not reached | runs 302 to 304 |
+| static IR drop | 3% per rail | not measured | |
+| DRC, LVS, antennas | clean | not reached | |
 
 ## Size and the BANKS choice
 
-Cells counted at the first synthesis of each level (`make synth` and
-`make synth BANKS=16`, slow corner, logic cells without buffers and ties):
+Cells of each level's synthesized netlist (`make synth` and
+`make synth BANKS=16`, slow corner, buffers included, on commit d0e0260):
 
 | level | BANKS = 32 | BANKS = 16 |
 | --- | --- | --- |
-| bank group (each of four) | 18,736 | 11,623 |
-| collector | 22,423 | 22,423 |
-| top logic | 19,688 | 18,314 |
-| whole block | 117,055 | 87,229 |
+| bank group (each of four) | 22,961 (1,963 flops) | 15,396 (1,863 flops) |
+| collector | 23,583 (7,311 flops) | 23,583 |
+| top logic | 19,601 (3,737 flops) | 19,470 |
+| whole block | 135,028 | 104,637 |
 
-With buffers the block at 32 comes to 124,362 cells, the nearest to the
-planned 126,000, so `BANKS` is 32. At 16 a conflict-free 16-byte load also
-misses the 12-cycle first beat. The collector (22,400 against 18,000) and the
-top (19,700 against 12,000) are over their estimates, because of the store
-queue and writeback registers and the 1,070-flop lane-group register.
+32 comes nearest the planned 126,000, so `BANKS` is 32; at 16 a
+conflict-free 16-byte load would also miss the 12-cycle first beat. The
+block is 7% over the plan. The collector (23,600 against 18,000) holds four
+store beats and the writeback and skid registers, the top (19,600 against
+12,000) a 1,070-flop lane-group register with the blocker matrix, and the
+bank group's word-level write crossbar with the read-modify-write merge
+costs 418 flops over the first version (run 105). Placement adds repair and
+port buffers: 30,993 cells in a placed bank group and 33,042 in the
+collector (run 105).
 
 ## Build and test
 
@@ -76,24 +96,36 @@ protocol models need Debian's `rumur`. `build/` is a link to a folder under
 ## Closed and open
 
 Closed:
-- Specification, interface, review table, protocol models (`make model`).
-- RTL of every level at full size, testbench with twelve runs passing, mutants
-  passing in CI.
+- Specification, interface, budgets, review table, protocol models
+  (`make model`, outside CI).
+- RTL of every level at full size; testbench with twelve runs passing in the
+  sign-off command and in the four-state simulator; mutants passing in CI.
+- Constraints by mode for every level, partition port budgets, sign-off
+  configurations; early checks pass on every level.
+- Floorplan, pins, power grid, scan, placement of every level within 5% of
+  the period; the bank group's placed netlist proved equal to its RTL.
+- Own checks: scan shift simulation through every chain (passes on the
+  placed netlists), the four-state reset check (passes), flat timing and the
+  IR sum across levels (written, open on routed data).
 
 Open:
-- Placed timing within 5% of the period at every level.
-- Clock trees, routing, GDS, abstracts and timing views; `make signoff`.
-- Flat timing across both levels, scan shift simulation, IR drop per rail.
-- Coverage in CI, RTL freeze and the outline figures.
-- Mutant survivors: see the list below.
+- Routing of the partitions: the feedthrough congestion across the bank row
+  (review row 20) needs an architecture change and its review.
+- Clock trees at the top, timing views, GDS, `make signoff`, flat timing on
+  extracted parasitics, IR drop, DRC and LVS (`signoff/pending`).
+- Coverage in CI, RTL freeze and the outline figures at freeze.
+- The top's placed-stage check fails on the 1,133 partition pins, which have
+  no timing views until the partitions are routed; CI places only the bank
+  group.
+- `BANKS` = 16 elaborates and synthesizes, but the testbench runs at 32 only.
 
 Mutant survivors of the last run (each has no effect at the ports in
 functional mode, or only in test mode):
-- `smem_bank_group.sv:104` pass op compare in the return's load check.
-- `smem_pass_status.sv:31` reset of the status register, which the output
+- `smem_bank_group.sv` the pass op compare in the return's load check.
+- `smem_pass_status.sv` the reset of the status register, which the output
   gate already covers.
-- `smem_reset_sync.sv:34` the test-mode bypass, reached only in scan modes.
-- `smem_config_core.sv:40` the capture condition of the configuration
-  handshake (a directed test is being added).
-- `smem_fragment_write.sv:187` a write enable whose mask is empty.
-- `smem_group_return.sv:64` the return register's clock-gate enable.
+- `smem_reset_sync.sv` the test-mode bypass, reached only in scan modes.
+- `smem_fragment_write.sv` a write enable whose mask is empty.
+- `smem_group_return.sv` the return register's clock-gate enable.
+The capture condition of the configuration handshake, a survivor before, is
+now caught by the config run.
