@@ -119,13 +119,16 @@ Open:
   group.
 - `BANKS` = 16 elaborates and synthesizes, but the testbench runs at 32 only.
 
-Mutant survivors of the last run (each has no effect at the ports in
-functional mode, or only in test mode):
-- `smem_bank_group.sv` the pass op compare in the return's load check.
-- `smem_pass_status.sv` the reset of the status register, which the output
-  gate already covers.
-- `smem_reset_sync.sv` the test-mode bypass, reached only in scan modes.
-- `smem_fragment_write.sv` a write enable whose mask is empty.
-- `smem_group_return.sv` the return register's clock-gate enable.
-The capture condition of the configuration handshake, a survivor before, is
-now caught by the config run.
+Mutant survivors of the last CI run (13 min 22 s for all of `make ci`),
+each with no effect at the ports in functional mode, or only in test mode:
+- `smem_bank_group.sv:89` the pass op compare in the return's load check:
+  store and fill passes never reach the read crossbar's valid bits anyway.
+- `smem_pass_status.sv:31` the reset of the status register, which the
+  output gate already covers.
+- `smem_reset_sync.sv:34` the test-mode bypass, reached only in scan modes.
+- `smem_group_return.sv:64` the return register's clock-gate enable.
+- `smem_config_core.sv:69` the swizzle register loaded before the apply: no
+  request or fill is accepted between capture and apply, and banks are
+  computed at acceptance.
+The capture condition of the configuration handshake, a survivor of an
+earlier draw, is caught by the config run since commit 5ca8c3b.
