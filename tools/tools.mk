@@ -34,7 +34,7 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(SYNTH_DIR)/%/synth.v
 
 $(SYNTH_DIR)/smem_top/synth.v: $(BLOCK_LIBS)
 
-$(SYNTH_DIR)/%/synth.v: $(RTL) constraints/%.sdc $(SYNTH_SCRIPT) tools/tools.mk
+$(SYNTH_DIR)/%/synth.v: $(call content,$(RTL) constraints/%.sdc $(SYNTH_SCRIPT) tools/tools.mk)
 	@mkdir -p $(@D) $(SYNTH_CACHE)
 	GATESYN_CACHE=$(SYNTH_CACHE) BLOCK_LIBS="$(BLOCK_LIBS)" \
 	  $(SYNTH) $(SYNTH_SCRIPT) $* $(@D) $(BANKS) $(THREADS) constraints/$*.sdc $(RTL) \
