@@ -20,6 +20,18 @@ SIM_MODELS := $(sort $(wildcard sim/*.sv))
 .PHONY: all synth place signoff model ci clean
 all: place
 
+# content stamps
+# A stage depends on its source files through stamps that change only when
+# a file's content does, so a checkout that only touches dates redoes
+# nothing, and an edited file redoes every stage after it.
+STAMPS := $(BUILD)/stamps
+content = $(patsubst %,$(STAMPS)/%.md5,$(1))
+.PRECIOUS: $(STAMPS)/%.md5
+.PHONY: FORCE
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $* > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk

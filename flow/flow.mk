@@ -26,29 +26,29 @@ $(foreach level,$(LEVELS),$(eval picture-$(level): $(PICTURES)/$(level)_placed.p
 
 # stages
 .PRECIOUS: $(PNR_ROOT)/%/floorplan.odb $(PNR_ROOT)/%/pins.odb $(PNR_ROOT)/%/pdn.odb $(PNR_ROOT)/%/scan.odb
-$(PNR_ROOT)/%/floorplan.odb: $(SYNTH_DIR)/%/synth.v $(SDC_DIR)/%.sdc flow/settings.tcl flow/kit.tcl \
-		flow/floorplan.tcl flow/macros_%.tcl
+$(PNR_ROOT)/%/floorplan.odb: $(SYNTH_DIR)/%/synth.v \
+		$(call content,$(SDC_DIR)/%.sdc flow/settings.tcl flow/kit.tcl flow/floorplan.tcl flow/macros_%.tcl)
 	@mkdir -p $(@D)
 	$(PNR_ENV) $(PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_ROOT)/%/pins.odb: $(PNR_ROOT)/%/floorplan.odb flow/pins.tcl flow/pins_%.tcl
+$(PNR_ROOT)/%/pins.odb: $(PNR_ROOT)/%/floorplan.odb $(call content,flow/pins.tcl flow/pins_%.tcl)
 	$(PNR_ENV) $(PNR) flow/pins.tcl 2>&1 | tee $(@D)/pins.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_ROOT)/%/pdn.odb: $(PNR_ROOT)/%/pins.odb flow/pdn.tcl
+$(PNR_ROOT)/%/pdn.odb: $(PNR_ROOT)/%/pins.odb $(call content,flow/pdn.tcl)
 	$(PNR_ENV) $(PNR) flow/pdn.tcl 2>&1 | tee $(@D)/pdn.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_ROOT)/%/scan.odb: $(PNR_ROOT)/%/pdn.odb flow/scan.tcl flow/chains.tcl
+$(PNR_ROOT)/%/scan.odb: $(PNR_ROOT)/%/pdn.odb $(call content,flow/scan.tcl flow/chains.tcl)
 	$(PNR_ENV) $(PNR) flow/scan.tcl 2>&1 | tee $(@D)/scan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_ROOT)/%/placed.odb $(PNR_ROOT)/%/placed.def: $(PNR_ROOT)/%/scan.odb flow/place.tcl flow/chains.tcl \
-		$(wildcard flow/place_*.tcl)
+$(PNR_ROOT)/%/placed.odb $(PNR_ROOT)/%/placed.def: $(PNR_ROOT)/%/scan.odb \
+		$(call content,flow/place.tcl flow/chains.tcl $(wildcard flow/place_*.tcl))
 	$(PNR_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(@D)/place.log; test $${PIPESTATUS[0]} -eq 0
 
 # The top places each partition from the abstract of its placed layout.
 ABSTRACT_SOURCE ?= placed
 
 define abstract_rule
-$(PNR_ROOT)/$(1)/$(1).lef: $(PNR_ROOT)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
+$(PNR_ROOT)/$(1)/$(1).lef: $(PNR_ROOT)/$(1)/$(ABSTRACT_SOURCE).odb $(call content,flow/abstract.tcl)
 	LEVEL=$(1) PNR_OUT=$(PNR_ROOT)/$(1) PNR_ROOT=$(PNR_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 		ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 		$(PNR) flow/abstract.tcl 2>&1 | tee $(PNR_ROOT)/$(1)/abstract.log; test $$$${PIPESTATUS[0]} -eq 0
@@ -56,8 +56,8 @@ endef
 $(foreach partition,$(PARTITIONS),$(eval $(call abstract_rule,$(partition))))
 
 $(PNR_ROOT)/smem_top/floorplan.odb: $(foreach partition,$(PARTITIONS),$(PNR_ROOT)/$(partition)/$(partition).lef) \
-	flow/outline_smem_top.tcl
-$(PNR_ROOT)/smem_top/pdn.odb: flow/pdn_smem_top.tcl
+	$(call content,flow/outline_smem_top.tcl)
+$(PNR_ROOT)/smem_top/pdn.odb: $(call content,flow/pdn_smem_top.tcl)
 
 # pictures
 $(PICTURES)/%_placed.png: $(PNR_ROOT)/%/placed.def flow/picture.tcl
