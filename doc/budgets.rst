@@ -247,7 +247,7 @@ crossing runs about 150 um instead of 97. The reset's combinational path
 through the collector, from ``core_rst_n`` on the south edge to ``st_ready``
 on the north edge, has 120 ps for 100 um and meets it with 15 ps to spare.
 
-The first issue of the output figures was written as the period less the
+The first version of the output figures was written as the period less the
 due time. Each partition then took the setup uncertainty in its own output
 check as well as in the check at the far end, so every path between two
 levels paid it twice, and a feedthrough had 100 ps instead of 130. The

@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, with
 concrete cases worked through it. A second set of cases came later from a
 reading of the plan alone. Each row below gives the failing case, how serious
 it is, the fix, and the testbench run or layout run that covers it. Testbench
-runs are named by their plusargs (``tb/README.rst``).
+runs are named by their plusargs, as in the testbench description (Runs).
 
 Plan review
 -----------
@@ -50,7 +50,7 @@ Plan review
      - Static blocker matrix a stage ahead, a one-level loop on the pending
        mask, and the hand-over outside the loop (one empty cycle for a lane
        group with conflicts).
-     - placed timing of ``smem_top`` (``runs/``); latency figure of
+     - placed timing of ``smem_top`` (runs 206 and 501); latency figure of
        ``+test=workload``
    * - 5
      - After a core reset alone the core keeps a stale configuration, and two

@@ -3,7 +3,7 @@ BANBURY-SMEM interface
 
 This page gives every top-level port of ``smem_top``, the register map of
 the AHB-Lite slave, and the ports between the partitions. The behaviour
-behind the ports is in the specification (``doc/spec.rst``). All numbers here
+behind the ports is in the BANBURY-SMEM specification. All numbers here
 are for the design point ``BANKS`` = 32.
 
 Every signal is active high unless its name ends in ``_n`` or is ``HRESETn``.

@@ -10,7 +10,7 @@ into replay passes, one per cycle. Four bank groups read and write the banks,
 and a collector gathers load data into a pending-fragment buffer and writes
 whole register rows of 1,024 bits back to the register file.
 
-The ports and registers are in ``doc/interface.rst``. This page says what the
+The ports and registers are in the BANBURY-SMEM interface description. This page says what the
 block does with them. Anything that the testbench checks is stated here once.
 
 Addresses and banks
@@ -114,7 +114,7 @@ Stores
 ------
 
 A store request takes ``W`` beats of store data, one per lane group, in the
-order given in ``doc/interface.rst``. A lane group is not served before its
+order given in the interface description (Store data). A lane group is not served before its
 beat has arrived. Beats of later stores may arrive early. Up to four beats wait in the block:
 three in the store queue and one in the store output register. Each store consumes exactly ``W`` beats, also when none of
 its lanes is performed.
@@ -282,7 +282,7 @@ store pass. The blocker matrix of a lane group is empty exactly when the pass
 rule gives it one pass, so a lane group with one pass never takes a hand-over
 cycle.
 
-These rules were settled with the protocol models (``model/README.rst``). The
+These rules were settled with the protocol models (Protocol models, Decisions). The
 message model found one counterexample: with the beat's move into an empty
 output register as a step of its own, a store pass could reach the banks
 while the register was still empty. Loading the register at the same edge as
@@ -329,8 +329,7 @@ to 76.56 um, right on top of the southern pass band, in mirrored pairs whose
 pin edges face a shared channel. They cover 33% of the group's height, and
 over them only M6 runs east to west. The collector's sixteen fragment SRAMs
 stand in eight columns of two, each under the writeback pins of its lanes.
-The figures are those of the placed layout of each level (``runs/105``,
-``runs/206``, and the pictures in ``runs/pictures``).
+The figures are those of the placed layout of each level in run 501.
 
 Partitions route on M1 to M6 with their supply pins on M6. The top routes
 signals up to M7, which runs north to south over the partitions, and builds
