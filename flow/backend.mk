@@ -18,26 +18,28 @@ $(foreach level,$(PARTITIONS),$(eval final-$(level): gds-$(level) views-$(level)
 final-smem_top: gds-smem_top
 
 # stages
-.PRECIOUS: $(PNR_ROOT)/%/cts.odb $(PNR_ROOT)/%/final.odb
-$(PNR_ROOT)/%/cts.odb: $(PNR_ROOT)/%/placed.odb flow/cts.tcl flow/corners.tcl
+.PRECIOUS: $(PNR_ROOT)/%/cts.odb $(PNR_ROOT)/%/final.odb $(PNR_ROOT)/%/final.def
+$(PNR_ROOT)/%/cts.odb: $(PNR_ROOT)/%/placed.odb $(call content,flow/cts.tcl flow/corners.tcl)
 	$(PNR_ENV) CTS_ARGS="$(CTS_ARGS)" $(PNR) flow/cts.tcl 2>&1 | tee $(@D)/cts.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_ROOT)/%/final.odb $(PNR_ROOT)/%/final.def: $(PNR_ROOT)/%/cts.odb flow/route.tcl flow/corners.tcl
+$(PNR_ROOT)/%/final.odb $(PNR_ROOT)/%/final.def: $(PNR_ROOT)/%/cts.odb $(call content,flow/route.tcl flow/corners.tcl)
 	$(PNR_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_ROOT)/%/final.gds: $(PNR_ROOT)/%/final.def flow/gds.py
+$(PNR_ROOT)/%/final.gds: $(PNR_ROOT)/%/final.def $(call content,flow/gds.py)
 	$(KLAYOUT) -zz -rd design=$* -rd def=$< -rd out=$@ \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(BLOCK_LEFS)" \
 	  -rd cells="$(CELL_GDS)" -rd blocks="$(BLOCK_GDS)" -r flow/gds.py > $(@D)/gds.log 2>&1 || \
 	  { tail -n 20 $(@D)/gds.log; exit 1; }
 
-# Views of a routed partition, each in a session of its own.
-# The abstract comes from flow.mk's rule, with ABSTRACT_SOURCE = final.
+# Routed timing and views of a partition, each corner in a session of its
+# own. They are read from the DEF in OpenROAD, whose extraction takes the
+# router's shorts (see corners.tcl). The abstract comes from flow.mk's rule,
+# with ABSTRACT_SOURCE = final.
 define views_rule
 $(foreach corner,$(VIEW_CORNERS),$(PNR_ROOT)/$(1)/$(1)_$(corner).lib): $(PNR_ROOT)/$(1)/$(1)_%.lib: \
-		$(PNR_ROOT)/$(1)/final.odb $(SDC_DIR)/$(1).sdc flow/views.tcl flow/corners.tcl
+		$(PNR_ROOT)/$(1)/final.def $(call content,$(SDC_DIR)/$(1).sdc flow/views.tcl flow/corners.tcl)
 	LEVEL=$(1) PNR_OUT=$(PNR_ROOT)/$(1) PNR_ROOT=$(PNR_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-	  SDC=$(SDC_DIR)/$(1).sdc VIEW=$$* $(PNR) flow/views.tcl 2>&1 | tee $(PNR_ROOT)/$(1)/view_$$*.log; \
+	  SDC=$(SDC_DIR)/$(1).sdc VIEW=$$* $(OPENROAD) -exit -no_init flow/views.tcl 2>&1 | tee $(PNR_ROOT)/$(1)/view_$$*.log; \
 	  test $$$${PIPESTATUS[0]} -eq 0
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call views_rule,$(partition))))

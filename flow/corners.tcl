@@ -68,6 +68,14 @@ proc read_timing {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL*}
 }
 
+# A routed stage is read from its DEF, so that OpenROAD can time it. The
+# router's own extraction refuses a layout with shorts, and OpenROAD's
+# extracts it as drawn.
+proc load_routed {stage} {
+  read_def $::out_dir/$stage.def
+  read_timing
+}
+
 proc set_layers {} {
   set top [level_setting $::level max_layer]
   set_routing_layers -signal M2-$top -clock M4-$top

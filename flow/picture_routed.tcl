@@ -17,8 +17,9 @@ if {$::env(LEVEL) eq "smem_top"} {
 read_def $out_dir/final.def
 
 # The supply grid is left out, so that the signal routes show. The top is
-# drawn at its full length in about 1,500 pixels.
+# drawn at its full length in about 1,500 pixels, a partition at 0.3 um a
+# pixel, which keeps its picture under 200 kB.
 lassign [ord::get_die_area] x1 y1 x2 y2
-save_image -resolution [expr {max(0.2, ($x2 - $x1) / 1500.0)}] \
+save_image -resolution [expr {max(0.3, ($x2 - $x1) / 1500.0)}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE)

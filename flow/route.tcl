@@ -7,12 +7,13 @@ load_stage cts
 set top_layer [level_setting $level max_layer]
 
 # global route
-# The feedthroughs and the read crossbar fill M2 to M6 across the SRAM
-# band, where only M5 and M6 pass over the SRAMs. At the platform's 0.25 on
-# every layer, 3,884 nets crossed a cut through the bank row that had 3,160
-# tracks, so the reserve is cut to what pin access on M2 needs.
-set_global_routing_layer_adjustment M2 0.15
-set_global_routing_layer_adjustment M3-$top_layer 0.05
+# The platform's reserve of 0.25 holds on every layer. Across the bank row
+# and the collector's SRAM columns the horizontal layers are short by
+# seven to eight tracks a crowded gcell whatever the reserve, as M2, M4
+# and M6 cannot carry the partitions' east-west wiring. A reserve of 0.05 only packed more wire into
+# those places (45,478 and 56,448 gcell edges short, against 44,976 and
+# 54,662 at 0.25) and cost 30 to 65 ps of slack at the slow corner.
+set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
 
 # No repair on the global routes: with setup missed by over a tenth of the
@@ -41,24 +42,14 @@ global_connect
 check_placement
 
 # detailed route
+# Neither partition can close on its floorplan, so the router is held to
+# six rounds and the violations it leaves are kept. On the current
+# floorplans both stop after the first pass, in under three minutes.
 set_thread_count $::env(THREADS)
-detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1 -droute_end_iter 6
 check_antennas -report_file $out_dir/antenna.rpt
 global_connect
-
-# The routed database is saved before extraction, which drops the
-# router's patches.
-save_stage final
-
-# routed timing
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner $corners {
-  report_clock_latency -scenes $corner
-  report_clock_skew -scenes $corner
-  report_clock_skew -hold -scenes $corner
-}
-report_corners "routed"
 report_wire_length -summary
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 2
-report_checks -path_delay min -group_path_count 2
+
+# Routed timing is read with each timing view, from the DEF.
+save_stage final
