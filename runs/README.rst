@@ -33,12 +33,19 @@ first top              placement          -1018     -1198     n/r       0.098   
 501   bank group       placement          -12.0     -0.99     +14.5     0.099           n/r         6,938
 501   collector        placement          +16.6     0         +15.0     0.098           n/r         9,050
 501   top              placement          +41.9     0         -12.4     0.098           n/r         2,937
+401   bank group       sign-off, routed   -175      n/r       +1.7 FF   capped route    83,335 DRT  3,844
+402   collector        sign-off, routed   -451      -64.1     -7.0 FF   capped route    86,076 DRT  n/r
 ===== ================ ================== ========= ========= ========= =============== =========== =========
 
 "GR" marks a figure read at global route and "FF" one at the fast corner;
 hold is otherwise at the slow corner. DRT counts the detailed router's
 violations when it was stopped. The top's area before run 206 is not in its
 records, and run 304's area counts the partitions' abstracts.
+
+Runs 401 and 402 are the first whole sign-off runs of the partitions; their
+report excerpts are in ``signoff_smem_bank_group.txt`` and
+``signoff_smem_collector.txt`` beside this page. The bank group's static IR
+drop was 0.28% of the supply against its 1% share, at 41.6 mW.
 
 The figures of the sign-off command's function checks come from CI on
 every landing: twelve testbench runs pass, and mutants pass with six

@@ -17,13 +17,17 @@ to the north and the L1 tag and miss unit to the south.
 
 **Not signed off.** The RTL, testbench, protocol models, constraints and the
 flow through placement are in for every level, and every level is placed
-within 5% of the period at the slow corner. The clock trees and routing are
-scripted but the partitions do not route yet: the feedthroughs across the
-bank row need more tracks than M2 to M6 give there (runs 302 and 303, design
-review row 20). No full sign-off run has passed.
+within 5% of the period at the slow corner. Both partitions were carried to
+a routed GDS and through a whole sign-off run (runs 401 and 402): the bank
+group passes 22 checks, among them bench, gate-level simulation, mutants,
+coverage, equivalence, crossings, clocks, power and IR drop, and fails
+routing, DRC, LVS, slack and electrical. Those misses all come from one
+cause: the feedthroughs across the bank row need more tracks than M2 to M6
+give there, so the router cannot finish (design review row 20). The top is
+placed but not routed. Every miss stands in `signoff/pending`.
 
-Figures below come from commit d0e0260 (placement, run 501) and from the
-sign-off command's function checks on the same RTL.
+Placement figures come from commit d0e0260 (run 501), sign-off figures from
+commit 647868b (runs 401 and 402), function figures from CI on the same RTL.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
@@ -40,9 +44,10 @@ sign-off command's function checks on the same RTL.
 | testbench on RTL | BENCH PASS on every run | 12 of 12 | sign-off command, function checks |
 | mutants | 26 of 30, 14 of 20 control | passed, survivors listed below | sign-off command, function checks |
 | cells at BANKS = 32 (synthesis) | about 126,000 | 135,028 | `make synth` |
-| routed timing, both modes and corners | no negative slack | not reached | runs 302 to 304 |
-| static IR drop | 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not reached | |
+| routed timing, both modes and corners | no negative slack | bank group -175 ps, collector -451 ps setup at SS, on unfinished routes; top not routed | runs 401, 402 |
+| static IR drop | 3% per rail (1% partition, 2% top) | bank group 0.28%; top not measured | run 401 |
+| DRC, LVS | clean | bank group 8,622 DRC markers and 44 LVS shorts from the unfinished route | run 401 |
+| antennas | clean | not applicable: the kit has no antenna rules | run 401 |
 
 ## Size and the BANKS choice
 
@@ -107,13 +112,21 @@ Closed:
 - Own checks: scan shift simulation through every chain (passes on the
   placed netlists), the four-state reset check (passes), flat timing and the
   IR sum across levels (written, open on routed data).
+- First whole sign-off runs of both partitions on routed GDS (runs 401,
+  402), with bench, gate-level simulation, coverage, mutants, equivalence,
+  crossings, power and IR drop passing at the bank group.
 
 Open:
 - Routing of the partitions: the feedthrough congestion across the bank row
-  (review row 20) needs an architecture change and its review.
-- Clock trees at the top, timing views, GDS, `make signoff`, flat timing on
-  extracted parasitics, IR drop, DRC and LVS (`signoff/pending`).
-- Coverage in CI, RTL freeze and the outline figures at freeze.
+  and at the collector's side edges (review row 20) needs an architecture
+  change and its review; until then routing, DRC, LVS, routed slack and
+  electrical fail at both partitions (runs 401, 402, `signoff/pending`).
+- The top: clock trunk, routing, GDS merge, and its sign-off run; flat timing
+  on extracted parasitics (on placed netlists it reads -371 ps, a shift path
+  timed in func mode, and -212 ps on the pass into group 0); the IR sum
+  across the levels.
+- Coverage in CI (it passes in the partitions' whole sign-off runs), RTL
+  freeze and the outline figures at freeze.
 - The top's placed-stage check fails on the 1,133 partition pins, which have
   no timing views until the partitions are routed; CI places only the bank
   group.
