@@ -112,7 +112,8 @@ items (the rest are in the excerpt ``signoff_smem_bank_group.txt``)::
             error run: runs/signoff.csv has no row for smem_bank_group: run once with --record, and commit it
     SIGNOFF FAIL smem_bank_group (not signed off): 22 passed; failed: routing, drc, lvs, slack, electrical, record; ...
 
-The routing check counts 83,335 markers over 32 rules and no opens, and
+The routing check counts 83,335 markers over 32 rules, 187,083 traced
+shorts and no opens, and
 the drc check 8,622 markers over seven rules (M2.S.6, M3.S.6, M4.S.2,
 M5.S.2, M6.S.2, V4.S.1-2-3 and V5.S.1-2-3), all spacing faults of the
 router's crowded wires.

@@ -74,12 +74,9 @@ in run 401.
 Sign-off
 --------
 
-The whole sign-off command was started beside the bank group's, on four
-jobs. By the time this record was written (65 minutes in) every check had
-reported but the four that read the timing audit (sdc, constrained,
-exceptions, clocks) and record, whose audit of 16,918 endpoints was still
-running. The failing lines so far (the excerpt
-``signoff_smem_collector.txt`` has them all)::
+The whole sign-off command ran in 73 minutes on four jobs, beside the
+bank group's, most of it in the timing audit of 16,918 endpoints. Its
+failing lines (the excerpt ``signoff_smem_collector.txt`` has them all)::
 
     FAIL  lvs          6 of 7 items passed, 368 s
             fail shorts: 91 shorts: _00001_ to _00002_ to _00008_ to _00010_, meta[120] to port_net_26, ret_east[22] to st_data[1023], ...
@@ -101,11 +98,14 @@ running. The failing lines so far (the excerpt
     FAIL  drc          3 of 10 items passed, 2371 s
             fail rule/V5.S.1-2-3: 4223 of 'Min. spacing between V5 : 33nm' at (145.52, 86.54) ...
             note: 44114 markers lie in 13 rules that stock blocks break too, and are not judged
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for smem_collector: run once with --record, and commit it
+    SIGNOFF FAIL smem_collector (not signed off): 22 passed; failed: routing, drc, lvs, slack, electrical, record; ...
 
-The routing check lists 86,076 markers, and the drc check 8,908 over the
+The routing check lists 86,076 markers and 262,540 traced shorts, and the drc check 8,908 over the
 same seven spacing rules as in the bank group. Placement,
-grid, macros, parasitics, corners, power, the function and logic checks
-passed, and so did IR drop, at 0.69% on VDD (4.8 mV) and 0.66% on VSS. The
+grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions,
+power (117 mW) and the function and logic checks passed, and so did IR drop, at 0.69% on VDD (4.8 mV) and 0.66% on VSS. The
 hold misses at the fast corner are 37 scan paths from the writeback
 registers into the store queue, by up to 7 ps, which the hold repair had
 met by 10 ps on placement estimates.
@@ -122,7 +122,7 @@ hold typical (ps)   --         --         --         -46.2      5.7
 hold fast (ps)      0.7        10.0       -27.2      -48.5      -7.0
 gcell edges short   --         --         54,662     --         --
 router violations   --         --         --         481,730    86,076
-utilization         --         65%        --         --         --
+utilization         --         65%        --         --         64.7%
 =================== ========== ========== ========== ========== ==========
 
 Slack at placement, after the tree and at global route is the flow's own
