@@ -45,7 +45,8 @@ records, and run 304's area counts the partitions' abstracts.
 Runs 401 and 402 are the first whole sign-off runs of the partitions; their
 report excerpts are in ``signoff_smem_bank_group.txt`` and
 ``signoff_smem_collector.txt`` beside this page. The bank group's static IR
-drop was 0.28% of the supply against its 1% share, at 41.6 mW.
+drop was 0.28% of the supply against its 1% share, at 41.6 mW, and the
+collector's 0.69%.
 
 The figures of the sign-off command's function checks come from CI on
 every landing: twelve testbench runs pass, and mutants pass with six

@@ -45,7 +45,7 @@ commit 647868b (runs 401 and 402), function figures from CI on the same RTL.
 | mutants | 26 of 30, 14 of 20 control | passed, survivors listed below | sign-off command, function checks |
 | cells at BANKS = 32 (synthesis) | about 126,000 | 135,028 | `make synth` |
 | routed timing, both modes and corners | no negative slack | bank group -175 ps, collector -451 ps setup at SS, on unfinished routes; top not routed | runs 401, 402 |
-| static IR drop | 3% per rail (1% partition, 2% top) | bank group 0.28%; top not measured | run 401 |
+| static IR drop | 3% per rail (1% partition, 2% top) | bank group 0.28%, collector 0.69%; top not measured | runs 401, 402 |
 | DRC, LVS | clean | bank group 8,622 DRC markers and 44 LVS shorts from the unfinished route | run 401 |
 | antennas | clean | not applicable: the kit has no antenna rules | run 401 |
 
