@@ -71,8 +71,18 @@ repair_timing -setup -setup_margin 10 -skip_buffer_removal
 # The flow times the scan inputs at their functional budget with scan_en
 # free, so the first flop of a chain may have no setup to give its hold
 # buffer. Hold wins there, as shift runs at a tenth of the clock.
+# Port buffers are held as they are, because hold repair otherwise sizes
+# them down into delay cells, which then cannot drive the port's wire (the
+# collector's port buffers broke the slew and load limits so).
 unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+set port_buffers [get_cells -quiet port_buffer_*]
+if {[llength $port_buffers]} {
+  set_dont_touch $port_buffers
+}
 repair_timing -hold -hold_margin 10 -allow_setup_violations
+if {[llength $port_buffers]} {
+  unset_dont_touch $port_buffers
+}
 report_macro_clocks
 report_corners "repaired"
 
