@@ -48,6 +48,8 @@ $(foreach partition,$(PARTITIONS),$(eval $(call views_rule,$(partition))))
 # on, and its GDS takes in theirs.
 $(PNR_ROOT)/smem_top/cts.odb $(PNR_ROOT)/smem_top/final.odb: \
 	$(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,$(PNR_ROOT)/$(partition)/$(partition)_$(corner).lib))
+$(PNR_ROOT)/smem_top/cts.odb: $(call content,$(wildcard flow/cts_smem_top.tcl))
+$(PNR_ROOT)/smem_top/final.odb $(PNR_ROOT)/smem_top/final.def: $(call content,$(wildcard flow/route_smem_top.tcl))
 $(PNR_ROOT)/smem_top/final.gds: private BLOCK_GDS = $(foreach partition,$(PARTITIONS),$(PNR_ROOT)/$(partition)/final.gds)
 $(PNR_ROOT)/smem_top/final.gds: private BLOCK_LEFS = $(foreach partition,$(PARTITIONS),$(PNR_ROOT)/$(partition)/$(partition).lef)
 $(PNR_ROOT)/smem_top/final.gds: $(foreach partition,$(PARTITIONS),$(PNR_ROOT)/$(partition)/final.gds)

@@ -12,9 +12,15 @@ set cts_args {}
 if {[info exists ::env(CTS_ARGS)]} {
   set cts_args $::env(CTS_ARGS)
 }
-clock_tree_synthesis \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L {*}$cts_args
+# A level with a trunk of its own builds its tree in its own script.
+set tree_script [file join $flow_dir cts_$level.tcl]
+if {[file exists $tree_script]} {
+  source $tree_script
+} else {
+  clock_tree_synthesis \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_L {*}$cts_args
+}
 report_cts
 
 # macro clock pins

@@ -14,6 +14,10 @@ set top_layer [level_setting $level max_layer]
 # those places (45,478 and 56,448 gcell edges short, against 44,976 and
 # 54,662 at 0.25) and cost 30 to 65 ps of slack at the slow corner.
 set_global_routing_layer_adjustment M2-$top_layer 0.25
+set route_script [file join $flow_dir route_$level.tcl]
+if {[file exists $route_script]} {
+  source $route_script
+}
 global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
 
 # No repair on the global routes: with setup missed by over a tenth of the
