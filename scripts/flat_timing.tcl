@@ -62,6 +62,38 @@ foreach delay {max min} {
   }
 }
 
+# port paths of every partition instance
+# Each partition was closed against one set of port budgets, so the paths
+# through the pins of every instance are reported apart, the four bank
+# groups' placements each on its own rows.
+proc worst_through {pins delay} {
+  set worst ""
+  foreach path_end [find_timing_paths -through $pins -path_delay $delay -group_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+foreach instance [get_cells *] {
+  if {[get_property $instance ref_name] ni {smem_bank_group smem_collector}} {
+    continue
+  }
+  set name [get_full_name $instance]
+  foreach direction {input output} label {into from} {
+    set pins [get_pins -filter "direction == $direction" $name/*]
+    set pins [lsearch -all -inline -not -regexp [lmap pin $pins {get_full_name $pin}] {/(core_clk|scan_en)$}]
+    foreach delay {max min} {
+      set slack [worst_through [get_pins $pins] $delay]
+      if {$slack ne ""} {
+        dict set rows "$label $name" $delay $slack
+      }
+    }
+  }
+}
+
 set stream [open $::env(ROWS) w]
 foreach group [lsort [dict keys $rows]] {
   set setup [expr {[dict exists $rows $group max] ? [format %.1f [dict get $rows $group max]] : "-"}]
