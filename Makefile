@@ -52,7 +52,7 @@ $(addprefix check-placed-,$(LEVELS)): check-placed-%: $(PNR_ROOT)/%/placed.def f
 # sign-off command
 # A run empties its output folder, so every run here has one of its own.
 SIGNOFF_OUT := $(BUILD)/signoff_runs
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: $(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 $(addprefix function-,$(LEVELS)): function-%:
