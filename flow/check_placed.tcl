@@ -11,6 +11,20 @@ proc fail {what} {
   incr ::failures
 }
 
+# partitions
+# The top's paths end at the partitions' pins, which only their slow timing
+# views constrain. Before the partitions are routed there are none.
+if {$level eq "smem_top"} {
+  foreach partition {smem_bank_group smem_collector} {
+    set view $::env(PNR_ROOT)/$partition/${partition}_slow.lib
+    if {[file exists $view]} {
+      read_liberty $view
+    } else {
+      fail "no timing view of $partition"
+    }
+  }
+}
+
 # constraints
 # The timer warns, and carries on, where an object query in the SDC finds
 # nothing. Such a line is turned into a failure here.
