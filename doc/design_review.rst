@@ -192,9 +192,16 @@ Changes after the review
        the router 29,317 violations after 8 rounds (run 302). The collector's
        side edges, with 4,160 pins, overflowed too (runs 301 and 303).
      - serious
-     - Open. The cure is architectural and needs its own review: cut the bits
-       that cross a bank group, for example by merging store bytes per bank
-       in the collector and sending each group only its banks' words, and by
-       returning per-bank words to a read crossbar in the collector, which
-       takes an outer group's crossing from about 2,600 to about 650 bits.
+     - Open. The cure is architectural and needs its own review. Run 502
+       measured the placed bank group: 458 mm of horizontal half perimeter
+       against about 630 mm of free horizontal track, 190 mm of it the
+       crossings, and a second line for every return bit where the gathered
+       word and the outer group's chain meet. The write crossbar slice and
+       the read crossbar stay in the groups, as the requirements place them
+       there. The candidate that keeps them is a return registered in the
+       collector, so that each return bit runs as one OR chain through both
+       groups of a side and picks up each bank on its way (about 1,056 lines
+       fewer in each group, at the same latency). Spreading the inner loads
+       of the feedthroughs onto the crossing nets gained 3.6% (run 502) and
+       is not taken.
      - bank-group and collector global route (runs 302, 303, 401 on)
