@@ -4,10 +4,11 @@
 # writeback beat reads the lanes of one such group from SRAMs j, j + 4, j + 8
 # and j + 12. Each group gets two neighbouring columns, north of the middle,
 # under its own stretch of wb_data pins, and the columns spread over the whole
-# width so that the returns from both sides reach them alike. Every SRAM has
-# a channel of its own for its pins: the western four columns face west, the
-# eastern four are mirrored and face east, and the two middle columns stand
-# back to back.
+# width so that the returns from both sides reach them alike. The two SRAMs
+# of a column stand at opposite ends of its pitch, so that no vertical cut
+# meets more than one of them and the east-west wiring keeps M2 and M4 over
+# two thirds of the height. Every SRAM has a channel of its own for its pins
+# at its own height, and in the middle the upper two stand back to back.
 set sram_master [level_setting $level macro]
 set srams [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -45,16 +46,19 @@ proc sram_named {index} {
 for {set column 0} {$column < 8} {incr column} {
   set group [expr {$column / 2}]
   set upper [expr {$group + 8 * ($column % 2)}]
+  set cell_left [expr {$core_left + $column * $column_pitch}]
+  set cell_right [expr {$cell_left + $column_pitch - $sram_width}]
   if {$column < 4} {
-    set x [expr {$core_left + $column * $column_pitch + $channel}]
-    set orientation R0
+    set upper_place [list $cell_right R0]
+    set lower_place [list $cell_left MY]
   } else {
-    set x [expr {$core_left + $column * $column_pitch}]
-    set orientation MY
+    set upper_place [list $cell_left MY]
+    set lower_place [list $cell_right R0]
   }
-  set x [snap_down $x 0.054]
-  place_macro -macro_name [sram_named $upper] -location [list $x $row_a] -orientation $orientation -exact
-  place_macro -macro_name [sram_named [expr {$upper + 4}]] -location [list $x $row_b] -orientation $orientation -exact
+  lassign $upper_place x orientation
+  place_macro -macro_name [sram_named $upper] -location [list [snap_down $x 0.054] $row_a] -orientation $orientation -exact
+  lassign $lower_place x orientation
+  place_macro -macro_name [sram_named [expr {$upper + 4}]] -location [list [snap_down $x 0.054] $row_b] -orientation $orientation -exact
 }
 
 set macro_halo_x 0.864
