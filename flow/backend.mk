@@ -50,8 +50,11 @@ $(PNR_ROOT)/smem_top/cts.odb $(PNR_ROOT)/smem_top/final.odb: \
 	$(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,$(PNR_ROOT)/$(partition)/$(partition)_$(corner).lib))
 $(PNR_ROOT)/smem_top/cts.odb: $(call content,$(wildcard flow/cts_smem_top.tcl))
 $(PNR_ROOT)/smem_top/final.odb $(PNR_ROOT)/smem_top/final.def: $(call content,$(wildcard flow/route_smem_top.tcl))
-$(PNR_ROOT)/smem_top/final.gds: private BLOCK_GDS = $(foreach partition,$(PARTITIONS),$(PNR_ROOT)/$(partition)/final.gds)
-$(PNR_ROOT)/smem_top/final.gds: private BLOCK_LEFS = $(foreach partition,$(PARTITIONS),$(PNR_ROOT)/$(partition)/$(partition).lef)
+# The stream reader looks for a LEF that is not absolute beside the DEF, and
+# puts an empty stand-in where it finds none, so the partitions' views are
+# named by absolute paths.
+$(PNR_ROOT)/smem_top/final.gds: private BLOCK_GDS = $(foreach partition,$(PARTITIONS),$(abspath $(PNR_ROOT)/$(partition)/final.gds))
+$(PNR_ROOT)/smem_top/final.gds: private BLOCK_LEFS = $(foreach partition,$(PARTITIONS),$(abspath $(PNR_ROOT)/$(partition)/$(partition).lef))
 $(PNR_ROOT)/smem_top/final.gds: $(foreach partition,$(PARTITIONS),$(PNR_ROOT)/$(partition)/final.gds)
 
 # pictures

@@ -1,13 +1,15 @@
 # Top outline from the partitions' abstracts
 
-# The partitions stand in one row between a south and a north margin of
-# 5.184 um, 27 times the 0.192 um in which the M4 and M6 tracks repeat, so
-# that their side pins stay on the top's tracks. The south margin carries the
+# The partitions stand in one row between the south and the north margin of
+# settings.tcl, on the 8.64 um in which rows and the M2, M4 and M6 tracks
+# repeat, so that their side pins stay on the top's tracks. At 5.184 um
+# (0.192 um steps) the M2 side pins missed the top's M2 tracks by 54 nm and
+# the router found no access to 3,686 of them. The south margin carries the
 # clock trunk and the routes between the west end and the top core. Every
 # partition starts on a 0.576 um grid, where M3, M5 and M7 come back in step,
 # and each channel comes out up to one grid step wider than its setting.
 set db [ord::get_db]
-set margin $top_margin
+set margin $south_margin
 set channel 5.76
 set grid 0.576
 set group_width [microns [[$db findMaster smem_bank_group] getWidth]]
@@ -113,7 +115,7 @@ foreach inst [$block getInsts] {
 # their 2,600 crossings each, and then to the west end, which needs at least
 # enough for its cells at 50%.
 set aspect 4.5
-set die_height [expr {$group_height + 2 * $margin}]
+set die_height [expr {$group_height + $south_margin + $north_margin}]
 set tie_column 1.62
 set channel_limit [expr {$max_channel - $grid}]
 
@@ -153,7 +155,7 @@ set top_core [list $x_collector $margin [expr {$x_collector + $collector_width}]
 # times the tracks of the 1 um strip along the die's edge. Bank group 0 has
 # the west end for the same purpose.
 set core_width [snap_up [expr {$x - $channel + $tie_column - $die_margin}] $site_width]
-set core_height [snap_down [expr {$group_height + 2 * $margin - 2 * $die_margin}] $row_height]
+set core_height [snap_down [expr {$die_height - 2 * $die_margin}] $row_height]
 set die_width [expr {$core_width + 2 * $die_margin}]
 puts [format "outline: die %.3f x %.3f um (%.2f to 1), west end %.2f um wide with %.0f um2, top core %.0f um2 at %.1f%%" \
   $die_width $die_height [expr {$die_width / $die_height}] $west_width $west_area $core_area \

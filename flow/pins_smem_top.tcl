@@ -52,7 +52,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set west_ports [lsort -dictionary $west_ports]
-set sites [side_pin_sites $die_height [expr {$top_margin + 1.0}] [expr {$die_height - $top_margin - 1.0}] \
+set sites [side_pin_sites $die_height [expr {$north_margin + 1.0}] [expr {$die_height - $south_margin - 1.0}] \
   [llength $west_ports] {M4 M6}]
 foreach port $west_ports site $sites {
   lassign $site depth layer
