@@ -1,14 +1,16 @@
 # Top outline from the partitions' abstracts
 
-# The partitions stand in one row between the south and the north margin of
-# settings.tcl, on the 8.64 um in which rows and the M2, M4 and M6 tracks
-# repeat, so that their side pins stay on the top's tracks. At 5.184 um
-# (0.192 um steps) the M2 side pins missed the top's M2 tracks by 54 nm and
-# the router found no access to 3,686 of them. The south margin carries the
+# The partitions stand in one row 8.64 um above the die's south edge, the
+# step in which rows and the M2, M4 and M6 tracks repeat, so that their side
+# pins stay on the top's tracks. At 5.184 um the M2 side pins missed the
+# top's M2 tracks by 54 nm and the router found no access to 3,686 of them.
+# The north margin keeps the die 136.46 um tall. The south margin carries the
 # clock trunk and the routes between the west end and the top core. Every
 # partition starts on a 0.576 um grid, where M3, M5 and M7 come back in step,
 # and each channel comes out up to one grid step wider than its setting.
 set db [ord::get_db]
+set south_margin 8.64
+set north_margin 1.728
 set margin $south_margin
 set channel 5.76
 set grid 0.576

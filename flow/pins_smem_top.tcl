@@ -52,6 +52,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 set west_ports [lsort -dictionary $west_ports]
+set partition_boxes [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getBBox
+}]
+set south_margin [microns [tcl::mathfunc::min {*}[lmap box $partition_boxes {$box yMin}]]]
+set north_margin [expr {$die_height - [microns [tcl::mathfunc::max {*}[lmap box $partition_boxes {$box yMax}]]]}]
 set sites [side_pin_sites $die_height [expr {$north_margin + 1.0}] [expr {$die_height - $south_margin - 1.0}] \
   [llength $west_ports] {M4 M6}]
 foreach port $west_ports site $sites {

@@ -44,12 +44,7 @@ proc level_setting {level name} {
 # The west end of the top holds the AHB-Lite slave and its registers, the
 # fabric side of the counter crossings and the pass-status register, known by
 # their registers' names, and the ports of the west edge.
-# The partitions stand 8.64 um above the die's south edge, where the rows
-# and the M2, M4 and M6 tracks of the top come back in step with theirs, so
-# that every side pin of a partition lies on a track of the top. The north
-# margin keeps the die 136.46 um tall.
-set south_margin 8.64
-set north_margin 1.728
+set top_margin 5.184
 set west_end_names {
   u_ahb[./]* u_config_fabric[./]* u_fabric_reset[./]* u_status[./]*
   u_fill_drops.u_sync[./]* u_lane_errors.u_sync[./]*
