@@ -5,6 +5,10 @@
 include = "signoff/smem_top.limits.toml"
 design = "designs/smem_top.json"
 
+# The top's layout holds the five partitions flat, so its decks and timing
+# take several times a partition's run.
+patience = 4
+
 [files]
 synth = "build/synth/smem_top/synth.v"
 def = "build/pnr/smem_top/final.def"
