@@ -175,19 +175,19 @@ foreach bterm [$block getBTerms] {
   if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction chain] || ![dict exists $far_chains $chain]} {
     continue
   }
+  # The port keeps its own net, and the chain moves to a new one, so that
+  # no net that is not the port's carries the port's name in the netlist.
   set port_net [$bterm getNet]
-  set new_net [odb::dbNet_create $block "scan_${direction}_retimed_$chain"]
+  set new_net [odb::dbNet_create $block "scan_${direction}_chain_$chain"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
   if {$direction eq "in"} {
-    foreach iterm [$port_net getITerms] {
-      $iterm disconnect
-      $iterm connect $new_net
-    }
     retiming_flop "scan_in_retime_$chain" $port_net $new_net [port_y $bterm]
   } else {
-    $bterm disconnect
-    $bterm connect $new_net
-    retiming_flop "scan_out_retime_$chain" $port_net $new_net [port_y $bterm]
-    partition_pin_buffer $port_net $chain
+    retiming_flop "scan_out_retime_$chain" $new_net $port_net [port_y $bterm]
+    partition_pin_buffer $new_net $chain
   }
   incr retimed
 }

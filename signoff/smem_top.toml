@@ -53,6 +53,17 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops after the floorplan, stitches the nine top-level chains after placement, and adds a retiming scan flop and a pin buffer beside each port of the 28 partition chains"
 
+# AHB-Lite bits that no register uses
+[[allow]]
+what = "constant_output"
+names = ["HRDATA[16]", "HRDATA[17]", "HRDATA[18]", "HRDATA[19]", "HRDATA[20]", "HRDATA[21]", "HRDATA[22]", "HRDATA[23]", "HRDATA[24]", "HRDATA[25]", "HRDATA[26]", "HRDATA[27]", "HRDATA[28]", "HRDATA[29]", "HRDATA[30]", "HRDATA[31]"]
+reason = "no register is wider than 16 bits, and the register map reads every unlisted bit as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["HTRANS[0]", "HWDATA[6]", "HWDATA[7]", "HWDATA[8]", "HWDATA[9]", "HWDATA[10]", "HWDATA[11]", "HWDATA[12]", "HWDATA[13]", "HWDATA[14]", "HWDATA[15]", "HWDATA[16]", "HWDATA[17]", "HWDATA[18]", "HWDATA[19]", "HWDATA[20]", "HWDATA[21]", "HWDATA[22]", "HWDATA[23]", "HWDATA[24]", "HWDATA[25]", "HWDATA[26]", "HWDATA[27]", "HWDATA[28]", "HWDATA[29]", "HWDATA[30]", "HWDATA[31]"]
+reason = "HTRANS[1] alone tells a NONSEQ or SEQ transfer from IDLE and BUSY, and no writable register has a bit above 5"
+
 # configuration crossing, HCLK to core_clk
 [[crossing]]
 scheme = "synchroniser"
