@@ -312,8 +312,8 @@ groups' traffic through unregistered feedthroughs.
 =============== ====================== ==========================================
 region          size (um)              how it is set
 =============== ====================== ==========================================
-die             613.9 x 136.5 (4.5:1)  partitions' height plus margins of 5.18 um
-                                       north and south; width to 4.5 to 1
+die             613.9 x 136.5 (4.5:1)  partitions' height plus 8.64 um south and
+                                       1.73 um north; width to 4.5 to 1
 bank group      96.9 x 126.1           5,632 um2 of cells and banks at 48%
 collector       163.2 x 91.5           7,479 um2 of cells and SRAMs at 52%
 top core        163.2 x 34.6           under the collector, 58% after placement
@@ -321,15 +321,20 @@ west end        13.8 x 126.1           AHB-Lite, status, scan ports
 channels        9.1 at most            what is left of the width, 12 um allowed
 =============== ====================== ==========================================
 
-The heights come in steps of 8.64 um, in which the 0.27 um rows and the M4
-and M6 tracks repeat, so that facing pins line up across every channel. The
+The heights come in steps of 8.64 um, in which the 0.27 um rows and the M2,
+M4 and M6 tracks repeat, so that facing pins line up across every channel.
+The partitions stand one such step above the die's south edge, so that
+their side pins also lie on the top's tracks. The south margin holds the
+clock trunk and the repeaters of the top's long routes. The
 collector is four steps shorter than a bank group and the top core takes
 those four steps. A bank group's eight banks stand in one row from 34.56 um
 to 76.56 um, right on top of the southern pass band, in mirrored pairs whose
 pin edges face a shared channel. They cover 33% of the group's height, and
 over them only M6 runs east to west. The collector's sixteen fragment SRAMs
-stand in eight columns of two, each under the writeback pins of its lanes.
-The figures are those of the placed layout of each level in run 501.
+stand in eight columns of two, each under the writeback pins of its lanes,
+with the two SRAMs of a column at opposite ends of its pitch, so that a
+vertical cut meets at most one of them (run 503). The figures are those of
+the layouts of run 602.
 
 Partitions route on M1 to M6 with their supply pins on M6. The top routes
 signals up to M7, which runs north to south over the partitions, and builds
@@ -341,8 +346,12 @@ Clocking and resets
 
 ``core_clk`` enters on the south edge under the top core and runs as a trunk
 in the south margin to a clock pin on the south edge of each partition. Each
-partition builds its own tree, and the top's tree is balanced to the
-partitions' insertion delays from their timing views. ``HCLK`` enters on the
+partition builds its own tree. The trunk gives the four bank groups equal
+runs, and the collector's pin leads them by the difference of the two
+partitions' insertion delays, so that the registers in all five are clocked
+together. The top's own registers hang on trees below taps of the trunk,
+each branch delayed until its mean arrival matches the partitions'
+registers (run 601). ``HCLK`` enters on the
 west edge and clocks only the west end. The two clocks are asynchronous.
 
 Only these signals cross between them: the configuration request (fabric to

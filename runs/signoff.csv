@@ -15,15 +15,15 @@ smem_bank_group,timed_endpoints,13748
 smem_bank_group,wire_length_um,761715
 smem_collector,bench_load_latency_cycles,11
 smem_collector,bench_peak_load_bytes_per_cycle,128
-smem_collector,cell_area_um2,5543.45
+smem_collector,cell_area_um2,5534.09
 smem_collector,core_area_um2,14386.2
 smem_collector,die_area_um2,14935.5
 smem_collector,excepted_endpoints,0
 smem_collector,exceptions,2
-smem_collector,hold_slack_ns,-0.010364
+smem_collector,hold_slack_ns,-0.019482
 smem_collector,period_ns,1
-smem_collector,power_mw,117.486
-smem_collector,setup_slack_ns,-0.215289
+smem_collector,power_mw,117.114
+smem_collector,setup_slack_ns,-0.197325
 smem_collector,synth_cells,23567
 smem_collector,timed_endpoints,40114
-smem_collector,wire_length_um,999316
+smem_collector,wire_length_um,939073

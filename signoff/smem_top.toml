@@ -48,10 +48,10 @@ model = ["sim/fakeregfile_64x64.sv"]
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "smem_bank_group/scan_in" = 0, "smem_collector/scan_in" = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "the layout flow swaps in scan flops after the floorplan, stitches the nine top-level chains after placement, and adds a retiming scan flop and a pin buffer beside each port of the 28 partition chains"
+reason = "the layout flow swaps in scan flops after the floorplan, stitches the nine top-level chains after placement, and adds a retiming scan flop and a pin buffer beside each port of the 28 partition chains, which then feed the partitions' scan inputs; with scan_en at 0 those inputs reach no partition output, as each partition's own equivalence run shows"
 
 # AHB-Lite bits that no register uses
 [[allow]]
