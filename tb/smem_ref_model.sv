@@ -237,6 +237,7 @@ package smem_ref_model;
     int unsigned lane_errors;
     int unsigned fill_drops;
     int unsigned recent_location [$];
+    bit [3:0] recent_bytes [$];
     longint recent_cycle [$];
 
     // tallies
@@ -386,14 +387,16 @@ package smem_ref_model;
 
     // Memory
 
-    function void remember(int unsigned location, longint cycle);
+    function void remember(int unsigned location, bit [3:0] bytes, longint cycle);
       recent_location.push_back(location);
+      recent_bytes.push_back(bytes);
       recent_cycle.push_back(cycle);
     endfunction
 
     function void forget_old(longint cycle);
       while (recent_cycle.size() > 0 && recent_cycle[0] + RESET_SHADOW < cycle) begin
         void'(recent_location.pop_front());
+        void'(recent_bytes.pop_front());
         void'(recent_cycle.pop_front());
       end
     endfunction
@@ -411,7 +414,7 @@ package smem_ref_model;
         location = c.location(f.sector * 8 + w);
         memory[location] = f.data[32*w +: 32];
         known[location] = 4'hf;
-        remember(location, cycle);
+        remember(location, 4'hf, cycle);
       end
     endfunction
 
@@ -454,7 +457,7 @@ package smem_ref_model;
         for (int unsigned i = 0; i < n; i++) begin
           byte_address = r.addr[lane] + i;
           write_byte(c.location(byte_address >> 2), byte_address & 3, value[8*i +: 8]);
-          remember(c.location(byte_address >> 2), cycle);
+          remember(c.location(byte_address >> 2), 4'b0001 << (byte_address & 3), cycle);
         end
       end
     endfunction
@@ -646,13 +649,15 @@ package smem_ref_model;
     endfunction
 
     // Core reset: accepted work is lost, and whatever it may have written is
-    // no longer known.
+    // no longer known. A store cut by the reset may have written any of its
+    // own bytes, but never the other bytes of its words.
     function void core_reset(longint cycle);
       smem_outcome o;
       smem_config c;
       int unsigned n;
+      int unsigned byte_address;
       foreach (recent_location[i]) begin
-        if (recent_cycle[i] + RESET_SHADOW >= cycle) known[recent_location[i]] = '0;
+        if (recent_cycle[i] + RESET_SHADOW >= cycle) known[recent_location[i]] &= ~recent_bytes[i];
       end
       foreach (pending[i]) begin
         if (pending[i].is_fill) begin
@@ -670,8 +675,9 @@ package smem_ref_model;
             n = pending[i].request.bytes();
             for (int lane = 0; lane < LANES; lane++) begin
               if (!o.performed[lane]) continue;
-              for (int unsigned b = 0; b < n; b += 4) begin
-                known[c.location((pending[i].request.addr[lane] + b) >> 2)] = '0;
+              for (int unsigned b = 0; b < n; b++) begin
+                byte_address = pending[i].request.addr[lane] + b;
+                known[c.location(byte_address >> 2)][byte_address & 3] = 1'b0;
               end
             end
           end
@@ -681,6 +687,7 @@ package smem_ref_model;
       beats.delete();
       expected.delete();
       recent_location.delete();
+      recent_bytes.delete();
       recent_cycle.delete();
       lane_errors = 0;
       fill_drops = 0;

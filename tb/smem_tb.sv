@@ -1423,6 +1423,52 @@ module smem_tb;
     end
   endtask
 
+  // A fill taken while 16 loads of 16 bytes hold every fragment slot: the
+  // loads' beats must come back unchanged, and a load after the fill sees it.
+  task automatic fill_with_slots_held();
+    smem_request loads [$];
+    smem_request r;
+    smem_request after;
+    smem_fill f;
+    int fill_id;
+    int index;
+    directed_start();
+    wb_mode = READY_LOW;
+    for (int i = 0; i < 16; i++) begin
+      r = gen.linear_random(0, 4);
+      loads.push_back(r);
+      send(r);
+    end
+    f = gen.random_fill(0);
+    send_fill(f, loads[15].id);
+    fill_id = fills_queued - 1;
+    for (int i = 0; i < 600 && !fill_taken_at.exists(fill_id); i++) @(posedge core_clk);
+    wait_cycles(40);
+    if (!fill_taken_at.exists(fill_id)) fail("fill with every fragment slot held: fill not accepted");
+    if (wb_log.size() != 0) fail("fill with every fragment slot held: a beat was taken with wb_ready low");
+    wb_mode = READY_HIGH;
+    after = gen.linear(0, 2, (f.sector >> 2) * 128, 1);
+    send(after);
+    directed_end();
+
+    if (wb_log.size() != 16 * 4 + 1) begin
+      fail($sformatf("fill with every fragment slot held: %0d beats taken, expected %0d", wb_log.size(), 16 * 4 + 1));
+      return;
+    end
+    foreach (wb_log[i]) begin
+      r = (i < 64) ? loads[i / 4] : after;
+      index = (i < 64) ? i % 4 : 0;
+      if (wb_log[i].tag != r.tag || wb_log[i].beat != index || wb_log[i].last != (i >= 64 || index == 3)) begin
+        fail($sformatf("fill with every fragment slot held: beat %0d has tag 0x%04h beat %0d last %0d, expected tag 0x%04h beat %0d",
+                       i, wb_log[i].tag, wb_log[i].beat, wb_log[i].last, r.tag, index));
+        return;
+      end
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      expect_word("load after a fill with every fragment slot held", after, 8 * (f.sector % 4) + lane, 0, f.data[32*lane +: 32]);
+    end
+  endtask
+
   // Two writes with a growing gap, so that the second lands before, during
   // and after the transfer of the first. On an idle core the ports close only
   // while the new values are applied, and requests afterwards must see the
@@ -1501,6 +1547,56 @@ module smem_tb;
         end
       end
     end
+  endtask
+
+  // A fill waits behind a store whose beat is held back while a new SWIZZLE
+  // (kind 0) or CARVE (kind 1) is captured. The fill was accepted before the
+  // write, so it must use the old values. An odd row keeps the swizzle term
+  // nonzero, and rows 128 to 191 cross from the L1 side of boundary 16 to the
+  // scratchpad side of 24.
+  task automatic fill_behind_config_change();
+    smem_request store;
+    smem_request load;
+    smem_fill f;
+    int fill_id;
+    int unsigned row;
+    int unsigned lane;
+
+    wait_drained();
+    write_config(16, 0);
+    for (int kind = 0; kind < 2; kind++) begin
+      directed_start();
+      row = (kind == 0) ? 129 + 2 * stimulus_rng.below(63) : 128 + stimulus_rng.below(64);
+      store = gen.linear(1, 2, (row < 192 ? 224 : 140) * 128, 1);
+      send(store, BEATS_QUEUED);
+      f = gen.fill(4 * row + stimulus_rng.below(4));
+      send_fill(f, store.id);
+      fill_id = fills_queued - 1;
+      for (int i = 0; i < 40 && !fill_taken_at.exists(fill_id); i++) @(posedge core_clk);
+      if (!fill_taken_at.exists(fill_id)) fail("fill behind a configuration change: fill not accepted");
+
+      if (kind == 0) ahb_write(SWIZZLE, 1);
+      else ahb_write(CARVE, 24);
+      wait_cycles(100);
+      if (req_ready !== 1'b0 || fill_ready !== 1'b0) begin
+        fail("fill behind a configuration change: ports open while the new values wait for a store's beat");
+      end
+      if (status_cycle(store) >= 0) fail("fill behind a configuration change: store finished without its beat");
+
+      queue_beats(store, store.id);
+      wait_applied();
+      load = gen.linear(0, 2, row * 128, !model.latest().scratchpad(row * 32));
+      send(load);
+      directed_end();
+      expect_status("fill behind a configuration change", store, 1);
+      // load lane that reads word w
+      for (int w = 0; w < 8; w++) begin
+        lane = 8 * (f.sector % 4) + w;
+        if (kind == 0) lane = lane ^ (row % 32);
+        expect_word("fill behind a configuration change", load, lane, 0, f.data[32*w +: 32]);
+      end
+    end
+    quiesce();
   endtask
 
   // Tests
@@ -1924,6 +2020,7 @@ module smem_tb;
 
     full_fragment_buffer(0);
     full_fragment_buffer(1);
+    fill_with_slots_held();
     writeback_patterns();
 
     // 16 loads wait for writeback; the next requests must not be accepted
@@ -2119,6 +2216,7 @@ module smem_tb;
     quiesce();
 
     handshake_writes();
+    fill_behind_config_change();
 
     // back to the reset values under traffic, then check the whole memory
     wb_mode = READY_HIGH;
@@ -2133,6 +2231,21 @@ module smem_tb;
     wait_drained();
     sweep_memory(0);
     quiesce();
+  endtask
+
+  // Releases the core reset in mid-cycle. Store data is taken again from the
+  // third edge after the release, so st_ready must rise at exactly that edge.
+  task automatic release_core_reset();
+    #(period_ns * 0.6);
+    core_rst_n = 1'b1;
+    model.restart_core(cycle);
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(posedge core_clk);
+      #(period_ns * 0.1);
+      if ((st_ready === 1'b1) != (edge_count == 3)) begin
+        fail($sformatf("st_ready %b after edge %0d of the core reset's release, expected to rise at edge 3", st_ready, edge_count));
+      end
+    end
   endtask
 
   task automatic core_reset_round(int length);
@@ -2166,17 +2279,49 @@ module smem_tb;
     ahb_read(SWIZZLE, value);
     while (cycle < asserted + length) @(posedge core_clk);
 
-    #(period_ns * 0.6);
-    core_rst_n = 1'b1;
     released = cycle;
-    model.restart_core(cycle);
+    release_core_reset();
 
-    // store data is taken at once, requests once the configuration is back
-    for (int i = 0; i < 4 && st_ready !== 1'b1; i++) @(posedge core_clk);
-    if (st_ready !== 1'b1) fail("st_ready not high in the first cycles after core reset");
+    // requests are taken once the configuration is back
     wait_ready(300);
     $display("core reset %0d: requests taken again %0d cycles after release", core_resets, cycle - released);
     wait_drained();
+  endtask
+
+  // A 1- or 2-byte store cut by a core reset at each cycle of its way from
+  // acceptance to its read-modify-write. Each lane has a word of its own, so
+  // the other bytes of every word must read back unchanged.
+  task automatic cut_subword_store();
+    smem_request store;
+    smem_request load;
+    int unsigned row;
+    for (int size = 0; size < 2; size++) begin
+      for (int delay = 0; delay < 6; delay++) begin
+        directed_start();
+        row = gen.random_row(1);
+        store = gen.blank(1, size);
+        for (int lane = 0; lane < LANES; lane++) store.addr[lane] = row * 128 + 4 * lane + ((lane % (4 >> size)) << size);
+        send_beats_first(store, 4);
+        while (taken_at(store) < 0) begin
+          @(posedge core_clk);
+          #(period_ns * 0.3);
+        end
+        repeat (delay) @(posedge core_clk);
+        #(period_ns * 0.3);
+        core_rst_n = 1'b0;
+        core_resets++;
+        model.core_reset(cycle);
+        flush_core = 1;
+        repeat (4) @(posedge core_clk);
+        release_core_reset();
+        wait_ready(300);
+        load = gen.linear(0, 2, row * 128, 1);
+        send(load);
+        directed_end();
+        if (writeback_of(load, 0) == null) fail($sformatf("store cut %0d cycles after acceptance: no writeback of the load", delay));
+      end
+    end
+    quiesce();
   endtask
 
   task automatic test_core_reset();
@@ -2204,6 +2349,7 @@ module smem_tb;
       random_traffic(40, 40, 5, 10, 10, 10);
       wait_drained();
     end
+    cut_subword_store();
 
     // a core reset that ends inside a fabric reset waits for the fabric
     wait_drained();
