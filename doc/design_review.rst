@@ -201,7 +201,11 @@ Changes after the review
        there. The candidate that keeps them is a return registered in the
        collector, so that each return bit runs as one OR chain through both
        groups of a side and picks up each bank on its way (about 1,056 lines
-       fewer in each group, at the same latency). Spreading the inner loads
-       of the feedthroughs onto the crossing nets gained 3.6% (run 502) and
-       is not taken.
+       fewer in each group, at the same latency). Tried in run 504, it cut
+       the horizontal half perimeter by 11%, which leaves M6 at 127% at
+       global route. Spreading the inner loads of the feedthroughs onto the
+       crossing nets gained 3.6% (run 502) and is not taken. About a third
+       less horizontal wire is needed, so the next candidate must carry
+       fewer bits across the inner groups than the store beat and the
+       1,056-bit return chain.
      - bank-group and collector global route (runs 302, 303, 401 on)

@@ -35,6 +35,13 @@ first top              placement          -1018     -1198     n/r       0.098   
 501   top              placement          +41.9     0         -12.4     0.098           n/r         2,937
 401   bank group       sign-off, routed   -175      n/r       +1.7 FF   capped route    83,335 DRT  3,844
 402   collector        sign-off, routed   -451      -64.1     -7.0 FF   capped route    86,076 DRT  n/r
+502   bank group       global route       -109 GR   n/r       +14 GR    48,301 edges GR n/r         n/r
+503   collector        global route       -98 GR    n/r       +13 GR    54,102 edges GR n/r         n/r
+504   bank group       global route       -369 GR   n/r       +15 GR    34,217 edges GR n/r         n/r
+601   top              global route       -183 GR   -19.8     -24.9 FF  0 edges GR      stopped     3,883
+602   bank group       sign-off, routed   -132      -23.3     -4.8 FF   capped route    83,574 DRT  3,850
+602   collector        sign-off, routed   -197      -13.6     -19.5 FF  capped route    86,170 DRT  5,534
+602   top              sign-off, routed   see 602   see 602   see 602   69 edges GR     5,842 DRT   see 602
 ===== ================ ================== ========= ========= ========= =============== =========== =========
 
 "GR" marks a figure read at global route and "FF" one at the fast corner;
@@ -42,12 +49,17 @@ hold is otherwise at the slow corner. DRT counts the detailed router's
 violations when it was stopped. The top's area before run 206 is not in its
 records, and run 304's area counts the partitions' abstracts.
 
-Runs 401 and 402 are the first whole sign-off runs of the partitions; their
-report excerpts are in ``signoff_smem_bank_group.txt`` and
-``signoff_smem_collector.txt`` beside this page. The bank group's static IR
-drop was 0.28% of the supply against its 1% share, at 41.6 mW, and the
-collector's 0.69%.
+Runs 502 to 504 are trials of the wiring, outside the flow but with its
+scripts, and run 601 is the first top with its own clock trunk, on the
+partitions of runs 401 and 402. Run 602 is the first pass of every level
+from a clean build folder through the whole sign-off command, with flat
+timing across the levels; the report excerpts beside this page are those
+of run 602, and its figures are in ``signoff.csv``.
+
+Runs 401 and 402 are the first whole sign-off runs of the partitions. The
+bank group's static IR drop was 0.28% of the supply against its 1% share,
+at 41.6 mW, and the collector's 0.69%.
 
 The figures of the sign-off command's function checks come from CI on
-every landing: twelve testbench runs pass, and mutants pass with six
-survivors listed in the README.
+every landing: twelve testbench runs pass, and mutants pass. The README
+lists the survivors and why each has no effect at the ports.

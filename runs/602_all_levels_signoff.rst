@@ -1,0 +1,113 @@
+602 Every level routed and through the sign-off command; flat timing
+====================================================================
+
+This is the first pass of the whole block through every step: each level
+was built from a clean build folder with ``make`` (synthesis, floorplan,
+pins, grid, scan, placement, clock tree, routing, GDS, abstracts and the
+three timing views, one corner a session), the top was assembled from the
+partitions' final abstracts and views, and the sign-off command ran whole on
+each level with ``--record``. The flat timing script then timed the three
+final netlists together with the sign-off runs' extracted parasitics. The
+RTL is that of commit 1ab6a34 throughout, and it is the RTL at freeze.
+
+=================== ========= ==================================================
+level               commit    what changed in the flow before the run
+=================== ========= ==================================================
+bank group          2b07913   port buffers held through hold repair
+collector           a38a6f5   the same, and the SRAM rows apart in x (run 503)
+top                 76ad491   clock trunk (run 601), partitions 8.64 um above
+                              the south edge, scan port nets kept, GDS merge
+                              with absolute LEF paths
+=================== ========= ==================================================
+
+Partitions
+----------
+
+Both partitions route as badly as in runs 401 and 402, for the reason
+measured in run 502: the horizontal layers cannot carry the crossings and
+the read crossbar. The router stops after its first pass, and every check
+that looks at wires fails. Everything else passes: bench, gate-level
+simulation, coverage (100% of lines and branches), mutants, equivalence,
+rtl, crossings, clocks, sdc, constrained, exceptions, power, IR drop,
+placement, grid and macros. Excerpts are in ``signoff_smem_bank_group.txt``
+and ``signoff_smem_collector.txt`` beside this page.
+
+=========================== ============ ============ ============
+figure                      bank group   collector    collector,
+                            (401)                     (402)
+=========================== ============ ============ ============
+setup SS (ps)               -132.4       -197.3       -451.3
+setup TT (ps)               -27.8        -19.2        -79.9
+hold FF (ps)                -4.8         -19.5        -7.0
+router markers              83,574       86,170       86,076
+traced shorts               184,656      229,801      262,540
+DRC markers (judged)        8,673        9,071        8,908
+LVS shorts                  45           175          91
+slew violations at SS       198          128          617
+capacitance violations      0            0            13 to 14
+power at TT (mW)            41.6         117.1        --
+static IR drop              0.28%        0.75%        0.69%
+cell area (um2)             3,850        5,534        --
+utilization with macros     57.3%        65.3%        --
+=========================== ============ ============ ============
+
+The bank group's figures are those of run 401 except for the hold repair,
+which now keeps the port buffers: setup at SS went from -175.1 to -132.4 ps,
+as no port buffer is a delay cell any more. At the collector the same change
+took the slew misses at SS from 617 to 128 and the load misses from 14 to
+none, and setup at SS from -451 to -197 ps with the SRAM rows apart.
+Hold at FF got worse there (-19.5 ps on 446 scan paths), on the detoured
+wires of the unfinished route. The bank group's record check failed only
+because the pending list still held its record row, which is now removed.
+
+The bank group's run passed the mutant check with four survivors and the
+collector's with one (listed in the README).
+
+Flat timing
+-----------
+
+``make flat-timing`` read the three final netlists, linked the top, read
+each partition's SPEF under every instance of it and the top's own, and
+timed both modes at the slow and fast corners with propagated clocks
+(``build/flat/REPORT.txt``). The top's layout here is that of the first top
+build in this run, before its scan port nets were kept, which changes no
+timing path. Worst slack by path group, func mode:
+
+======================== ========= ========= ========= =========
+group                    setup SS  hold SS   setup FF  hold FF
+======================== ========= ========= ========= =========
+core_clk (top's own)     -390.9    -37.3     +8.8      -21.7
+pass feedthrough         -335.1    +145.0    +253.4    +51.9
+return chain             -172.0    +325.8    +343.3    +172.5
+store feedthrough        -98.8     +196.9    +357.7    +97.0
+into u_bank_group_0      -335.1    +151.5    +261.6    +51.9
+into u_bank_group_1      -335.1    +53.6     +261.6    -9.9
+into u_bank_group_2      -288.7    +41.9     +253.4    +1.4
+into u_bank_group_3      -288.7    +145.0    +253.4    +66.2
+into u_collector         -390.9    -28.3     +8.8      -21.7
+hclk                     +435.6    +47.3     +701.1    +16.7
+======================== ========= ========= ========= =========
+
+In shift mode every setup slack is over 5 ns, and hold is the same as in
+func mode. The worst path is a store data input into the collector's store
+queue. Its hold buffer was placed in the south margin, 127 um from the
+collector's north pin, because the top has no rows near its north edge, and
+the port then drives 50 fF at 409 ps of slew::
+
+    500.00  970.97 ^ input external delay
+    120.78 1091.75 ^ st_data[867] (in)
+    318.15 1409.91 ^ hold11862/Y (BUFx2_ASAP7_75t_R)
+    212.56 1622.46 ^ u_collector/hold13131/Y (HB1xp67_ASAP7_75t_R)
+                   -390.93   slack (VIOLATED)
+
+The pass from the top's pass register through bank group 1 into the banks
+of group 0 misses by 335 ps: it crosses two partitions and the channel
+between them within the cycle, as the plan has it, on wires that detour
+round the congestion. Hold at the scan outputs and into the collector is
+missed because in the flat netlist the port budgets count from a register
+in the collector, whose gated tree comes 130 ps later than the top's own
+registers.
+
+Not checked here: hold and setup inside the partitions' SRAM paths beyond
+their typical-only views, and any figure on a clean route, which no level
+has yet.

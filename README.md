@@ -11,53 +11,72 @@ slave on the asynchronous 500 MHz fabric clock sets the boundary and the bank
 swizzle. The outline is a long, narrow 4.5:1 strip between the register file
 to the north and the L1 tag and miss unit to the south.
 
-![Placed top level](runs/pictures/smem_top_placed.png)
+![Routed top level](runs/pictures/smem_top_routed.png)
 
 ## Status
 
-**Not signed off.** The RTL, testbench, protocol models, constraints and the
-flow through placement are in for every level, and every level is placed
-within 5% of the period at the slow corner. Both partitions were carried to
-a routed GDS and through a whole sign-off run (runs 401 and 402): the bank
-group passes 22 checks, among them bench, gate-level simulation, mutants,
-coverage, equivalence, crossings, clocks, power and IR drop, and fails
-routing, DRC, LVS, slack and electrical. Those misses all come from one
-cause: the feedthroughs across the bank row need more tracks than M2 to M6
-give there, so the router cannot finish (design review row 20). The top is
-placed but not routed. Every miss stands in `signoff/pending`.
+**Not signed off.** Every level has been built from a clean build folder to
+a routed GDS, with abstracts and timing views of the partitions and the top
+assembled from them, and the sign-off command has run whole on every level
+and recorded its figures in `runs/signoff.csv` (run 602). The function
+checks pass at every level: bench, gate-level simulation, coverage (100% of
+lines and branches), mutants, equivalence and crossings. Routing does not
+finish in either partition. Their horizontal layers cannot carry the
+feedthroughs and the read crossbar (runs 401, 402 and 502, design review
+row 20), so routing, DRC, LVS, routed slack and electrical fail in both,
+and with them flat timing. Every miss stands in `signoff/pending` with its
+figure.
 
-Placement figures come from commit d0e0260 (run 501), sign-off figures from
-commit 647868b (runs 401 and 402), function figures from CI on the same RTL.
+The RTL is frozen at commit 1ab6a34 (see below). Figures come from run 602:
+the bank group's layout from commit 2b07913, the collector's from a38a6f5
+and the top's from 76ad491, all on that RTL. The function figures also
+come from CI.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| peak load bandwidth | 128 B/cycle | 128 B/cycle | testbench `+test=workload` |
-| conflict-free load latency, first beat | at most 12 cycles | 11 (16-byte), 8 (single pass) | testbench `+test=workload` |
-| core clock 1.0 GHz, bank group placed | WNS no worse than -50 ps | -12 ps | run 501 |
-| core clock 1.0 GHz, collector placed | WNS no worse than -50 ps | +17 ps | run 501 |
-| core clock 1.0 GHz, top placed | WNS no worse than -50 ps | +42 ps; grant loop +196 ps | runs 501, 206 |
-| outline | about 4.5 to 1 | 613.9 x 136.5 um, 4.50 to 1 | run 501 |
-| starting utilization | bank groups 48%, collector 52% | 48.0%, 52.0% | floorplan check, run 501 |
-| channels between partitions | at most 12 um | 9.1 um widest | floorplan check, run 501 |
-| scan chains | at most 800 flops | 453 (top), 387 (bank group), 610 (collector) | floorplan check, run 501 |
-| SLVT share | at most 35% of cells | 21% (bank group), 14% (collector), 3% (top) | floorplan check, run 501 |
-| testbench on RTL | BENCH PASS on every run | 12 of 12 | sign-off command, function checks |
-| mutants | 26 of 30, 14 of 20 control | passed, survivors listed below | sign-off command, function checks |
+| peak load bandwidth | 128 B/cycle | 128 B/cycle | testbench `+test=workload`, run 602 |
+| conflict-free load latency, first beat | at most 12 cycles | 11 (16-byte), 8 (single pass) | testbench `+test=workload`, run 602 |
+| setup at SS, routed, func | no negative slack | bank group -132 ps, collector -197 ps, top see run 602 | run 602 |
+| hold at FF, routed | no negative slack | bank group -4.8 ps, collector -19.5 ps | run 602 |
+| flat timing, both modes, SS and FF | no negative slack | -391 ps setup, -37 ps hold (24 misses) | run 602, `make flat-timing` |
+| outline | about 4.5 to 1 | 613.9 x 136.5 um, 4.50 to 1 | run 602 |
+| starting utilization | bank groups 48%, collector 52% | 48.0%, 52.0% | floorplan, run 602 |
+| channels between partitions | at most 12 um | 9.1 um widest | floorplan check, run 602 |
+| scan chains | at most 800 flops | 453 (top), 387 (bank group), 610 (collector) | floorplan check, runs 501, 602 |
+| SLVT share | at most 35% of cells | 21% (bank group), 14% (collector), 4% (top) | floorplan check, runs 501, 602 |
+| static IR drop | 3% per rail (1% partition, 2% top) | bank group 0.28%, collector 0.75%; top see run 602 | run 602 |
+| DRC, LVS | clean | bank group 8,673 DRC markers and 45 shorts, collector 9,071 and 175, from the unfinished routes | run 602 |
+| antennas | clean | not applicable: the kit has no antenna rules | run 602 |
+| coverage | 90% of lines and branches | 100% and 100% at every level | CI, run 602 |
+| mutants | 26 of 30, 14 of 20 control | passed, survivors listed below | CI, run 602 |
 | cells at BANKS = 32 (synthesis) | about 126,000 | 135,028 | `make synth` |
-| routed timing, both modes and corners | no negative slack | bank group -175 ps, collector -451 ps setup at SS, on unfinished routes; top not routed | runs 401, 402 |
-| static IR drop | 3% per rail (1% partition, 2% top) | bank group 0.28%, collector 0.69%; top not measured | runs 401, 402 |
-| DRC, LVS | clean | bank group 8,622 DRC markers and 44 LVS shorts from the unfinished route | run 401 |
-| antennas | clean | not applicable: the kit has no antenna rules | run 401 |
 
-## Size and the BANKS choice
+## RTL freeze and outline
+
+The RTL is frozen at commit 1ab6a34, the RTL of every run since run 501. A
+later change needs a reason from a report, a review or a failing test. The
+feedthrough congestion of design review row 20 is such a reason, and its
+fix is expected to change the partitions' RTL after its own review.
+
+The outline that the frozen RTL gives, from the synthesized netlists at the
+starting utilizations (floorplan logs of run 602):
+
+| region | cells (um2) | macros (um2) | utilization | outline (um) |
+| --- | --- | --- | --- | --- |
+| bank group (each of four) | 2,823 | 2,809 (8 banks) | 48.0% | 96.9 x 126.1 |
+| collector | 3,734 | 3,745 (16 fragment SRAMs) | 52.0% | 163.2 x 91.5 |
+| top core | 2,678 | | 47.5% at floorplan, 57.5% placed | 163.2 x 34.6, under the collector |
+| west end | 82 | | 11.6% placed | 13.8 x 126.1 |
+| channels | | | | 9.1 um, five of them |
+| die | | | | 613.9 x 136.5, 4.50 to 1, partitions 8.64 um above the south edge |
 
 Cells of each level's synthesized netlist (`make synth` and
-`make synth BANKS=16`, slow corner, buffers included, on commit d0e0260):
+`make synth BANKS=16`, slow corner, buffers included):
 
 | level | BANKS = 32 | BANKS = 16 |
 | --- | --- | --- |
-| bank group (each of four) | 22,961 (1,963 flops) | 15,396 (1,863 flops) |
-| collector | 23,583 (7,311 flops) | 23,583 |
+| bank group (each of four) | 22,953 (1,963 flops) | 15,396 (1,863 flops) |
+| collector | 23,567 (7,311 flops) | 23,583 |
 | top logic | 19,601 (3,737 flops) | 19,470 |
 | whole block | 135,028 | 104,637 |
 
@@ -68,19 +87,23 @@ store beats and the writeback and skid registers, the top (19,600 against
 12,000) a 1,070-flop lane-group register with the blocker matrix, and the
 bank group's word-level write crossbar with the read-modify-write merge
 costs 418 flops over the first version (run 105). Placement adds repair and
-port buffers: 30,993 cells in a placed bank group and 33,042 in the
-collector (run 105).
+port buffers: 31,948 cells in a routed bank group and 37,617 in the
+collector (run 602).
 
 ## Build and test
 
 The test command is `make ci` (`.ci/run` calls it). It runs the sign-off
-command's function checks (lock, design, bench, mutants) on every level, the
-bank group's flow through placement with the placed-stage check, the
-floorplan and scan check and the equivalence proof of its placed netlist, and
-the early sign-off checks of every level.
+command's function checks (lock, design, bench, mutants, coverage) on every
+level, the bank group's flow through placement with the placed-stage check,
+the floorplan and scan check and the equivalence proof of its placed
+netlist, the scan shift simulation, the four-state reset check, and the
+early sign-off checks of every level.
 
-Other targets: `make synth`, `make place`, `make check-floorplan`,
-`make model` (protocol models, outside CI), `make signoff`.
+`make signoff` builds every level to GDS, partitions first, runs the
+sign-off command on each and then the project's own checks (scan shift
+simulation, four-state reset check, flat timing, IR sum). Other targets:
+`make synth`, `make place`, `make check-floorplan`, `make flat-timing`,
+`make model` (protocol models, outside CI).
 
 Required tools: the sign-off command `signoff`, and the synthesis, router,
 simulator and equivalence tools named in `tools/` (`tools/README.rst` gives
@@ -95,6 +118,7 @@ protocol models need Debian's `rumur`. `build/` is a link to a folder under
 - `doc/interface.rst`: ports, registers and the buses between partitions.
 - `doc/budgets.rst`: partition port budgets and their derivation.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
+- `doc/integration.rst`: hand-off views, pin orders, power and timing at the boundary.
 - `tb/README.rst`, `model/README.rst`: testbench runs and protocol models.
 - `runs/README.rst`: the table of runs and the records of each decisive run.
 
@@ -103,45 +127,54 @@ protocol models need Debian's `rumur`. `build/` is a link to a folder under
 Closed:
 - Specification, interface, budgets, review table, protocol models
   (`make model`, outside CI).
-- RTL of every level at full size; testbench with twelve runs passing in the
-  sign-off command and in the four-state simulator; mutants passing in CI.
+- RTL of every level at full size, frozen; testbench runs passing in the
+  sign-off command and in the four-state simulator; mutants and coverage
+  passing in CI.
 - Constraints by mode for every level, partition port budgets, sign-off
   configurations; early checks pass on every level.
-- Floorplan, pins, power grid, scan, placement of every level within 5% of
-  the period; the bank group's placed netlist proved equal to its RTL.
-- Own checks: scan shift simulation through every chain (passes on the
-  placed netlists), the four-state reset check (passes), flat timing and the
-  IR sum across levels (written, open on routed data).
-- First whole sign-off runs of both partitions on routed GDS (runs 401,
-  402), with bench, gate-level simulation, coverage, mutants, equivalence,
-  crossings, power and IR drop passing at the bank group.
+- Floorplan, pins, power grid, scan, placement, clock tree, routing, GDS,
+  abstracts and views of every level as scripted stages; the top's clock
+  trunk balanced to the partitions' insertion delays (run 601).
+- Whole sign-off runs of every level, recorded in `runs/signoff.csv`
+  (run 602).
+- Own checks: scan shift simulation through every chain, the four-state
+  reset check, flat timing across the levels in both modes at both
+  corners, and the IR sum, each seen to fail on a bad input.
 
 Open:
-- Routing of the partitions: the feedthrough congestion across the bank row
-  and at the collector's side edges (review row 20) needs an architecture
-  change and its review; until then routing, DRC, LVS, routed slack and
-  electrical fail at both partitions (runs 401, 402, `signoff/pending`).
-- The top: clock trunk, routing, GDS merge, and its sign-off run; flat timing
-  on extracted parasitics (on placed netlists it reads -371 ps, a shift path
-  timed in func mode, and -212 ps on the pass into group 0); the IR sum
-  across the levels.
-- Coverage in CI (it passes in the partitions' whole sign-off runs), RTL
-  freeze and the outline figures at freeze.
-- The top's placed-stage check fails on the 1,133 partition pins, which have
-  no timing views until the partitions are routed; CI places only the bank
-  group.
+- Routing of the partitions: the crossings and the read crossbar need more
+  horizontal wire than M2, M4 and M6 hold (run 502), so routing, DRC, LVS,
+  routed slack and electrical fail at both partitions. The fix is an
+  architecture change with its own review (design review row 20). Moving
+  the collector's SRAM rows apart took 7% off its horizontal demand (run 503)
+  and is in the flow.
+- The top's own misses in run 602, each in `signoff/pending`.
+- Flat timing: 24 misses (run 602), among them store data into the
+  collector through hold buffers that the top could only place far from the
+  north edge, and the pass through group 1 into group 0.
+- The top's detailed route was still converging when the flow's cap of six
+  rounds stopped it.
 - `BANKS` = 16 elaborates and synthesizes, but the testbench runs at 32 only.
 
-Mutant survivors of the last CI run (13 min 22 s for all of `make ci`),
-each with no effect at the ports in functional mode, or only in test mode:
+Mutants that survived the sign-off runs of run 602 or earlier CI runs were
+worked through one by one. Four are caught now by testbench cases added
+since run 602: `~size_half` stuck at 1 in a slice's write pass
+(`smem_bank_group.sv:52`, by 2-byte stores cut by a core reset), the load
+qualifier of the slot table's record (`smem_collector.sv:113`, by a fill
+while all 16 fragment slots are held), the swizzle register loaded before
+the apply (`smem_config_core.sv:69`, by a fill queued behind a
+configuration change), and a core-only test-mode bypass
+(`smem_reset_sync.sv:34`, by `st_ready` rising exactly three edges after a
+core reset). The others have no effect at the ports in functional mode:
+- `smem_bank_group.sv:85` `pass_fill` stuck at 0 for slot 29: fill data
+  covers slots 8 to 23, and slots 24 to 31 take no grant in a fill pass.
 - `smem_bank_group.sv:89` the pass op compare in the return's load check:
-  store and fill passes never reach the read crossbar's valid bits anyway.
-- `smem_pass_status.sv:31` the reset of the status register, which the
-  output gate already covers.
-- `smem_reset_sync.sv:34` the test-mode bypass, reached only in scan modes.
-- `smem_group_return.sv:64` the return register's clock-gate enable.
-- `smem_config_core.sv:69` the swizzle register loaded before the apply: no
-  request or fill is accepted between capture and apply, and banks are
-  computed at acceptance.
-The capture condition of the configuration handshake, a survivor of an
-earlier draw, is caught by the config run since commit 5ca8c3b.
+  the collector writes fragments only for load passes, by its own metadata.
+- `smem_group_return.sv:60` and `:64`, the return register's clock enable
+  and its busy term: a register clocked more often loads the same zeros.
+- `smem_clock_gate.sv:9` the test enable of a bank's merge clock gate: the
+  merge register is read only after an edge where it loads anyway.
+- `smem_pass_status.sv:31` the status register's reset: it differs only
+  between the first and second reset edges, while `stat_valid` is gated.
+- `smem_reset_sync.sv:34` with the reset input, not the test mode, mutated:
+  the bypass term is 0 while `test_mode` is 0.
