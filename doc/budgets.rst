@@ -255,5 +255,13 @@ outputs to other levels are 30 ps lower since. The due times, the sums in
 the tables and what the top must meet are unchanged.
 
 The SRAM figures rest on typical-only views with the 10% derate, so every
-path into or out of an SRAM is an estimate until flat timing with extracted
-parasitics has been run, which it has not yet.
+path into or out of an SRAM is an estimate even in flat timing.
+
+Flat timing with the extracted parasitics of the routed levels has now been
+run (run 602). It reports the paths through the pins of each partition
+instance apart, so the one bank-group netlist is checked in all four of its
+placements. On the unfinished routes no placement meets its budgets at the
+slow corner: the pass into group 0 through group 1 misses by 335 ps, the
+return chain by 172 ps and the store feedthrough by 99 ps, on wires that
+the router detoured round the congestion. The budgets stay as they are
+until the partitions route.
