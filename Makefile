@@ -78,7 +78,7 @@ ci-early: $(addprefix early-,$(LEVELS))
 # their routed abstracts and timed with their views. The sign-off runs go one
 # at a time, the top last, and then the project's own checks.
 SIGNOFF_LEVELS := smem_bank_group smem_collector smem_top
-OWN_CHECKS := scan-sim xcheck flat-timing ir-total
+OWN_CHECKS := scan-sim xcheck flat-timing ir-total check-routed
 
 .PHONY: signoff signoff-runs
 signoff:

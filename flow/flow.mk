@@ -68,3 +68,10 @@ $(PICTURES)/%_placed.png: $(PNR_ROOT)/%/placed.def flow/picture.tcl
 # floorplan and scan targets on the placed layout
 $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(PNR_ROOT)/%/placed.def scripts/check_floorplan.tcl
 	$(PNR_ENV) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(PNR_ROOT)/$*/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+# the same targets on the routed layout, where filler and decap cells count
+# as free room
+.PHONY: check-routed $(addprefix check-routed-,$(LEVELS))
+check-routed: $(addprefix check-routed-,$(LEVELS))
+$(addprefix check-routed-,$(LEVELS)): check-routed-%: $(PNR_ROOT)/%/final.def scripts/check_floorplan.tcl
+	$(PNR_ENV) DEF=$< $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(PNR_ROOT)/$*/check_routed.log; test $${PIPESTATUS[0]} -eq 0

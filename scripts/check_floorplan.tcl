@@ -43,6 +43,12 @@ proc is_tap {master} {
   return [string match TAPCELL* [$master getName]]
 }
 
+# Filler and decap cells of a routed layout only close the rows, so they
+# count as free room.
+proc is_fill {master} {
+  return [regexp {^(FILLER|DECAP)} [$master getName]]
+}
+
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
@@ -94,6 +100,9 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[is_fill $master]} {
+    continue
+  }
   set placed_area [expr {$placed_area + [area_of $master]}]
   if {[$master isBlock] || [is_tap $master]} {
     continue
@@ -120,7 +129,7 @@ proc region_utilization {name} {
   set cell_area 0.0
   foreach inst [$::block getInsts] {
     lassign [$inst getLocation] x y
-    if {![[$inst getMaster] isBlock] && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+    if {![[$inst getMaster] isBlock] && ![is_fill [$inst getMaster]] && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
       set cell_area [expr {$cell_area + [area_of [$inst getMaster]]}]
     }
   }
