@@ -69,23 +69,21 @@ Flat timing
 ``make flat-timing`` read the three final netlists, linked the top, read
 each partition's SPEF under every instance of it and the top's own, and
 timed both modes at the slow and fast corners with propagated clocks
-(``build/flat/REPORT.txt``). The top's layout here is that of the first top
-build in this run, before its scan port nets were kept, which changes no
-timing path. Worst slack by path group, func mode:
+(``build/flat/REPORT.txt``). Worst slack by path group, func mode:
 
 ======================== ========= ========= ========= =========
 group                    setup SS  hold SS   setup FF  hold FF
 ======================== ========= ========= ========= =========
-core_clk (top's own)     -390.9    -37.3     +8.8      -21.7
-pass feedthrough         -335.1    +145.0    +253.4    +51.9
-return chain             -172.0    +325.8    +343.3    +172.5
-store feedthrough        -98.8     +196.9    +357.7    +97.0
-into u_bank_group_0      -335.1    +151.5    +261.6    +51.9
-into u_bank_group_1      -335.1    +53.6     +261.6    -9.9
-into u_bank_group_2      -288.7    +41.9     +253.4    +1.4
-into u_bank_group_3      -288.7    +145.0    +253.4    +66.2
-into u_collector         -390.9    -28.3     +8.8      -21.7
-hclk                     +435.6    +47.3     +701.1    +16.7
+core_clk (top's own)     -391.1    -28.2     +9.8      -21.4
+pass feedthrough         -335.2    +145.2    +252.0    +52.2
+return chain             -172.7    +325.5    +342.8    +172.9
+store feedthrough        -98.2     +196.3    +358.1    +96.5
+into u_bank_group_0      -335.2    +151.4    +265.0    +52.2
+into u_bank_group_1      -335.2    +54.2     +265.0    -9.6
+into u_bank_group_2      -284.7    +42.0     +252.0    +1.4
+into u_bank_group_3      -284.7    +145.2    +252.0    +66.2
+into u_collector         -391.1    -28.2     +9.8      -21.4
+hclk                     +445.5    +47.2     +716.2    +16.7
 ======================== ========= ========= ========= =========
 
 In shift mode every setup slack is over 5 ns, and hold is the same as in
@@ -100,13 +98,16 @@ the port then drives 50 fF at 409 ps of slew::
     212.56 1622.46 ^ u_collector/hold13131/Y (HB1xp67_ASAP7_75t_R)
                    -390.93   slack (VIOLATED)
 
+(the lines are from the first top build of this run; the final one reads
+-391.1 ps on the same path).
+
 The pass from the top's pass register through bank group 1 into the banks
 of group 0 misses by 335 ps: it crosses two partitions and the channel
 between them within the cycle, as the plan has it, on wires that detour
-round the congestion. Hold at the scan outputs and into the collector is
-missed because in the flat netlist the port budgets count from a register
-in the collector, whose gated tree comes 130 ps later than the top's own
-registers.
+round the congestion. Hold is missed on store data into the collector's
+store queue, because in the flat netlist the port budgets count from a
+register in the collector, whose gated tree comes 130 ps later than the
+top's own registers.
 
 Not checked here: hold and setup inside the partitions' SRAM paths beyond
 their typical-only views, and any figure on a clean route, which no level

@@ -38,7 +38,7 @@ come from CI.
 | conflict-free load latency, first beat | at most 12 cycles | 11 (16-byte), 8 (single pass) | testbench `+test=workload`, run 602 |
 | setup at SS, routed, func | no negative slack | bank group -132 ps, collector -197 ps, top see run 602 | run 602 |
 | hold at FF, routed | no negative slack | bank group -4.8 ps, collector -19.5 ps | run 602 |
-| flat timing, both modes, SS and FF | no negative slack | -391 ps setup, -37 ps hold (24 misses) | run 602, `make flat-timing` |
+| flat timing, both modes, SS and FF | no negative slack | -391 ps setup, -28 ps hold (24 misses) | run 602, `make flat-timing` |
 | outline | about 4.5 to 1 | 613.9 x 136.5 um, 4.50 to 1 | run 602 |
 | starting utilization | bank groups 48%, collector 52% | 48.0%, 52.0% | floorplan, run 602 |
 | channels between partitions | at most 12 um | 9.1 um widest | floorplan check, run 602 |
