@@ -109,6 +109,18 @@ store queue, because in the flat netlist the port budgets count from a
 register in the collector, whose gated tree comes 130 ps later than the
 top's own registers.
 
+Own checks on the routed layouts
+--------------------------------
+
+The scan shift simulation ran through every chain on the routed netlists
+(``make scan-sim``): ``SCAN PASS: 4 chains, 619 shifts`` for the bank group,
+``12 chains, 738 shifts`` for the collector and ``37 chains, 740 shifts``
+for the top, whose chains 9 to 36 run through the partitions' own netlists.
+The floorplan and scan targets hold on the routed layouts of all three
+levels (``make check-routed``), with filler and decap cells counted as free
+room: placed utilization 57.3% in the bank group and 65.3% in the
+collector, 62.3% in the top core and 12.2% in the west end.
+
 Not checked here: hold and setup inside the partitions' SRAM paths beyond
 their typical-only views, and any figure on a clean route, which no level
 has yet.

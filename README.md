@@ -137,9 +137,11 @@ Closed:
   trunk balanced to the partitions' insertion delays (run 601).
 - Whole sign-off runs of every level, recorded in `runs/signoff.csv`
   (run 602).
-- Own checks: scan shift simulation through every chain, the four-state
-  reset check, flat timing across the levels in both modes at both
-  corners, and the IR sum, each seen to fail on a bad input.
+- Own checks: scan shift simulation through every chain (passes on the
+  routed netlists of every level), the four-state reset check (passes),
+  the floorplan and scan targets on the placed and routed layouts (pass),
+  flat timing across the levels in both modes at both corners (runs, and
+  fails), and the IR sum, each seen to fail on a bad input.
 
 Open:
 - Routing of the partitions: the crossings and the read crossbar need more
