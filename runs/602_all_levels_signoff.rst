@@ -63,6 +63,66 @@ because the pending list still held its record row, which is now removed.
 The bank group's run passed the mutant check with four survivors and the
 collector's with one (listed in the README).
 
+Top
+---
+
+The top was placed on the partitions' final abstracts with their views,
+given its trunk (run 601), and routed on M2 to M7. With the partitions
+8.64 um above the south edge every side pin was reached; at 5.184 um the
+router had found no access to 3,686 of them. Global routing left 69 gcell
+edges short, and the detailed route went from 59,726 violations after its
+first round to 5,656 after the flow's cap of six, still falling. The
+merged GDS holds the five partitions in place. Hold repair took 3,566
+buffers, most of them on scan paths between gated branches and on inputs.
+
+The whole sign-off run of the top was killed twice by the machine's memory
+limit (47 GB) at about 1,300 s, the second time with a process at 46 GB, so
+the checks it had not reached were run in parts with ``--only``, each with
+an output folder of its own. What the runs found:
+
+=================== ======= ======================================================
+check               verdict figure
+=================== ======= ======================================================
+lock, rebuilt       pass    the pin order equals the committed one
+structure           pass    with the unused AHB-Lite bits listed
+equiv, rtl          pass    the partitions' scan inputs held, as no output reads
+                            them with scan_en at 0
+crossings, design   pass
+grid, macros        pass
+placement           fail    85 region members (see below)
+electrical          fail    2,186 ports without a buffer, 40 slew misses at SS
+slack               fail    setup -213.6 ps at SS, hold -27.5 ps at FF
+routing             fail    35 of 39 items, the route capped at six rounds
+bench, power        pass    the partitions count with their own runs' power
+=================== ======= ======================================================
+
+In a second part, the top passed gate-level simulation (24 of 24 items)
+and coverage, and failed the IR check::
+
+    fail drop/VDD: 19.882 % (at most 2), 139 mV at u_collector (317.151, 88.686)
+    fail drop/VSS: 7.0054 % (at most 2), 49 mV at u_collector (317.151, 88.302)
+    note: static, with ideal supplies: VDD at the 42 points of power.sources
+
+The drop peaks over the collector, whose 117 mW reaches the top's grid
+only through the M6 to M7 vias on its supply pins, and VDD drops almost
+three times as much as VSS there, so the joint between the collector's VDD
+pins and the M7 straps is the first thing to look at. The remaining checks
+of the top (DRC of the merged layout, LVS, mutants, clocks, sdc,
+constrained, exceptions and levels) were still running or not started
+when this record was written; LVS was taken out of the second part after
+its process grew past 20 GB, and DRC runs alone in a part of its own.
+
+The port-buffer rule wants a buffer between every port and what it meets.
+1,587 of the top's ports go straight to partition pins, which the
+partitions buffer at their own edge, and the rows that would hold a top
+buffer for the north ports are 90 um away, under the collector. The same
+lack of rows sends the hold buffers of ``st_data`` to the south margin,
+127 um from their pins, which gives the worst setup path and the slew
+misses. The region check fails for 85 members of the top core's region,
+57 of them in its top row under the collector's south pins, while the
+flow's own ``check_placement`` passes on the same DEF; the cause is not
+found.
+
 Flat timing
 -----------
 

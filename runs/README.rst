@@ -41,7 +41,7 @@ first top              placement          -1018     -1198     n/r       0.098   
 601   top              global route       -183 GR   -19.8     -24.9 FF  0 edges GR      stopped     3,883
 602   bank group       sign-off, routed   -132      -23.3     -4.8 FF   capped route    83,574 DRT  3,850
 602   collector        sign-off, routed   -197      -13.6     -19.5 FF  capped route    86,170 DRT  5,534
-602   top              sign-off, routed   see 602   see 602   see 602   69 edges GR     5,842 DRT   see 602
+602   top              sign-off, parts    -214      -6.9      -27.5 FF  69 edges GR     5,656 DRT   n/r
 ===== ================ ================== ========= ========= ========= =============== =========== =========
 
 "GR" marks a figure read at global route and "FF" one at the fast corner;

@@ -24,8 +24,14 @@ lines and branches), mutants, equivalence and crossings. Routing does not
 finish in either partition. Their horizontal layers cannot carry the
 feedthroughs and the read crossbar (runs 401, 402 and 502, design review
 row 20), so routing, DRC, LVS, routed slack and electrical fail in both,
-and with them flat timing. Every miss stands in `signoff/pending` with its
-figure.
+and with them flat timing. The top routes to 5,656 router violations, still
+converging when the flow's cap stopped it. Its whole sign-off run was
+killed twice by the machine's 47 GB memory limit, so its checks were run in
+parts (run 602). It passes lock, rebuilt, structure, equivalence, rtl,
+crossings, bench, gate-level simulation, coverage, power, grid and macros,
+and fails placement (a region check), electrical (ports without a buffer),
+slack, routing and IR drop (19.9% on VDD against 2%, at the collector).
+Every miss stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit 1ab6a34 (see below). Figures come from run 602:
 the bank group's layout from commit 2b07913, the collector's from a38a6f5
@@ -36,15 +42,15 @@ come from CI.
 | --- | --- | --- | --- |
 | peak load bandwidth | 128 B/cycle | 128 B/cycle | testbench `+test=workload`, run 602 |
 | conflict-free load latency, first beat | at most 12 cycles | 11 (16-byte), 8 (single pass) | testbench `+test=workload`, run 602 |
-| setup at SS, routed, func | no negative slack | bank group -132 ps, collector -197 ps, top see run 602 | run 602 |
-| hold at FF, routed | no negative slack | bank group -4.8 ps, collector -19.5 ps | run 602 |
+| setup at SS, routed, func | no negative slack | bank group -132 ps, collector -197 ps, top -214 ps | run 602 |
+| hold at FF, routed | no negative slack | bank group -4.8 ps, collector -19.5 ps, top -27.5 ps | run 602 |
 | flat timing, both modes, SS and FF | no negative slack | -391 ps setup, -28 ps hold (24 misses) | run 602, `make flat-timing` |
 | outline | about 4.5 to 1 | 613.9 x 136.5 um, 4.50 to 1 | run 602 |
 | starting utilization | bank groups 48%, collector 52% | 48.0%, 52.0% | floorplan, run 602 |
 | channels between partitions | at most 12 um | 9.1 um widest | floorplan check, run 602 |
 | scan chains | at most 800 flops | 453 (top), 387 (bank group), 610 (collector) | floorplan check, runs 501, 602 |
 | SLVT share | at most 35% of cells | 21% (bank group), 14% (collector), 4% (top) | floorplan check, runs 501, 602 |
-| static IR drop | 3% per rail (1% partition, 2% top) | bank group 0.28%, collector 0.75%; top see run 602 | run 602 |
+| static IR drop | 3% per rail (1% partition, 2% top) | bank group 0.28%, collector 0.75%; top 19.9% VDD, 7.0% VSS | run 602 |
 | DRC, LVS | clean | bank group 8,673 DRC markers and 45 shorts, collector 9,071 and 175, from the unfinished routes | run 602 |
 | antennas | clean | not applicable: the kit has no antenna rules | run 602 |
 | coverage | 90% of lines and branches | 100% and 100% at every level | CI, run 602 |
@@ -150,7 +156,9 @@ Open:
   architecture change with its own review (design review row 20). Moving
   the collector's SRAM rows apart took 7% off its horizontal demand (run 503)
   and is in the flow.
-- The top's own misses in run 602, each in `signoff/pending`.
+- The top's own misses in run 602, each in `signoff/pending`: its IR drop
+  at the collector, the port buffers and hold buffers of the north ports,
+  which have no rows near them, and the region check.
 - Flat timing: 24 misses (run 602), among them store data into the
   collector through hold buffers that the top could only place far from the
   north edge, and the pass through group 1 into group 0.
