@@ -107,9 +107,9 @@ The drop peaks over the collector, whose 117 mW reaches the top's grid
 only through the M6 to M7 vias on its supply pins, and VDD drops almost
 three times as much as VSS there, so the joint between the collector's VDD
 pins and the M7 straps is the first thing to look at. The remaining checks
-of the top (DRC of the merged layout, LVS, mutants, clocks, sdc,
-constrained, exceptions and levels) were still running or not started
-when this record was written; LVS was taken out of the second part after
+of the top (DRC of the merged layout, LVS, clocks, sdc, constrained,
+exceptions and levels) were still running or not started when this
+record was written, while mutants passed; LVS was taken out of the second part after
 its process grew past 20 GB, and DRC runs alone in a part of its own.
 
 The port-buffer rule wants a buffer between every port and what it meets.

@@ -158,7 +158,10 @@ Open:
   and is in the flow.
 - The top's own misses in run 602, each in `signoff/pending`: its IR drop
   at the collector, the port buffers and hold buffers of the north ports,
-  which have no rows near them, and the region check.
+  which have no rows near them, and the region check. Its DRC, LVS,
+  clocks, sdc, constrained, exceptions and levels checks did not finish in
+  this session (the whole run does not fit in the machine's memory), and
+  it has no row in `runs/signoff.csv` yet.
 - Flat timing: 24 misses (run 602), among them store data into the
   collector through hold buffers that the top could only place far from the
   north edge, and the pass through group 1 into group 0.
