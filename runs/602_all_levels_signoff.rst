@@ -6,7 +6,7 @@ was built from a clean build folder with ``make`` (synthesis, floorplan,
 pins, grid, scan, placement, clock tree, routing, GDS, abstracts and the
 three timing views, one corner a session), the top was assembled from the
 partitions' final abstracts and views, and the sign-off command ran whole on
-each level with ``--record``. The flat timing script then timed the three
+each partition with ``--record`` and on the top in parts (see below). The flat timing script then timed the three
 final netlists together with the sign-off runs' extracted parasitics. The
 RTL is that of commit 1ab6a34 throughout, and it is the RTL at freeze.
 

@@ -17,8 +17,9 @@ to the north and the L1 tag and miss unit to the south.
 
 **Not signed off.** Every level has been built from a clean build folder to
 a routed GDS, with abstracts and timing views of the partitions and the top
-assembled from them, and the sign-off command has run whole on every level
-and recorded its figures in `runs/signoff.csv` (run 602). The function
+assembled from them. The sign-off command has run whole on both
+partitions and recorded their figures in `runs/signoff.csv`, and on the top
+in parts (run 602). The function
 checks pass at every level: bench, gate-level simulation, coverage (100% of
 lines and branches), mutants, equivalence and crossings. Routing does not
 finish in either partition. Their horizontal layers cannot carry the
@@ -141,8 +142,8 @@ Closed:
 - Floorplan, pins, power grid, scan, placement, clock tree, routing, GDS,
   abstracts and views of every level as scripted stages; the top's clock
   trunk balanced to the partitions' insertion delays (run 601).
-- Whole sign-off runs of every level, recorded in `runs/signoff.csv`
-  (run 602).
+- Whole sign-off runs of both partitions, recorded in `runs/signoff.csv`,
+  and of the top in parts (run 602).
 - Own checks: scan shift simulation through every chain (passes on the
   routed netlists of every level), the four-state reset check (passes),
   the floorplan and scan targets on the placed and routed layouts (pass),
