@@ -29,7 +29,7 @@ and with them flat timing. The top routes to 5,656 router violations, still
 converging when the flow's cap stopped it. Its whole sign-off run was
 killed twice by the machine's 47 GB memory limit, so its checks were run in
 parts (run 602). It passes lock, rebuilt, structure, equivalence, rtl,
-crossings, bench, gate-level simulation, coverage, power, grid and macros,
+crossings, bench, gate-level simulation, coverage, mutants, power, grid and macros,
 and fails placement (a region check), electrical (ports without a buffer),
 slack, routing and IR drop (19.9% on VDD against 2%, at the collector).
 Every miss stands in `signoff/pending` with its figure.
