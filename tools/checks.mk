@@ -3,7 +3,9 @@
 # A testbench runs in four states from an unknown start, with the cells'
 # specify blocks left out:
 #   $(call check_sim,FILE_LIST,TOP,INCLUDE_DIRS,DEFINES)
-CHECK_SIM = $(SIM) sim --timescale 1ns/1ps -nospecify --seed 1 --threads $(THREADS)
+# The build of each run is held to THREADS too, since Poppy's builds
+# otherwise take every CPU of the machine.
+CHECK_SIM = $(SIM) sim --timescale 1ns/1ps -nospecify --seed 1 --threads $(THREADS) --build-threads $(THREADS)
 check_sim = $(CHECK_SIM) -f $(1) --top $(2) $(addprefix -I ,$(3)) $(addprefix -D,$(4))
 
 # The top-level testbench, with parameters of its top set from outside:
