@@ -41,6 +41,7 @@ include model/model.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)/*
