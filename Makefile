@@ -6,6 +6,7 @@
 # make signoff      every level to GDS, then the sign-off command and own checks
 # make model        protocol models (outside CI)
 # make bench-16     the testbench's twelve runs at BANKS = 16 (bench-32 at 32)
+# make eco-bench-16 the same with the release 1.1 patch and its own runs
 # make ci           what CI runs
 
 SHELL := /bin/bash
@@ -72,7 +73,7 @@ early-smem_collector early-smem_top: early-%: $(SYNTH_DIR)/%/synth.v
 # CI
 .PHONY: ci ci-function ci-flow ci-early
 ci: ci-function ci-flow ci-early check-budgets
-ci-function: $(addprefix function-,$(LEVELS)) bench-16
+ci-function: $(addprefix function-,$(LEVELS)) bench-16 eco-bench-16
 ci-flow: place-smem_bank_group check-placed-smem_bank_group check-floorplan-smem_bank_group equiv-smem_bank_group \
 	scan-sim-smem_bank_group xcheck
 ci-early: $(addprefix early-,$(LEVELS))
