@@ -120,7 +120,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/smem_tb.sv b/tb/smem_tb.sv
 --- a/tb/smem_tb.sv
 +++ b/tb/smem_tb.sv
-@@ -2365,8 +2365,13 @@
+@@ -2365,8 +2365,14 @@
    // Releases the core reset in mid-cycle. Store data is taken again from the
    // third edge after the release, so st_ready must rise at exactly that edge.
    task automatic release_core_reset();
@@ -132,10 +132,11 @@ diff -ruN a/tb/smem_tb.sv b/tb/smem_tb.sv
 +    #(delay);
      core_rst_n = 1'b1;
 +    released_at = cycle;
++    released_hclk = hclk_cycle;
      model.restart_core(cycle);
      for (int edge_count = 1; edge_count <= 3; edge_count++) begin
        @(posedge core_clk);
-@@ -2542,8 +2547,8 @@
+@@ -2542,8 +2548,8 @@
      quiesce();
    endtask
  
@@ -146,7 +147,7 @@ diff -ruN a/tb/smem_tb.sv b/tb/smem_tb.sv
    task automatic test_reset_config();
      write_config(scaled_carve(12), 1);
      write_during_core_reset();
-@@ -2551,6 +2556,315 @@
+@@ -2551,6 +2557,318 @@
      quiesce();
    endtask
  
@@ -163,6 +164,7 @@ diff -ruN a/tb/smem_tb.sv b/tb/smem_tb.sv
 +
 +  longint ports_opened;
 +  longint released_at;
++  longint released_hclk;
 +
 +  // Asserts the core reset in mid-cycle on a drained core and queues
 +  // requests that tell the planned states apart, to wait through the reset.
@@ -209,6 +211,8 @@ diff -ruN a/tb/smem_tb.sv b/tb/smem_tb.sv
 +      if (value[0] === 1'b0) break;
 +    end
 +    if (value[0] !== 1'b0) fail($sformatf("%s: CFG_BUSY still set 100 reads after the core reset", what));
++    $display("%s: ports open %0d core cycles after the release, CFG_BUSY read 0 at fabric cycle %0d after it",
++             what, ports_opened - released_at, hclk_cycle - released_hclk);
 +    wait_applied();
 +  endtask
 +
@@ -239,8 +243,8 @@ diff -ruN a/tb/smem_tb.sv b/tb/smem_tb.sv
 +      release_core_reset_after(release_delays[i]);
 +      expect_status_after_release("write in the last fabric cycle");
 +      wait_drained();
-+      $display("write in the last fabric cycle, core released %.2f ns after the edge that ends it: %s, ports open %0d cycles after the release",
-+               release_delays[i] + 0.1, model.latest().image(), ports_opened - released_at);
++      $display("write in the last fabric cycle, core released %.2f ns after the edge that ends it: %s",
++               release_delays[i] + 0.1, model.latest().image());
 +      expect_latest("write in the last fabric cycle", carve, swizzle);
 +    end
 +    sweep_memory(0);
@@ -462,7 +466,7 @@ diff -ruN a/tb/smem_tb.sv b/tb/smem_tb.sv
    task automatic test_fabric_reset();
      smem_ahb_op ops [$];
      smem_ahb_op op;
-@@ -2765,6 +3079,11 @@
+@@ -2765,6 +3083,11 @@
        "fabric_reset": test_fabric_reset();
        "random": test_random();
        "reset_config": test_reset_config();
