@@ -214,6 +214,78 @@ meanwhile, and the defaults are applied as above. A fabric reset in the
 middle of a configuration transfer is safe: the fabric side starts no new
 transfer until the core has dropped its acknowledge.
 
+Configuration after reset (release 1.1)
+---------------------------------------
+
+Release 1.1 changes how the core gets CARVE and SWIZZLE back when its reset
+ends. The frozen RTL of release 1.0 applies the first transfer copy that
+reaches the core after the reset. The fabric side sees the core's reload
+request from the first edge of the reset on, so it may have sampled that
+copy early in the reset. A write later in the reset then reached the core
+only after the ports had opened with the older values (BANBURY-SMEM
+testbench, Misses).
+
+In release 1.1, after the core's reset ends, no request or fill is accepted
+until the core holds the fabric side's current CARVE and SWIZZLE, that is,
+the values the fabric side held when ``core_rst_n`` was released, or later
+ones. We count from that release: every write whose data phase ends at a
+rising edge of ``HCLK`` before ``core_rst_n`` rises is used by every request
+and fill that the core accepts after the reset, in all their lane groups.
+A write that ends later is handled like any other write (Configuration).
+
+The core gets there with the existing hand-over. It acknowledges the first
+transfer copy after its reset and drops it, whatever it holds, and keeps its
+reload request up until the next copy has been applied. The fabric side
+starts that next transfer only once the first has been acknowledged, which
+is after the reset has ended, so it samples the registers late enough. One
+register is added to the core side:
+
+=============== ================== ===== ================================================
+register        module             reset meaning
+=============== ================== ===== ================================================
+``stale_copy``  smem_config_core   1     the next copy captured is acknowledged and
+                                         dropped; cleared by that capture
+=============== ================== ===== ================================================
+
+``reload``, ``waiting`` and ``busy`` keep their names. ``reload`` now stays
+set through the dropped copy, because no apply clears it, so ``req_ready``
+and ``fill_ready`` stay low and ``busy`` stays set. The hand-over takes two
+transfers instead of one, and the ports open 27 to 29 core cycles after
+the release instead of 7 (Configuration after reset: bench).
+
+The edges of the rule work out as follows. What the fabric side reads back
+meanwhile, STATUS included, is in the BANBURY-SMEM interface description
+(Configuration after reset, release 1.1).
+
+- A write in the last fabric cycle of the reset, whose data phase ends at
+  the last rising ``HCLK`` edge before ``core_rst_n`` rises, is used by
+  every request after the reset, like any earlier write.
+- A write that ends after ``core_rst_n`` rises, while the hand-over is still
+  in flight, may reach the core with the hand-over, and then the first
+  requests already use it. Otherwise the ports open with the values of the
+  release and the write is applied afterwards as an ordinary change, so the
+  requests that use the older values and those that use the write are split
+  by an edge at which both ports are closed. No request uses the values
+  from before the release in either case.
+- A fabric reset during the core reset returns CARVE and SWIZZLE to their
+  reset values. The requests after the core reset use the fabric side's
+  values at the release: the reset values, or those written after the
+  fabric reset. If the fabric side is still in reset when the core's reset
+  ends, the core waits for it (Resets).
+- Two writes back to back, on consecutive ``HCLK`` edges with the second in
+  the last fabric cycle of the reset, are both used. No request sees the
+  first without the second.
+- A request or fill offered in the first core cycle after the reset ends
+  (the cycle after the second ``core_clk`` edge that follows the release)
+  is not taken at the third edge, although ``st_ready`` rises there. It
+  waits with ``req_ready`` or ``fill_ready`` low and is taken with the
+  current values.
+
+For example, with CARVE at 12 and SWIZZLE at 1, a core reset in which
+CARVE is written to 20 at the last fabric edge before the release gives
+CARVE 20 and SWIZZLE 1 to the first request after it. Release 1.0 gave it
+CARVE 12, the value from before the reset.
+
 Performance
 -----------
 
