@@ -285,7 +285,8 @@ Where the outcome is marked free, the model accepts either result.
      - The core asks for the configuration when the reset ends, so requests
        after the reset use the values written.
      - ``+test=reset_config`` (outside the sign-off runs), model. The block
-       fails this case (BANBURY-SMEM testbench, Misses).
+       fails this case (BANBURY-SMEM testbench, Misses). Release 1.1 passes
+       it (Configuration after reset, release 1.1).
    * - a core reset that ends inside a fabric reset
      - The core takes no request until the fabric side has left reset and
        sent its values.
@@ -305,6 +306,71 @@ Where the outcome is marked free, the model accepts either result.
      - Free within a few cycles, since a read may be a few cycles old.
      - Every run on an idle core: "FILL_DROPS: expected",
        "LANE_ERRORS: expected".
+
+Configuration after reset (release 1.1)
+---------------------------------------
+
+Release 1.1 keeps every port and register of release 1.0. It changes what
+the core does with CARVE and SWIZZLE when a core reset ends: no request or
+fill is accepted until the core holds the values that the fabric side held
+when ``core_rst_n`` was released, or later ones. The BANBURY-SMEM
+specification gives the rule and its edge cases (Configuration after reset,
+release 1.1).
+
+Meanwhile the fabric side reads the registers as at any other time. CARVE
+and SWIZZLE read back the last value written at once, through the core
+reset and the hand-over after it. A core reset does not change them, and a
+fabric reset returns them to their reset values. STATUS reads 0x3
+(CFG_BUSY and CORE_IDLE set) from the fourth rising edge of ``HCLK`` after
+``core_rst_n`` falls until ``req_ready`` and ``fill_ready`` have both risen
+after the reset. CFG_BUSY clears a few fabric cycles after that, and every
+request accepted after it reads 0 uses the register values. For example,
+after a core reset with a write in its last fabric cycle, the ports open 27
+or 28 core cycles (about 14 fabric cycles) after the release, and a STATUS
+read first finds CFG_BUSY clear 22 or 23 fabric cycles after it
+(Configuration after reset: bench).
+
+``make eco-bench-16`` and ``make eco-bench-32`` apply the change to a copy
+of the frozen RTL and testbench and run every testbench run on it, the
+ones below included. ``make eco-bench-frozen-rtl-16`` and ``-32`` run the
+ones below on the release 1.0 RTL, where each fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - meeting
+     - outcome
+     - testbench case
+   * - a write of CARVE or SWIZZLE during a core reset
+     - Requests after the reset use the values written.
+     - ``+test=reset_config``, model.
+   * - a write in the last fabric cycle of a core reset
+     - Requests after the reset use it. STATUS as above.
+     - ``+test=reset_config_last_cycle``: model, "STATUS ... in a core
+       reset", "STATUS ... after the core reset with the ports still
+       closed".
+   * - a write while the hand-over after a core reset is in flight
+     - Free whether the write comes with the hand-over or after it. Requests
+       that use the values of the release and those that use the write are
+       split by an edge at which both ports are closed.
+     - ``+test=reset_config_handover``: model, "write in the hand-over: last
+       request with the old values accepted at cycle N, first with the new
+       at M, ports not closed in between".
+   * - a fabric reset during a core reset
+     - Requests after the core reset use the reset values, or the values
+       written after the fabric reset.
+     - ``+test=reset_config_fabric_reset``: model, "fabric reset in a core
+       reset: ... expected CARVE=C SWIZZLE=S applied".
+   * - two writes back to back, the second in the last fabric cycle of a
+       core reset
+     - Requests after the reset use both, never the first alone.
+     - ``+test=reset_config_back_to_back``: model.
+   * - a request or fill in the first core cycle after a core reset ends
+     - It is not taken at the next edge, waits, and uses the values of the
+       release.
+     - ``+test=reset_config_first_request``: "request or fill taken at the
+       edge that ends the first cycle after the core reset", model.
 
 Partition ports
 ---------------
