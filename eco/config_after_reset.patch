@@ -68,12 +68,12 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       0x3 in the reset and from the release until both ports have opened,
 +       and ``CFG_BUSY`` clears only after that
 +   * - ``+test=reset_config_handover +seed=1``, release 1.1
-+     - twelve core resets, each with CARVE written in the reset and SWIZZLE
-+       written 0 to 16 fabric cycles after the release
++     - thirteen core resets, each with CARVE written in the reset and a
++       write of SWIZZLE that ends 3 to 19 fabric edges after the release
 +     - no request uses the values from before the reset; the requests that
 +       use the reset's values and those that use the later write are split
-+       by an edge at which both ports are closed; over the twelve resets the
-+       later write reaches the core both with the hand-over and after it
++       by an edge at which both ports are closed; over the thirteen resets
++       the later write reaches the core both with the hand-over and after it
 +   * - ``+test=reset_config_fabric_reset +seed=1``, release 1.1
 +     - a fabric reset inside a core reset, with CARVE and SWIZZLE written ten
 +       fabric cycles after it, and again without the write
@@ -147,7 +147,7 @@ diff -ruN a/tb/smem_tb.sv b/tb/smem_tb.sv
    task automatic test_reset_config();
      write_config(scaled_carve(12), 1);
      write_during_core_reset();
-@@ -2551,6 +2557,318 @@
+@@ -2551,6 +2557,320 @@
      quiesce();
    endtask
  
@@ -251,11 +251,11 @@ diff -ruN a/tb/smem_tb.sv b/tb/smem_tb.sv
 +    quiesce();
 +  endtask
 +
-+  // A write in the reset, then another 0 to 16 fabric cycles after the
-+  // release. Requests that use the first must come before an edge with both
-+  // ports closed and all that use the second.
++  // A write in the reset, then another that ends 3 to 19 fabric edges after
++  // the release. Requests that use the first must come before an edge with
++  // both ports closed and all that use the second.
 +  task automatic test_reset_config_handover();
-+    int gaps [12] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 12, 16};
++    int gaps [13] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 16};
 +    int unsigned first_carve;
 +    int unsigned second_swizzle;
 +    int first_index;
@@ -264,6 +264,7 @@ diff -ruN a/tb/smem_tb.sv b/tb/smem_tb.sv
 +    int used_second;
 +    int taken_along;
 +    int applied_later;
++    longint write_edge;
 +    taken_along = 0;
 +    applied_later = 0;
 +    write_config(scaled_carve(12), 1);
@@ -283,6 +284,7 @@ diff -ruN a/tb/smem_tb.sv b/tb/smem_tb.sv
 +        begin
 +          repeat (gaps[i]) @(posedge HCLK);
 +          ahb_write(SWIZZLE, second_swizzle);
++          write_edge = hclk_cycle - released_hclk;
 +        end
 +      join
 +      second_index = model.latest_index();
@@ -296,8 +298,8 @@ diff -ruN a/tb/smem_tb.sv b/tb/smem_tb.sv
 +        if (switch_requests[j].config_sure && switch_requests[j].config_index == first_index) used_first++;
 +        if (switch_requests[j].config_sure && switch_requests[j].config_index == second_index) used_second++;
 +      end
-+      $display("write %0d fabric cycles after the release: %0d requests used the values of the reset, %0d the later write",
-+               gaps[i], used_first, used_second);
++      $display("write ending at fabric edge %0d after the release: %0d requests used the values of the reset, %0d the later write",
++               write_edge, used_first, used_second);
 +      if (used_first > 0) begin
 +        applied_later++;
 +        expect_closed_switch("write in the hand-over", first_index, second_index);
@@ -466,7 +468,7 @@ diff -ruN a/tb/smem_tb.sv b/tb/smem_tb.sv
    task automatic test_fabric_reset();
      smem_ahb_op ops [$];
      smem_ahb_op op;
-@@ -2765,6 +3083,11 @@
+@@ -2765,6 +3085,11 @@
        "fabric_reset": test_fabric_reset();
        "random": test_random();
        "reset_config": test_reset_config();
