@@ -116,7 +116,8 @@ collector (run 602).
 The test command is `make ci` (`.ci/run` calls it). It runs the sign-off
 command's function checks (lock, design, bench, mutants, coverage) on every
 level, the testbench's runs at `BANKS` = 16 in the simulator
-(`make bench-16`), the bank group's flow through placement with the placed-stage check,
+(`make bench-16`) and the same with the release 1.1 patch
+(`make eco-bench-16`), the bank group's flow through placement with the placed-stage check,
 the floorplan and scan check and the equivalence proof of its placed
 netlist, the scan shift simulation, the four-state reset check, the early
 sign-off checks of every level, and the partition budgets against their
@@ -134,13 +135,17 @@ are committed under `runs/` and held to the rebuilt ones by the sign-off
 command. Other targets: `make synth`, `make place`, `make layouts`,
 `make pin-tables`, `make check-budgets`, `make check-floorplan`,
 `make flat-timing`, `make bench-32` (the testbench's runs at the design
-point in the simulator), `make model` (protocol models, outside CI).
+point in the simulator), `make eco-bench-32` (the same with the release 1.1
+patch), `make eco-bench-frozen-rtl-16` and `-32` (the patch's new runs on
+the frozen RTL, where each must fail), `make model` (protocol models,
+outside CI).
 
 Required tools: the sign-off command `signoff`, and the synthesis, router,
 simulator and equivalence tools named in `tools/` (`tools/README.rst` gives
 their versions and which runs each step), with OpenROAD, KLayout and
 Verilator for pictures, streaming and the sign-off command's own runs. The
-protocol models need Debian's `rumur`. `build/` is a link to a folder under
+protocol models need Debian's `rumur`, and the release 1.1 targets need
+`patch`. `build/` is a link to a folder under
 `/var/cache` on development machines.
 
 ## Documents
@@ -201,6 +206,10 @@ Open:
 - A configuration written during a core reset is applied only after the
   core has taken requests with the old values (`+test=reset_config`, a miss
   at both sizes, outside the sign-off runs; BANBURY-SMEM testbench, Misses).
+  The configuration-after-reset change of release 1.1, a patch in `eco/`,
+  passes it and five new runs at both sizes in the simulator (run record
+  Configuration after reset: bench). Its equivalence and its placement on
+  the routed layouts are still to do.
 - The top's timing view gives `core_clk` a `min_clock_tree_path` larger
   than its `max_clock_tree_path` (run 603); the integration notes give the
   measured insertion delays instead.
