@@ -321,7 +321,7 @@ Meanwhile the fabric side reads the registers as at any other time. CARVE
 and SWIZZLE read back the last value written at once, through the core
 reset and the hand-over after it. A core reset does not change them, and a
 fabric reset returns them to their reset values. STATUS reads 0x3
-(CFG_BUSY and CORE_IDLE set) from the fourth rising edge of ``HCLK`` after
+(CFG_BUSY and CORE_IDLE set) from the fifth rising edge of ``HCLK`` after
 ``core_rst_n`` falls until ``req_ready`` and ``fill_ready`` have both risen
 after the reset. CFG_BUSY clears a few fabric cycles after that, and every
 request accepted after it reads 0 uses the register values. For example,
