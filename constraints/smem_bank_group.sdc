@@ -74,14 +74,23 @@ if {$mode eq "shift"} {
 set_input_delay {*}$core -max 300 [get_ports pass_in*]
 set_input_delay {*}$core -min 0 [get_ports pass_in*]
 set_input_delay {*}$core -max 400 [get_ports st_in*]
-set_input_delay {*}$core -min 0 [get_ports st_in*]
+
+# The store beat may arrive 30 ps before the mean clock, so that each group
+# pads its own store registers for hold. The collector's store register feeds
+# group 1's st_in with no top cell between (the channel has no rows), and
+# that path missed hold at the top by 13.3 ps at FF (run 703).
+set_input_delay {*}$core -min -30 [get_ports st_in*]
 
 # feedthrough to the outer group
 # The output delays leave the inner group 130 ps from pass_in to pass_out and
 # from st_in to st_out, port buffers included.
 set_output_delay {*}$core -max 540 [get_ports pass_out*]
 set_output_delay {*}$core -max 440 [get_ports st_out*]
-set_output_delay {*}$core -min 0 [get_ports {pass_out* st_out*}]
+set_output_delay {*}$core -min 0 [get_ports pass_out*]
+
+# st_out feeds the outer group's st_in, which takes the store beat 30 ps
+# early, so the feedthrough needs no hold padding of its own.
+set_output_delay {*}$core -min 30 [get_ports st_out*]
 
 # return chain
 # ret_out is due at 180 ps, as the outer group must reach the inner group's

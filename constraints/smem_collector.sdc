@@ -87,7 +87,8 @@ set_output_delay {*}$core -min 0 [get_ports {wb_valid wb_tag* wb_beat* wb_last w
 # store beat to the inner bank groups
 # Due at 250 ps, so that the outer groups see it by 400 ps.
 set_output_delay {*}$core -max 720 [get_ports {st_west* st_east*}]
-set_output_delay {*}$core -min 0 [get_ports {st_west* st_east*}]
+# The inner groups take the store beat 30 ps early and pad for it.
+set_output_delay {*}$core -min 30 [get_ports {st_west* st_east*}]
 
 # returns from the inner bank groups
 set_input_delay {*}$core -max 360 [get_ports {ret_west* ret_east*}]

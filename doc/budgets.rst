@@ -13,11 +13,13 @@ partitions.
 All times are in picoseconds at the slow corner (SS, 0.63 V, 100 C), counted
 from the mean clock arrival at the registers of the level that is timed. An
 input budget is the latest arrival at the pin. An output budget is the time
-at which the data are due at the pin. Every port but one has a minimum
-delay of 0, so a partition meets hold for data that change at the clock edge
-and promises nothing earlier. The exception is the collector's store data,
-whose minimum is -40 ps (see Collector). Skew between the partitions' trees is left to the top's
-clock tree and is checked in flat timing.
+at which the data are due at the pin. Most ports have a minimum delay of 0,
+so a partition meets hold for data that change at the clock edge and
+promises nothing earlier. The store path is the exception. The collector's
+store data may arrive 40 ps early (see Collector), and the bank groups take
+the store beat on ``st_in`` 30 ps early (see Store beat and hold). Skew
+between the partitions' trees is left to the top's clock tree and is checked
+in flat timing.
 
 A path between two levels takes the setup uncertainty of 30 ps once, in the
 check at its end, and so does each partition's own check of its inputs. An
@@ -169,6 +171,24 @@ the path lost 214 ps of setup at the top and 391 ps in flat timing (run
 602). ``meta`` and the counter pulses run between the collector and the top
 core just below it.
 
+Store beat and hold
+-------------------
+
+The collector's store register drives ``st_west`` and ``st_east`` straight
+into the inner groups' ``st_in``, and each inner group's ``st_out`` drives
+the outer group's ``st_in``. The pins face each other across a channel
+without rows, so the top cannot pad these paths. With every minimum at 0,
+the collector's ``st_west`` into group 1's ``st_in`` missed hold at the top
+by 13.3 ps at FF on 133 bits (run 703), because group 1's clock pin is
+reached 69 ps after the collector's. The bank group therefore takes
+``st_in`` with a minimum of -30 ps and pads its own store registers. The
+drivers promise only what that needs. ``st_west``, ``st_east`` and
+``st_out`` have a minimum output delay of 30 ps, so data may leave up to
+30 ps before the mean clock, and the feedthrough from ``st_in`` to
+``st_out`` needs no padding. ``make check-budgets`` also holds each such
+pair to a sum of 0 or less, so that no driver promises less than its load
+assumes.
+
 Reset, strap and scan
 ---------------------
 
@@ -190,7 +210,7 @@ Port budgets
 These two tables give every port of both partition types with its delay in
 both sign-off modes, in ps. An input's figure is its input delay and an
 output's its output delay, both against ``core_clk``. Every minimum delay
-is 0 but where the collector's table gives another in its min column.
+is 0 but where a table gives another in its min column.
 ``make check-budgets`` reads each partition's SDC in both modes on its
 synthesized netlist and fails where a port has no row here, a row names no
 port, or a direction, width, figure or minimum differs. CI runs it, and so
@@ -199,22 +219,22 @@ does ``make signoff``. Widths are those of ``BANKS`` = 32.
 Bank group ports
 ~~~~~~~~~~~~~~~~
 
-============== ===== ====== ========== =========== ==============================================
-port           dir   width  func (ps)  shift (ps)  budget
-============== ===== ====== ========== =========== ==============================================
-``core_clk``   in    1      clock      clock       clock pin on the south edge
-``core_rst_n`` in    1      400        2,500       from the reset synchronizer, up to 350 um away
-``group_id``   in    2      100        2,500       strap, never switches
-``pass_in``    in    518    300        2,500       outer arrival
-``pass_out``   out   518    540        2,500       130 ps from ``pass_in``
-``st_in``      in    1,024  400        2,500       outer arrival
-``st_out``     out   1,024  440        2,500       130 ps from ``st_in``
-``chain_in``   in    1,056  20         2,500       160 ps to ``ret_out``
-``ret_out``    out   1,056  790        2,500       due at 180, for the outer place
-``scan_en``    in    1      400        2,500       held at 0 in func
-``scan_in``    in    4      850        2,500       from the west edge
-``scan_out``   out   4      820        2,500       due at 150
-============== ===== ====== ========== =========== ==============================================
+============== ===== ====== ========== ========= =========== ==============================================
+port           dir   width  func (ps)  min (ps)  shift (ps)  budget
+============== ===== ====== ========== ========= =========== ==============================================
+``core_clk``   in    1      clock                clock       clock pin on the south edge
+``core_rst_n`` in    1      400                  2,500       from the reset synchronizer, up to 350 um away
+``group_id``   in    2      100                  2,500       strap, never switches
+``pass_in``    in    518    300                  2,500       outer arrival
+``pass_out``   out   518    540                  2,500       130 ps from ``pass_in``
+``st_in``      in    1,024  400        -30       2,500       outer arrival
+``st_out``     out   1,024  440        30        2,500       130 ps from ``st_in``
+``chain_in``   in    1,056  20                   2,500       160 ps to ``ret_out``
+``ret_out``    out   1,056  790                  2,500       due at 180, for the outer place
+``scan_en``    in    1      400                  2,500       held at 0 in func
+``scan_in``    in    4      850                  2,500       from the west edge
+``scan_out``   out   4      820                  2,500       due at 150
+============== ===== ====== ========== ========= =========== ==============================================
 
 Collector ports
 ~~~~~~~~~~~~~~~
@@ -234,8 +254,8 @@ port           dir   width  func (ps)  min (ps)  shift (ps)  budget
 ``wb_last``    out   1      500                  2,500       due at 470, block budget 450
 ``wb_mask``    out   32     500                  2,500       due at 470, block budget 450
 ``wb_data``    out   1,024  500                  2,500       due at 470, block budget 450
-``st_west``    out   1,024  720                  2,500       due at 250
-``st_east``    out   1,024  720                  2,500       due at 250
+``st_west``    out   1,024  720        30        2,500       due at 250
+``st_east``    out   1,024  720        30        2,500       due at 250
 ``ret_west``   in    1,056  360                  2,500       inner ``ret_out`` at 350, plus the channel
 ``ret_east``   in    1,056  360                  2,500       inner ``ret_out`` at 350, plus the channel
 ``meta``       in    127    300                  2,500       metadata register about 100 um away

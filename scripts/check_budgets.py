@@ -100,6 +100,8 @@ def main():
     parser.add_argument("document")
     parser.add_argument("--partition", nargs=3, action="append", required=True,
                         metavar=("SECTION", "FUNC_SDC", "SHIFT_SDC"))
+    parser.add_argument("--pair", nargs=2, action="append", default=[], metavar=("DRIVER", "LOAD"),
+                        help="SECTION:PORT of an output and of the input it drives")
     args = parser.parse_args()
 
     with open(args.document) as stream:
@@ -107,6 +109,7 @@ def main():
 
     problems = []
     checked = 0
+    resolved = {}
     for title, func_sdc, shift_sdc in args.partition:
         try:
             rows = section_table(lines, title)
@@ -114,6 +117,7 @@ def main():
         except (OSError, ValueError) as error:
             problems.append(str(error))
             continue
+        resolved[title] = sdc
 
         documented = {}
         for row in rows:
@@ -162,12 +166,38 @@ def main():
                                     f"{', '.join(map(str, actual))} in the SDC")
             checked += 1
 
+    # partition to partition
+    # A driver's minimum output delay is how early its data may leave, and
+    # its load's minimum input delay how early they may come, so the two
+    # must add up to 0 or less in each mode.
+    pairs = 0
+    for driver, load in args.pair:
+        found = []
+        for end in (driver, load):
+            title, _, name = end.rpartition(":")
+            try:
+                found.append({mode: resolved[title][mode][name]["minimums"] for mode in ("func", "shift")})
+            except KeyError:
+                problems.append(f"pair {driver} to {load}: no port {end}")
+        if len(found) != 2:
+            continue
+        for mode in ("func", "shift"):
+            if None in found[0][mode] | found[1][mode] or not found[0][mode] or not found[1][mode]:
+                problems.append(f"pair {driver} to {load}: a minimum is missing in {mode}")
+                continue
+            total = max(found[0][mode]) + max(found[1][mode])
+            if total > 0:
+                problems.append(f"pair {driver} to {load}: the {mode} minimums add up to {total} ps, "
+                                "so the load assumes data later than the driver promises")
+        pairs += 1
+
     for problem in problems:
         print(problem)
     if problems:
         print(f"BUDGETS FAIL: {args.document} and the SDCs differ or could not be read, as listed above")
         return 1
-    print(f"BUDGETS PASS: {checked} ports of {len(args.partition)} partitions agree in both modes")
+    print(f"BUDGETS PASS: {checked} ports of {len(args.partition)} partitions agree in both modes, "
+          f"and {pairs} driver and load pairs")
     return 0
 
 

@@ -165,15 +165,23 @@ bench-16 bench-32: bench-%:
 
 # partition budgets
 # The port tables of the budgets document against both partitions' SDCs in
-# both sign-off modes.
+# both sign-off modes, and the minimums of each output against the input it
+# drives at the top.
 BUDGET_DOC := doc/budgets.rst
 budget_args = --partition "$(2)" $(RESOLVED_SDC_DIR)/$(1)_func.sdc $(RESOLVED_SDC_DIR)/$(1)_shift.sdc
+BUDGET_PAIRS := --pair "Collector ports:st_west" "Bank group ports:st_in" \
+	--pair "Collector ports:st_east" "Bank group ports:st_in" \
+	--pair "Bank group ports:st_out" "Bank group ports:st_in" \
+	--pair "Bank group ports:pass_out" "Bank group ports:pass_in" \
+	--pair "Bank group ports:ret_out" "Bank group ports:chain_in" \
+	--pair "Bank group ports:ret_out" "Collector ports:ret_west" \
+	--pair "Bank group ports:ret_out" "Collector ports:ret_east"
 
 .PHONY: check-budgets
 check-budgets: $(foreach partition,$(PARTITIONS),$(foreach mode,$(SIGNOFF_MODES),$(RESOLVED_SDC_DIR)/$(partition)_$(mode).sdc)) \
 		scripts/check_budgets.py scripts/sdc_ports.py
 	$(PYTHON) scripts/check_budgets.py $(BUDGET_DOC) $(call budget_args,smem_bank_group,Bank group ports) \
-	  $(call budget_args,smem_collector,Collector ports)
+	  $(call budget_args,smem_collector,Collector ports) $(BUDGET_PAIRS)
 
 # ports of the top at partition pins
 # The sign-off command's electrical check sees a partition as a cell and

@@ -45,7 +45,7 @@ input_ns = [0.0, 0.30]
 [[timing.port]]
 name = ["st_in"]
 modes = ["func"]
-input_ns = [0.0, 0.40]
+input_ns = [-0.03, 0.40]
 
 [[timing.port]]
 name = ["pass_out"]
@@ -55,7 +55,7 @@ output_ns = [0.0, 0.54]
 [[timing.port]]
 name = ["st_out"]
 modes = ["func"]
-output_ns = [0.0, 0.44]
+output_ns = [0.03, 0.44]
 
 [[timing.port]]
 name = ["chain_in"]

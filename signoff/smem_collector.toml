@@ -61,7 +61,7 @@ output_ns = [0.0, 0.50]
 [[timing.port]]
 name = ["st_west", "st_east"]
 modes = ["func"]
-output_ns = [0.0, 0.72]
+output_ns = [0.03, 0.72]
 
 [[timing.port]]
 name = ["ret_west", "ret_east"]
