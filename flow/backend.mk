@@ -17,16 +17,31 @@ $(foreach level,$(PARTITIONS),$(eval final-$(level): gds-$(level) $(PNR_ROOT)/$(
 final-smem_top: gds-smem_top $(PIN_TABLES)
 
 # stages
-.PRECIOUS: $(PNR_ROOT)/%/cts.odb $(PNR_ROOT)/%/routed.odb $(PNR_ROOT)/%/final.odb $(PNR_ROOT)/%/final.def
+.PRECIOUS: $(PNR_ROOT)/%/cts.odb $(PNR_ROOT)/%/routed.odb $(PNR_ROOT)/%/eco.odb $(PNR_ROOT)/%/eco.def \
+	$(PNR_ROOT)/%/final.odb $(PNR_ROOT)/%/final.def
 $(PNR_ROOT)/%/cts.odb: $(PNR_ROOT)/%/placed.odb $(call content,flow/cts.tcl flow/corners.tcl)
 	$(PNR_ENV) CTS_ARGS="$(CTS_ARGS)" $(PNR) flow/cts.tcl 2>&1 | tee $(@D)/cts.log; test $${PIPESTATUS[0]} -eq 0
 
 $(PNR_ROOT)/%/routed.odb: $(PNR_ROOT)/%/cts.odb $(call content,flow/route.tcl flow/corners.tcl)
 	$(PNR_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log; test $${PIPESTATUS[0]} -eq 0
 
-# The ECO repairs the last timing misses on the routed database.
-$(PNR_ROOT)/%/final.odb $(PNR_ROOT)/%/final.def: $(PNR_ROOT)/%/routed.odb $(call content,flow/eco.tcl flow/corners.tcl)
+# The ECO repairs the last timing misses on the routed database, and the
+# hold stage then repairs hold at the fast corner alone, on the sign-off
+# command's parasitics of the ECO's layout.
+$(PNR_ROOT)/%/eco.odb $(PNR_ROOT)/%/eco.def: $(PNR_ROOT)/%/routed.odb $(call content,flow/eco.tcl flow/corners.tcl)
 	$(PNR_ENV) $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log; test $${PIPESTATUS[0]} -eq 0
+
+$(PNR_ROOT)/%/final.odb $(PNR_ROOT)/%/final.def: $(PNR_ROOT)/%/eco.odb $(call content,flow/hold.tcl flow/corners.tcl)
+	$(PNR_ENV) HOLD_SPEF=$(PNR_ROOT)/$*/eco_parasitics/parasitics/FF.spef $(PNR) flow/hold.tcl 2>&1 | tee $(@D)/hold.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# The command extracts the layout that its configuration names, so the top's
+# names its stage by a variable. Only the parasitics are taken from the run.
+$(PNR_ROOT)/smem_top/eco_parasitics/parasitics/FF.spef: $(PNR_ROOT)/smem_top/eco.def $(call content,signoff/smem_top.toml)
+	signoff run signoff/smem_top.toml --only parasitics -D layout=eco -j $(THREADS) --out $(PNR_ROOT)/smem_top/eco_parasitics \
+	  > $(PNR_ROOT)/smem_top/eco_parasitics.log 2>&1 || { tail -n 20 $(PNR_ROOT)/smem_top/eco_parasitics.log; exit 1; }
+	test -s $@
+$(PNR_ROOT)/smem_top/final.odb: $(PNR_ROOT)/smem_top/eco_parasitics/parasitics/FF.spef
 
 $(PNR_ROOT)/%/final.gds: $(PNR_ROOT)/%/final.def $(call content,flow/gds.py)
 	$(KLAYOUT) -zz -rd design=$* -rd def=$< -rd out=$@ \
@@ -55,7 +70,7 @@ $(eval $(call abstract_rule,smem_top,final))
 
 # The top is timed with the partitions' views at every stage from the tree
 # on, and its GDS takes in theirs.
-$(PNR_ROOT)/smem_top/cts.odb $(PNR_ROOT)/smem_top/routed.odb $(PNR_ROOT)/smem_top/final.odb: \
+$(PNR_ROOT)/smem_top/cts.odb $(PNR_ROOT)/smem_top/routed.odb $(PNR_ROOT)/smem_top/eco.odb $(PNR_ROOT)/smem_top/final.odb: \
 	$(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,$(PNR_ROOT)/$(partition)/$(partition)_$(corner).lib))
 $(PNR_ROOT)/smem_top/cts.odb: $(call content,$(wildcard flow/cts_smem_top.tcl))
 $(PNR_ROOT)/smem_top/routed.odb: $(call content,$(wildcard flow/route_smem_top.tcl))

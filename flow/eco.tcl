@@ -14,7 +14,7 @@ set top_layer [level_setting $level max_layer]
 set eco_levels {smem_top}
 if {$level ni $eco_levels} {
   puts "ECO: none for $level"
-  save_stage final
+  save_stage eco
   exit
 }
 
@@ -23,10 +23,8 @@ report_corners "routed"
 
 # repairs
 # The port buffers stay as they are (see cts.tcl), and so does the clock
-# trunk. Hold aims 5 ps past zero on the extracted wires. Aimed 35 ps past
-# zero, to cover the 20 to 30 ps by which the sign-off command's fast corner
-# reads hold worse than this session does, it asked for 6,883 buffers and
-# the incremental global route overflowed (run 703).
+# trunk. Hold aims 5 ps past zero on the extracted wires, and the hold
+# stage after this one finishes it at the fast corner alone (hold.tcl).
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 remove_fillers
 global_route -start_incremental
@@ -60,4 +58,4 @@ report_corners "after the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 2
 report_checks -path_delay min -group_path_count 2
-save_stage final
+save_stage eco

@@ -9,9 +9,14 @@ design = "designs/smem_top.json"
 # take several times a partition's run.
 patience = 4
 
+# The layout's stage: the hold repair reads this command's parasitics of the
+# stage before it (-D layout=eco).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/synth/smem_top/synth.v"
-def = "build/pnr/smem_top/final.def"
+def = "build/pnr/smem_top/$layout.def"
 gds = "build/pnr/smem_top/final.gds"
 
 # modes

@@ -1,0 +1,79 @@
+# Hold repair at the fast corner alone, on the routed database
+
+# A session with the slow corner loaded as well reads the fast corner's hold
+# 6 ps worse than the sign-off command does, and the router's own extraction
+# 11 ps worse again (run 801). This session loads the fast corner alone and
+# reads the sign-off command's fast parasitics of the ECO stage, so its hold
+# figures are the command's. Setup is repaired in the ECO stage before.
+set ::env(CORNERS) fast
+source [file join [file dirname [info script]] corners.tcl]
+set ::clock_tree_built 1
+load_stage eco
+
+set hold_levels {smem_top}
+if {$level ni $hold_levels} {
+  puts "hold: none for $level"
+  save_stage final
+  exit
+}
+
+read_spef -corner fast $::env(HOLD_SPEF)
+report_corners "ECO stage, sign-off parasitics"
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
+
+# repairs
+# Only the top's own nets take buffers. A net that joins two partition pins
+# crosses a channel without rows, and the store beat there is padded inside
+# the bank groups (see the bank group's SDC). The port buffers and the clock
+# trunk stay as they are.
+set top_layer [level_setting $level max_layer]
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+remove_fillers
+global_route -start_incremental
+unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+set held [get_cells -quiet {port_buffer_* trunk_*}]
+if {[llength $held]} {
+  set_dont_touch $held
+}
+set crossing {}
+foreach net [[ord::get_db_block] getNets] {
+  set terms [$net getITerms]
+  if {[llength $terms] < 2 || [llength [$net getBTerms]]} {
+    continue
+  }
+  set on_blocks 1
+  foreach term $terms {
+    if {![[[$term getInst] getMaster] isBlock]} {
+      set on_blocks 0
+      break
+    }
+  }
+  if {$on_blocks} {
+    $net setDoNotTouch 1
+    lappend crossing $net
+  }
+}
+puts "hold: [llength $crossing] nets between partition pins held"
+# The margin covers the new buffers' own wires, which the command's
+# parasitics do not hold yet.
+repair_timing -hold -hold_margin 4
+report_corners "hold repair, before routing"
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# fill and route
+filler_placement {
+  DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL
+  FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
+}
+global_connect
+check_placement
+detailed_route -output_drc $out_dir/hold_drc.rpt -verbose 1 -droute_end_iter 24
+if {[llength $held]} {
+  unset_dont_touch $held
+}
+foreach net $crossing {
+  $net setDoNotTouch 0
+}
+save_stage final
