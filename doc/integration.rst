@@ -8,7 +8,8 @@ one collector partition are hardened on their own and placed by the top. The
 ports are defined in the BANBURY-SMEM interface description, and the
 partitions' budgets in Partition budgets.
 
-Figures are from the layouts of run 602 unless a row names another run. The
+The partitions' figures come from run 702 and the top's from run 703, which
+placed the partitions of run 702, unless the text names another run. The
 block is not signed off, so every figure here will move when the partitions
 route cleanly.
 
@@ -31,20 +32,23 @@ west edge                    220 pins: ``stat_*`` (warp scheduler), ``H*``
                              ``test_mode`` (tester), on M4 and M6,
                              y 9.9 to 133.4 um
 east edge                    no pins
-supply pins                  VDD and VSS straps on M9, 1.6 um wide
-pin size                     0.24 um deep from the edge, one track wide
+supply pins                  VDD and VSS straps on M9, 2.0 um wide
+pin size                     0.24 um deep from the edge, 0.018 um wide on
+                             M3, 0.024 um on M4 and M5, 0.032 um on M6
 ============================ ==================================================
 
-The block routes its signals on M1 to M7 and its grid on M7 to M9 over the
-whole outline, and its abstract closes every layer from M1 to M9 there. The
-SM can therefore route nothing across the block, and its bumps must land on
-the block's M9 straps (see below). Apart from the pins and the wires that
-reach them, the block's rows, cells and grid stay at least 1.05 um inside
-its edge. Wires to the pins must arrive on the pin's layer, at right angles
-to the edge. North and south pins are spread over the free M3 and M5 tracks
-above and below the collector and the top core, and the north pins stand
-straight above the collector's own pins. A mirrored or turned placement
-moves the pins to other edges, and the pin tables below no longer hold.
+The block routes its signals on M2 to M7 and its grid's straps on M7 to M9
+over the whole outline, and its abstract closes every layer from M1 to M9
+there. The SM can therefore route nothing across the block, and its bumps
+must land on the block's M9 straps (see below). Apart from the pins and the
+wires that reach them, the block's rows and cells stay 1.08 um inside its
+edge and its grid at least 1.02 um, where the M7 and M9 straps end on the
+last M8 strap below the north edge. Wires to the pins must arrive on the
+pin's layer, at right angles to the edge. North and south pins are spread
+over the free M3 and M5 tracks above and below the collector and the top
+core, and the north pins stand straight above the collector's own pins. A
+mirrored or turned placement moves the pins to other edges, and the pin
+tables below no longer hold.
 
 Supplies and bumps
 ------------------
@@ -52,9 +56,9 @@ Supplies and bumps
 The block has one supply, VDD at 0.7 V, and one ground, VSS, with no power
 domains. The partitions have their grids on M1 to M6 with supply pins on
 M6. The top builds its grid on M7 to M9 and joins the partitions' M6 pins
-from M7. Its M9 straps are the block's supply pins: 14 for each rail, 43.2
-um apart, VDD at x = 33.48 um and every 43.2 um after, VSS at x = 11.88 um
-and every 43.2 um after.
+from M7. Its M9 straps are the block's supply pins: 14 for each rail, 2.0 um
+wide and 43.2 um apart, VDD at x = 33.48 um and every 43.2 um after, VSS at
+x = 11.88 um and every 43.2 um after.
 
 The static IR drop is judged with a model of the bumps, one bump of each
 rail over every M9 strap of that rail in three rows at y = 22.74, 68.23 and
@@ -68,22 +72,22 @@ level            share     VDD              VSS              power at TT
 ================ ========= ================ ================ ===============
 bank group       1%        0.34% (run 702)  0.34% (run 702)  41.3 mW each
 collector        1%        0.62% (run 702)  0.68% (run 702)  116.8 mW
-top grid         2%        0.33% (run 703)  0.29% (run 703)  7.5 mW
-whole rail       3%        0.95%            0.97%            about 290 mW
+top grid         2%        0.33% (run 703)  0.29% (run 703)  7.6 mW
+whole rail       3%        0.94% (run 703)  0.96% (run 703)  about 290 mW
 ================ ========= ================ ================ ===============
 
 A rail's whole drop is the top's plus the worst partition's (the
-collector's), as ``make ir-total`` sums them. The top's grid runs M7 straps
-at the partitions' strap pitch of 5.4 um, M8 straps at the same pitch, 1.7
-um wide, with VDD over the partitions' VDD pins, and the M9 straps, 2.0 um
-wide, that the bumps land on. The partitions' abstracts give each supply
-strap in pieces one strap pitch long, centred on their M5 straps, because
-the sign-off command draws a partition's current at the middle of each pin
-shape: with one shape per strap, the collector's whole 117 mW was drawn on
-one column, and with M8 only every 21.6 um the top dropped 19.9% on VDD in
-run 602 (run 703 gives the analysis). The SRAM power in these figures is
-1.5 mW per bank SRAM and 1.0 mW per fragment SRAM, as the specification's
-limits give it.
+collector's), as ``make ir-total`` sums them from the unrounded figures. The
+top's grid runs M7 straps 0.544 um wide at the partitions' strap pitch of
+5.4 um, M8 straps at the same pitch, 1.7 um wide, with VDD over the
+partitions' VDD pins, and the M9 straps, 2.0 um wide, that the bumps land
+on. The partitions' abstracts give each supply strap in pieces one strap
+pitch long, centred on their M5 straps, because the sign-off command draws a
+partition's current at the middle of each pin shape: with one shape per
+strap, the collector's whole 117 mW was drawn on one column, and with M8
+only every 21.6 um the top dropped 19.9% on VDD in run 602 (run 703 gives
+the analysis). The SRAM power in these figures is 1.5 mW per bank SRAM and
+1.0 mW per fragment SRAM, as the specification's limits give it.
 
 Clocks
 ------
@@ -180,14 +184,14 @@ chains      clock           flops        where
 25 to 36    ``core_clk``    603 to 612   collector
 =========== =============== ============ ===========================================
 
-The lengths are those of the run 602 layouts, as the scan shift simulation
+The lengths are those of the run 703 layouts, as the scan shift simulation
 counted them through the routed netlists. A partition chain holds its
 partition's flops and two retiming scan flops of the top, one beside each of
 its ports. Some chains invert, because the kit's scan flop has only an
 inverting output. ``make scan-sim-smem_top`` writes the length and polarity
 of every chain to ``build/scan/smem_top/chains.txt``, and its simulation
 shifts through all 37 chains of the routed netlists (``SCAN PASS: 37
-chains``, run 602). No test patterns or fault coverage exist yet.
+chains``, run 703). No test patterns or fault coverage exist yet.
 
 Timing at the boundary
 ----------------------
@@ -246,7 +250,7 @@ of the top's layout). The sign-off command's rebuilt check holds the
 committed tables equal to the ones just built, so a change to the pins or
 to the top's constraints shows as a failed check until the tables are
 committed again. ``core_clk``, ``core_rst_n`` and the scan and test pins are
-only in the whole order. The tables are of run 602's pin stage.
+only in the whole order. The tables are of run 703's pin stage.
 
 Views
 -----
@@ -290,12 +294,12 @@ them by 10% at every corner. Every figure on a path into or out of a bank
 or fragment SRAM, in the partitions' timing models and in the top's, is
 therefore an estimate.
 
-The layouts behind the views are not finished. Both partitions stop routing
-after the router's first pass, with 83,574 and 86,170 markers, and the top
-with 5,656 after its cap of six rounds (run 602). The parasitics are those
-of the detoured and shorted wires as drawn, and so are the arcs of the
-timing models. Inside, the bank group misses setup by 132 ps and the
-collector by 197 ps at the slow corner. The views will change once the
+The partitions' layouts are not finished. Both stop routing after the
+router's first pass, with 64,780 and 73,631 markers (run 702), while the top
+routes with no violation (run 703). The partitions' parasitics are those of
+the detoured and shorted wires as drawn, and so are the arcs of their timing
+models. Inside, the bank group misses setup by 190 ps and the collector by
+106 ps at the slow corner (run 702). The views will change once the
 partitions route, after the feedthrough change of design review row 20.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
@@ -303,9 +307,9 @@ hold the same resistances and capacitances, and only the cells differ
 between the corners. A partition's timing model is what the top is timed
 with, in its own flow and in its timing model. The top's model therefore
 leaves out the paths inside the partitions, which only flat timing
-(``make flat-timing``) checks, and which miss by up to 391 ps there (run
-602).
+(``make flat-timing``) checks, and which miss by up to 316.5 ps there (run
+703).
 
-The supply figures rest on the modelled bump array, and the top's DRC, LVS
-and timing audits had not finished in run 602, so the views have not been
-through a whole sign-off run.
+The supply figures rest on the modelled bump array. The top was signed off
+in parts in run 703, and its DRC and LVS did not finish there, so the views
+have not been through a whole sign-off run.
