@@ -33,22 +33,23 @@ Floorplan and delays
 --------------------
 
 The budgets were first set on a plan of 602 x 136 um with 12 um channels.
-The layouts of run 602 are 613.9 x 136.5 um. From west to east the die holds
+The layouts of run 703 are 613.9 x 136.5 um. From west to east the die holds
 the west end, bank groups 0 and 1, the collector over the top core, and bank
 groups 2 and 3, mirrored. The partitions stand from 8.64 um to 134.73 um
 above the south edge, and the channels between them are 9.1 um wide at most,
 so the channel figure below still holds. The reset synchronizer stands at
-the west end of the top core, 321 um from the reset pin of group 3, and the
-scan ports at the west edge are about 560 um from the scan pins of group 3.
+the west end of the top core, 330 um from the reset pin of group 3, and the
+scan ports at the west edge are about 560 um from the scan pins of group 3
+(run 703).
 
 =============== ============== =============================================
 region          x (um)         contents
 =============== ============== =============================================
-west end        0 to 14.9      AHB-Lite slave, pass status, scan ports
+west end        1.1 to 14.9    AHB-Lite slave, pass status, scan ports
 bank group 0    23.6 to 120.5  outer group, ``chain_in`` tied low
 bank group 1    129.6 to 226.5 inner group
 collector       235.6 to 398.8 north 91.5 um of the centre column
-top core        235.6 to 398.8 south 34.0 um, resolver and pass register
+top core        235.6 to 398.8 south 34.6 um, resolver and pass register
 bank group 2    407.8 to 504.7 inner group, mirrored
 bank group 3    513.8 to 610.7 outer group, mirrored
 =============== ============== =============================================
@@ -273,12 +274,13 @@ Status
 The figures were first checked against the estimates of the first synthesis
 of each level. Both partitions have since been placed against them at the
 slow corner, with scan flops, clock gates, 5% derates and the uncertainty,
-and with ideal clocks. The collector meets every port with 13 ps to spare.
-The bank group meets them but for its store feedthroughs at bank height, 12
-ps short: their buffers must stand at a corner of the bank row, so the
-crossing runs about 150 um instead of 97. The reset's combinational path
-through the collector, from ``core_rst_n`` on the south edge to ``st_ready``
-on the north edge, has 120 ps for 100 um and meets it with 15 ps to spare.
+and with ideal clocks (run 105). The collector meets every port with 13 ps
+to spare. The bank group meets them but for its store feedthroughs at bank
+height, 12 ps short: their buffers must stand at a corner of the bank row,
+so the crossing runs about 150 um instead of 97. The reset's combinational
+path through the collector, from ``core_rst_n`` on the south edge to
+``st_ready`` on the north edge, has 120 ps for 100 um and meets it with 15
+ps to spare.
 
 The first version of the output figures was written as the period less the
 due time. Each partition then took the setup uncertainty in its own output
@@ -290,11 +292,11 @@ the tables and what the top must meet are unchanged.
 The SRAM figures rest on typical-only views with the 10% derate, so every
 path into or out of an SRAM is an estimate even in flat timing.
 
-Flat timing with the extracted parasitics of the routed levels has now been
-run (run 602). It reports the paths through the pins of each partition
-instance apart, so the one bank-group netlist is checked in all four of its
-placements. On the unfinished routes no placement meets its budgets at the
-slow corner: the pass into group 0 through group 1 misses by 335 ps, the
-return chain by 172 ps and the store feedthrough by 99 ps, on wires that
-the router detoured round the congestion. The budgets stay as they are
-until the partitions route.
+Flat timing with the extracted parasitics of the routed levels reports the
+paths through the pins of each partition instance apart, so the one
+bank-group netlist is checked in all four of its placements. On the
+unfinished routes no placement meets its budgets at the slow corner (run
+703): the pass into group 3 through group 2 misses by 316.5 ps and the pass
+into group 0 through group 1 by 311.7 ps, the return chain by 234.0 ps and
+the store feedthrough by 187.2 ps, on wires that the router detoured round
+the congestion. The budgets stay as they are until the partitions route.
