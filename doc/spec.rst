@@ -316,30 +316,34 @@ die             613.9 x 136.5 (4.5:1)  partitions' height plus 8.64 um south and
                                        1.73 um north; width to 4.5 to 1
 bank group      96.9 x 126.1           5,632 um2 of cells and banks at 48%
 collector       163.2 x 91.5           7,479 um2 of cells and SRAMs at 52%
-top core        163.2 x 34.6           under the collector, 58% after placement
+top core        163.2 x 34.6           under the collector, 47.5% at the
+                                       floorplan, 63.7% routed
 west end        13.8 x 126.1           AHB-Lite, status, scan ports
 channels        9.1 at most            what is left of the width, 12 um allowed
 =============== ====================== ==========================================
 
 The heights come in steps of 8.64 um, in which the 0.27 um rows and the M2,
 M4 and M6 tracks repeat, so that facing pins line up across every channel.
-The partitions stand one such step above the die's south edge, so that
-their side pins also lie on the top's tracks. The south margin holds the
-clock trunk and the repeaters of the top's long routes. The
-collector is four steps shorter than a bank group and the top core takes
-those four steps. A bank group's eight banks stand in one row from 34.56 um
-to 76.56 um, right on top of the southern pass band, in mirrored pairs whose
-pin edges face a shared channel. They cover 33% of the group's height, and
-over them only M6 runs east to west. The collector's sixteen fragment SRAMs
-stand in eight columns of two, each under the writeback pins of its lanes,
-with the two SRAMs of a column at opposite ends of its pitch, so that a
-vertical cut meets at most one of them (run 503). The figures are those of
-the layouts of run 602.
+The partitions stand one such step above the die's south edge, so that their
+side pins also lie on the top's tracks. The south margin holds the clock
+trunk and the repeaters of the top's long routes. The collector is four
+steps shorter than a bank group and the top core takes those four steps. A
+bank group's eight banks stand in one row from 34.56 um to 76.56 um, right
+on top of the southern pass band, in mirrored pairs whose pin edges face a
+shared channel. They cover 33% of the group's height, and over them only M6
+runs east to west. The collector's sixteen fragment SRAMs stand in eight
+columns of two, each under the writeback pins of its lanes, with the two
+SRAMs of a column at opposite ends of its pitch, so that a vertical cut
+meets at most one of them. Since run 701 all sixteen stand in the
+collector's southern 42 um, whose side pins face the bank groups' bank rows
+and cross on M6 in any case (rows at y = 2.16 and 12.96 um in run 702). The
+partitions' figures are those of the layouts of run 702, the top's those of
+run 703.
 
-Partitions route on M1 to M6 with their supply pins on M6. The top routes
-signals up to M7, which runs north to south over the partitions, and builds
-its grid on M7 to M9. The static drop budget of 3% per rail is shared as 1%
-in each partition and 2% in the top grid.
+Partitions route their signals on M2 to M6 and have their supply pins on M6.
+The top routes signals up to M7, which runs north to south over the
+partitions, and builds its grid on M7 to M9. The static drop budget of 3%
+per rail is shared as 1% in each partition and 2% in the top grid.
 
 Clocking and resets
 -------------------
