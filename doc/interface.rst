@@ -4,7 +4,8 @@ BANBURY-SMEM interface
 This page gives every top-level port of ``smem_top``, the register map of
 the AHB-Lite slave, and the ports between the partitions. The behaviour
 behind the ports is in the BANBURY-SMEM specification. All numbers here
-are for the design point ``BANKS`` = 32.
+are for the design point ``BANKS`` = 32, but for the reset of CARVE, which
+is also given for ``BANKS`` = 16.
 
 Every signal is active high unless its name ends in ``_n`` or is ``HRESETn``.
 A valid/ready interface transfers on a rising edge of its clock at which both
@@ -168,9 +169,11 @@ Registers
 ====== =========== ====== ====== =======================================================
 offset name        bits   access meaning
 ====== =========== ====== ====== =======================================================
-0x000  CARVE       [5:0]  RW     carve-out boundary in units of 1 KB, reset 16. Word
-                                 addresses below ``256*BOUNDARY`` are scratchpad, the
-                                 rest L1. 32 and above make all of it scratchpad.
+0x000  CARVE       [5:0]  RW     carve-out boundary in units of 1 KB, reset 16 (8 at
+                                 ``BANKS`` = 16), half the memory at either size.
+                                 Word addresses below ``256*BOUNDARY`` are
+                                 scratchpad, the rest L1. 32 and above make all of
+                                 it scratchpad.
 0x004  SWIZZLE     [1:0]  RW     bank swizzle mode, reset 0
 0x008  STATUS      [0]    RO     CFG_BUSY: the core has not yet applied the registers
                    [1]    RO     CORE_IDLE: queues, lane-group and pass registers
@@ -292,8 +295,8 @@ Where the outcome is marked free, the model accepts either result.
      - ``+test=core_reset``: "core took requests before the fabric side
        left reset".
    * - a fabric reset in mid-traffic or during a configuration transfer
-     - CARVE and SWIZZLE return to 16 and 0, which reach the core like a
-       write. Core traffic goes on.
+     - CARVE and SWIZZLE return to 16 (8 at ``BANKS`` = 16) and 0, which
+       reach the core like a write. Core traffic goes on.
      - ``+test=fabric_reset``: "during fabric reset HREADYOUT ...", model.
    * - a write whose address phase is sampled at the first ``HCLK`` edge
        after ``HRESETn`` rises

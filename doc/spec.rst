@@ -386,5 +386,6 @@ bits of the same ``S``, ``row = a[11:4]``, and word addresses of 4,096 and
 above are out of range on both sides. A lane group then takes at least two
 passes and peak bandwidth falls to 64 bytes per cycle. A fill still takes one
 pass, its eight words lying in eight banks of two groups, and a fill at word
-address 4,096 or above is dropped and counted. That value is built for trial
-synthesis only, and the testbench runs at both values.
+address 4,096 or above is dropped and counted. CARVE resets to half the
+memory at either value (BANBURY-SMEM interface, Registers). ``BANKS`` = 16
+is built for trial synthesis only, and the testbench runs at both values.
