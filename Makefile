@@ -87,19 +87,57 @@ views: layouts
 	$(MAKE) ABSTRACT_SOURCE=final view-files
 
 # sign-off
-# The sign-off runs go one at a time, the top last, and then the project's
-# own checks.
+# The partitions run whole, in their default folders, where the top's levels
+# check reads their verdicts. The top's whole run does not fit in this
+# machine's memory, so it runs in parts that together take every check but
+# the record: its other checks in its default folder, where the own checks
+# read them, DRC beside them, the levels check once the partitions are done,
+# and LVS last, alone, on one thread and under a memory cap a few GB below
+# the machine's size. Each part keeps its output in a log, and the summary
+# prints every verdict line and own check.
 SIGNOFF_LEVELS := smem_bank_group smem_collector smem_top
 OWN_CHECKS := scan-sim xcheck flat-timing ir-total check-routed check-budgets check-port-buffers
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+TOP_PARTS := checks drc levels lvs
+TOP_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,goals,faults
+LVS_MEMORY_KB = $(shell awk '/^MemTotal/ {print $$2 - 4 * 1048576}' /proc/meminfo)
+TIME_RUN = /usr/bin/time -v -o $(SIGNOFF_LOGS)/$@.time
 
-.PHONY: signoff-runs
+.PHONY: signoff-runs signoff-summary $(addprefix signoff-,$(PARTITIONS)) $(addprefix signoff-top-,$(TOP_PARTS)) \
+	$(addprefix own-,$(OWN_CHECKS))
 signoff: layouts
 	$(MAKE) ABSTRACT_SOURCE=final signoff-runs
 
 signoff-runs:
-	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
-	done; \
-	$(MAKE) -k ABSTRACT_SOURCE=final $(OWN_CHECKS) || status=1; \
-	exit $$status
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) -j 4 ABSTRACT_SOURCE=final $(addprefix signoff-,$(PARTITIONS)) signoff-top-checks signoff-top-drc
+	$(MAKE) ABSTRACT_SOURCE=final signoff-top-levels
+	$(MAKE) ABSTRACT_SOURCE=final $(addprefix own-,$(OWN_CHECKS))
+	$(MAKE) ABSTRACT_SOURCE=final signoff-top-lvs
+	$(MAKE) signoff-summary
+
+# Each part's exit status goes into its log folder, so that one failed part
+# stops none of the others.
+$(addprefix signoff-,$(PARTITIONS)): signoff-%:
+	$(TIME_RUN) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$@.status
+
+signoff-top-checks:
+	$(TIME_RUN) signoff run signoff/smem_top.toml --only $(TOP_CHECKS) -j $(SIGNOFF_JOBS) \
+	  > $(SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$@.status
+
+signoff-top-drc signoff-top-levels: signoff-top-%:
+	$(TIME_RUN) signoff run signoff/smem_top.toml --only $* -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/smem_top.$* \
+	  > $(SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$@.status
+
+signoff-top-lvs:
+	ulimit -v $(LVS_MEMORY_KB); $(TIME_RUN) signoff run signoff/smem_top.toml --only lvs -j 1 --out $(SIGNOFF_OUT)/smem_top.lvs \
+	  > $(SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$@.status
+
+$(addprefix own-,$(OWN_CHECKS)): own-%:
+	$(MAKE) ABSTRACT_SOURCE=final $* > $(SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$@.status
+
+signoff-summary:
+	$(PYTHON) scripts/signoff_summary.py --logs $(SIGNOFF_LOGS) --pending signoff/pending \
+	  --runs $(addprefix signoff-,$(PARTITIONS)) $(addprefix signoff-top-,$(TOP_PARTS)) \
+	  --own $(addprefix own-,$(OWN_CHECKS))
