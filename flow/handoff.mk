@@ -23,8 +23,17 @@ $(VIEWS_DIR)/$(1): $(PNR_ROOT)/$(2)
 	$$(link_view)
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_link,$(level)/$(level).gds,$(level)/final.gds)))
-$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(foreach type,lib spef,\
-	$(eval $(call view_link,$(level)/$(level)_$(corner).$(type),$(level)/$(level)_$(corner).$(type))))))
+$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
+	$(eval $(call view_link,$(level)/$(level)_$(corner).spef,$(level)/$(level)_$(corner).spef))))
+
+# A timing view is handed off only with every clock pin's min_clock_tree_path
+# no larger than its max_clock_tree_path.
+define timing_view_link
+$(VIEWS_DIR)/$(1): $(PNR_ROOT)/$(1) scripts/check_clock_arcs.py
+	$(PYTHON) scripts/check_clock_arcs.py $$<
+	$$(link_view)
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view_link,$(level)/$(level)_$(corner).lib))))
 
 # A partition's abstract in build/pnr is of its placed layout unless
 # ABSTRACT_SOURCE is final, so the link is refused otherwise.
