@@ -101,33 +101,39 @@ Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The SM's clock must therefore reach the
 block's pin one insertion delay ahead of the edge that its own registers
 see. For example, ``req_valid`` has 450 ps at the slow corner, counted from
-244 ps after the edge at ``core_clk``, so the SM must deliver it at the pin
-by 694 ps after that edge. The insertion delays of the routed top, from the
-sessions that write its timing views (run 603):
+263 ps after the edge at ``core_clk``, so the SM must deliver it at the pin
+by 713 ps after that edge. The insertion delays of the routed top, from the
+sessions that write its timing views, rebuilt on the layouts of run 703:
 
-=========== ========= ================ =====================================
-clock       corner    mean (ps)        registers, earliest to latest (ps)
-=========== ========= ================ =====================================
-core_clk    slow      243.9            187.1 to 280.5
-core_clk    typical   178.4            139.2 to 202.7
-core_clk    fast      141.3            112.1 to 159.2
-HCLK        slow      68.5             58.1 to 74.7
-HCLK        typical   50.7             43.3 to 55.0
-HCLK        fast      40.7             34.9 to 44.0
-=========== ========= ================ =====================================
+=========== ========= ========== ========== ========== ========== ==========
+clock       corner    mean (ps)  min rise   min fall   max rise   max fall
+=========== ========= ========== ========== ========== ========== ==========
+core_clk    slow      263.0      222.8      257.5      342.3      387.5
+core_clk    typical   192.2      164.4      177.1      249.9      267.8
+core_clk    fast      152.2      131.2      134.7      197.0      203.6
+HCLK        slow      68.5       65.8       75.4       71.6       83.1
+HCLK        typical   50.7       49.0       52.5       53.3       57.5
+HCLK        fast      40.7       39.5       40.6       42.7       44.0
+=========== ========= ========== ========== ========== ========== ==========
 
 The mean is over the top's own registers, which are the reference of the
-top's port budgets. The partitions' registers hang on the same trunk and
-were balanced to that mean on placement estimates (run 601). Their routed
-arrivals have not been measured on their own, but flat timing found the
-collector's store queue clocked about 130 ps after the top's registers
-(run 602).
+top's port budgets. The min and max columns are the view's
+``min_clock_tree_path`` and ``max_clock_tree_path`` in ps, the earliest and
+latest sink over the whole block, the partitions' registers included
+through their own views' clock tree arcs. For ``core_clk`` the earliest
+sink is a flop of the top's lane-group register at every corner, and the
+latest lies inside the collector. Like every arc of the view, these carry no on-chip
+variation derate. With the constraints' 5% derates the session measures
+211.7 to 349.5 ps for a rising edge at the slow corner. The SM should
+balance its tree to the means and take the arcs for the spread.
 
-The timing view's ``min_clock_tree_path`` and ``max_clock_tree_path`` for
-``core_clk`` are the wrong way round (196.9 and 100.5 ps at the slow
-corner), and the cause is not found. The SM should balance its tree to the
-means above and not to those two arcs. They are right for ``HCLK`` and in
-both partitions' views.
+The views of run 603 gave ``core_clk`` a ``min_clock_tree_path`` larger
+than its ``max_clock_tree_path`` (196.9 and 100.5 ps at the slow corner).
+The model writer picks the latest sink by its whole latency but writes only
+the delay up to that sink's pin, which at the top is the collector's clock
+pin, without the collector's own tree. The view script now writes the whole
+latency into both arcs, and ``make views`` refuses a view whose minimum is
+larger than its maximum.
 
 The block takes 30 ps of setup and 10 ps of hold uncertainty on both clocks
 in its constraints. Jitter or skew at the pins beyond that is not covered
