@@ -201,9 +201,11 @@ Open:
 - A configuration written during a core reset is applied only after the
   core has taken requests with the old values (`+test=reset_config`, a miss
   at both sizes, outside the sign-off runs; BANBURY-SMEM testbench, Misses).
-- The top's timing view gives `core_clk` a `min_clock_tree_path` larger
-  than its `max_clock_tree_path` (run 603); the integration notes give the
-  measured insertion delays instead.
+- The hand-off views of run 603 give `core_clk` at the top a
+  `min_clock_tree_path` larger than its `max_clock_tree_path`. The view
+  script now writes both arcs with the partitions' own clock trees
+  included, and `make views` checks them. Views rebuilt on the run 703
+  layouts pass, and the integration notes give their figures.
 - Weaknesses: the sign-off command draws a partition's supply current at
   the middle of each pin shape, so the top's IR figure rests on the
   abstracts' strap pieces (run 703); the ECO's session and the sign-off
