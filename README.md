@@ -196,8 +196,7 @@ Open:
   and the return registers, which run 701 moved away from `ret_out`.
 - `BANKS` = 16: the twelve testbench runs pass at 16 (`make bench-16`, in
   CI), but peak load bandwidth there is 42.9 bytes per cycle against the
-  specification's 64, and the CARVE reset at 16 (8, read back from the
-  block) is not in the interface description.
+  specification's 64.
 - A configuration written during a core reset is applied only after the
   core has taken requests with the old values (`+test=reset_config`, a miss
   at both sizes, outside the sign-off runs; BANBURY-SMEM testbench, Misses).
