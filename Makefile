@@ -107,6 +107,7 @@ TIME_RUN = /usr/bin/time -v -o $(SIGNOFF_LOGS)/$@.time
 .PHONY: signoff-runs signoff-summary $(addprefix signoff-,$(PARTITIONS)) $(addprefix signoff-top-,$(TOP_PARTS)) \
 	$(addprefix own-,$(OWN_CHECKS))
 signoff: layouts
+	$(MAKE) ABSTRACT_SOURCE=final $(addprefix routed-picture-,$(LEVELS))
 	$(MAKE) ABSTRACT_SOURCE=final signoff-runs
 
 signoff-runs:
