@@ -201,8 +201,7 @@ Open:
   and the return registers, which run 701 moved away from `ret_out`.
 - `BANKS` = 16: the twelve testbench runs pass at 16 (`make bench-16`, in
   CI), but peak load bandwidth there is 42.9 bytes per cycle against the
-  specification's 64, and the CARVE reset at 16 (8, read back from the
-  block) is not in the interface description.
+  specification's 64.
 - A configuration written during a core reset is applied only after the
   core has taken requests with the old values (`+test=reset_config`, a miss
   at both sizes, outside the sign-off runs; BANBURY-SMEM testbench, Misses).
@@ -210,9 +209,11 @@ Open:
   passes it and five new runs at both sizes in the simulator (run record
   Configuration after reset: bench). Its equivalence and its placement on
   the routed layouts are still to do.
-- The top's timing view gives `core_clk` a `min_clock_tree_path` larger
-  than its `max_clock_tree_path` (run 603); the integration notes give the
-  measured insertion delays instead.
+- The hand-off views of run 603 give `core_clk` at the top a
+  `min_clock_tree_path` larger than its `max_clock_tree_path`. The view
+  script now writes both arcs with the partitions' own clock trees
+  included, and `make views` checks them. Views rebuilt on the run 703
+  layouts pass, and the integration notes give their figures.
 - Weaknesses: the sign-off command draws a partition's supply current at
   the middle of each pin shape, so the top's IR figure rests on the
   abstracts' strap pieces (run 703); the ECO's session and the sign-off
