@@ -66,3 +66,53 @@ eco-bench-16 eco-bench-32: eco-bench-%: $(ECO_SRC)/.patched
 # run must fail, which shows that the runs see the fault the patch removes.
 eco-bench-frozen-rtl-16 eco-bench-frozen-rtl-32: eco-bench-frozen-rtl-%: $(ECO_SRC)/.patched
 	$(call eco_bench,$(ECO_DIR)/frozen_rtl/$*,$*,$(ECO_FROZEN_RTL_FILES),$(ECO_FROZEN_RTL_RUNS),$(ECO_FROZEN_RTL_RUNS))
+
+# layout of the change
+# The changed registers' cones go into the released top's routed database,
+# and the partitions, their GDS and their views stay as released. Hold is
+# then repaired as in the released flow, on the sign-off command's
+# parasitics of the changed layout.
+ECO_PNR := $(ECO_DIR)/pnr/smem_top
+ECO_PREFIXES := u_config_core.
+ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE INVBUF SEQ, \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
+ECO_ENV = LEVEL=smem_top PNR_OUT=$(ECO_PNR) PNR_ROOT=$(PNR_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	NETLIST=$(ECO_SYNTH) SDC=$(SDC_DIR)/smem_top.sdc
+
+.PHONY: eco-layout eco-signoff
+eco-layout: $(ECO_PNR)/final.gds
+
+$(ECO_DIR)/cones.tcl: $(SYNTH_DIR)/smem_top/synth.v $(ECO_SYNTH) scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --top smem_top --old $< --new $(ECO_SYNTH) $(addprefix --prefix ,$(ECO_PREFIXES)) \
+	  --liberty $(ECO_LIBERTY) --tcl $@.part --summary $(ECO_DIR)/cones.json
+	mv $@.part $@
+
+$(ECO_PNR)/eco.odb $(ECO_PNR)/eco.def: $(PNR_ROOT)/smem_top/final.odb $(ECO_DIR)/cones.tcl \
+		$(call content,flow/eco_change.tcl flow/corners.tcl)
+	@mkdir -p $(ECO_PNR)
+	$(ECO_ENV) RELEASED_ODB=$< ECO_EDITS=$(ECO_DIR)/cones.tcl \
+	  ECO_ANCHOR="$$(sed -n 's/^# changed registers: //p' $(ECO_DIR)/cones.tcl)" \
+	  $(PNR) flow/eco_change.tcl 2>&1 | tee $(ECO_PNR)/change.log; test $${PIPESTATUS[0]} -eq 0
+
+$(ECO_PNR)/eco_parasitics/parasitics/FF.spef: $(ECO_PNR)/eco.def $(call content,signoff/smem_top_eco.toml)
+	signoff run signoff/smem_top_eco.toml --only parasitics -D layout=eco -j $(THREADS) --out $(ECO_PNR)/eco_parasitics \
+	  > $(ECO_PNR)/eco_parasitics.log 2>&1 || { tail -n 20 $(ECO_PNR)/eco_parasitics.log; exit 1; }
+	test -s $@
+
+$(ECO_PNR)/final.odb $(ECO_PNR)/final.def: $(ECO_PNR)/eco.odb $(ECO_PNR)/eco_parasitics/parasitics/FF.spef \
+		$(call content,flow/hold.tcl flow/corners.tcl)
+	$(ECO_ENV) HOLD_SPEF=$(ECO_PNR)/eco_parasitics/parasitics/FF.spef $(PNR) flow/hold.tcl 2>&1 | tee $(ECO_PNR)/hold.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+$(ECO_PNR)/final.gds: $(ECO_PNR)/final.def $(foreach partition,$(PARTITIONS),$(PNR_ROOT)/$(partition)/final.gds) \
+		$(call content,flow/gds.py)
+	$(KLAYOUT) -zz -rd design=smem_top -rd def=$< -rd out=$@ \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(CELL_LEFS) $(foreach partition,$(PARTITIONS),$(abspath $(PNR_ROOT)/$(partition)/$(partition).lef))" \
+	  -rd cells="$(CELL_GDS)" -rd blocks="$(foreach partition,$(PARTITIONS),$(abspath $(PNR_ROOT)/$(partition)/final.gds))" \
+	  -r flow/gds.py > $(ECO_PNR)/gds.log 2>&1 || { tail -n 20 $(ECO_PNR)/gds.log; exit 1; }
+
+# sign-off of the change, after the released levels
+eco-signoff: eco-layout
+	signoff run signoff/smem_top_eco.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/eco.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/eco.status
+	tail -n 1 $(SIGNOFF_LOGS)/eco.log

@@ -1,0 +1,183 @@
+# Functional change on the routed top
+# The changed registers' cones from the new netlist are built into the
+# released database (scripts/eco_cones.py writes the edits), the cells that
+# only fed the old cones are removed, and the new cells are placed with
+# every other cell locked. Only the nets they touch are routed again.
+
+source [file join [file dirname [info script]] corners.tcl]
+set ::clock_tree_built 1
+read_db $::env(RELEASED_ODB)
+read_timing
+set_layers
+set block [ord::get_db_block]
+set top_layer [level_setting $level max_layer]
+
+# edits
+set new_cells {}
+set old_nets {}
+array set eco_net {}
+
+proc eco_new_net {key} {
+  global eco_net block
+  if {![info exists eco_net($key)]} {
+    set eco_net($key) [odb::dbNet_create $block "eco_net_$key"]
+  }
+  return $eco_net($key)
+}
+
+proc eco_instance {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name in the released layout"
+  }
+  return $inst
+}
+
+proc eco_term {inst pin} {
+  set term [$inst findITerm $pin]
+  if {$term eq "NULL"} {
+    error "[$inst getName] has no pin $pin"
+  }
+  return $term
+}
+
+proc eco_cell {master name} {
+  set found [[ord::get_db] findMaster $master]
+  if {$found eq "NULL"} {
+    error "no cell $master"
+  }
+  lappend ::new_cells [odb::dbInst_create $::block $found $name]
+}
+
+proc eco_pin_net {name pin} {
+  set net [[eco_term [eco_instance $name] $pin] getNet]
+  if {$net eq "NULL"} {
+    error "$name/$pin has no net"
+  }
+  return $net
+}
+
+# An input's logic hangs behind its port buffer.
+proc eco_port_net {name} {
+  set port [$::block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$port getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match "port_buffer*" [[[lindex $loads 0] getInst] getName]]} {
+    set net [[eco_term [[lindex $loads 0] getInst] Y] getNet]
+  }
+  return $net
+}
+
+proc eco_connect {name pin key} {
+  [eco_term [eco_instance $name] $pin] connect [eco_new_net $key]
+}
+
+proc eco_connect_existing {name pin net} {
+  [eco_term [eco_instance $name] $pin] connect $net
+}
+
+proc eco_reconnect {name pin key} {
+  set term [eco_term [eco_instance $name] $pin]
+  lappend ::old_nets [$term getNet]
+  $term disconnect
+  $term connect [eco_new_net $key]
+}
+
+proc eco_reconnect_existing {name pin net} {
+  set term [eco_term [eco_instance $name] $pin]
+  lappend ::old_nets [$term getNet]
+  $term disconnect
+  $term connect $net
+}
+
+remove_fillers
+global_route -start_incremental
+source $::env(ECO_EDITS)
+
+# dead cells
+# A cell whose outputs no longer reach a load is removed, and so on back
+# through the old cone. Registers, clock gates and partitions stay.
+set removed {}
+set queue {}
+foreach net $old_nets {
+  lappend queue [$net getName]
+}
+while {[llength $queue]} {
+  set net [$block findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver NULL
+  set loads 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && $driver eq "NULL"} {
+    odb::dbNet_destroy $net
+    continue
+  }
+  if {$loads || [[$driver getMaster] isBlock]
+      || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  foreach term [$driver getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      lappend queue [[$term getNet] getName]
+    }
+  }
+  lappend removed [$driver getName]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+puts "ECO: [llength $new_cells] cells added, [llength $removed] removed"
+set stream [open $out_dir/eco_cells.txt w]
+foreach inst $new_cells {
+  puts $stream "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach name $removed {
+  puts $stream "removed $name"
+}
+close $stream
+
+# placement
+# New cells start beside the first register they feed, and only they move.
+set anchor [eco_instance [lindex $::env(ECO_ANCHOR) 0]]
+set origin [$anchor getLocation]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach inst $new_cells {
+  $inst setLocation {*}$origin
+  $inst setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+check_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+
+# fill and route
+filler_placement {
+  DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL
+  FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
+}
+global_connect
+check_placement
+detailed_route -output_drc $out_dir/change_drc.rpt -verbose 1 -droute_end_iter 24
+
+extract_routed
+report_corners "after the change"
+save_stage eco
