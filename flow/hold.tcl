@@ -56,10 +56,28 @@ foreach net [[ord::get_db_block] getNets] {
 puts "hold: [llength $crossing] nets between partition pins held"
 # The margin covers the new buffers' own wires, which the command's
 # parasitics do not hold yet.
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend masters $inst [$inst getMaster]
+  }
+}
 repair_timing -hold -hold_margin 4
 report_corners "hold repair, before routing"
+
+# Only the new and resized cells move.
+set locked {}
+foreach {inst master} $masters {
+  if {[$inst getMaster] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
 check_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental
 
 # fill and route
