@@ -76,25 +76,6 @@ proc load_routed {stage} {
   read_timing
 }
 
-# The extraction rules give the vias no resistance. The kit's figures (in
-# kOhm, from its RC settings) go onto the cut layers first, as the sign-off
-# command does, or hold on deep clock branches reads 40 ps too good.
-proc extract_routed {} {
-  set stream [open $::platform_dir/setRC.tcl]
-  set cuts 0
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
-      incr cuts
-    }
-  }
-  close $stream
-  if {$cuts == 0} {
-    error "no via resistance in $::platform_dir/setRC.tcl"
-  }
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-}
-
 proc set_layers {} {
   set top [level_setting $::level max_layer]
   set_routing_layers -signal M2-$top -clock M4-$top

@@ -18,7 +18,7 @@ if {$level ni $eco_levels} {
   exit
 }
 
-extract_routed
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_corners "routed"
 
 # repairs
@@ -52,32 +52,8 @@ if {[llength $held]} {
   unset_dont_touch $held
 }
 
-extract_routed
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_corners "after the ECO"
-
-# second round
-# The routed wires can cost a repaired path tens of ps (fill_valid into a
-# clock gate's enable lost 41 ps in run 802), so a miss left after routing
-# is repaired again, and only the changed nets are rerouted.
-if {[sta::worst_slack -max -scene slow] < 0} {
-  remove_fillers
-  global_route -start_incremental
-  set_dont_touch $held
-  repair_timing -setup -setup_margin 5 -skip_buffer_removal
-  unset_dont_touch $held
-  detailed_placement
-  check_placement
-  global_route -end_incremental
-  filler_placement {
-    DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL
-    FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
-  }
-  global_connect
-  check_placement
-  detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 -droute_end_iter 24
-  extract_routed
-  report_corners "after the second round"
-}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 2
 report_checks -path_delay min -group_path_count 2
