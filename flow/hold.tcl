@@ -1,10 +1,10 @@
 # Hold repair at the fast corner alone, on the routed database
 
-# A session with the slow corner loaded as well reads the fast corner's hold
-# 6 ps worse than the sign-off command does, and the router's own extraction
-# 11 ps worse again (run 801). This session loads the fast corner alone and
-# reads the sign-off command's fast parasitics of the ECO stage, so its hold
-# figures are the command's. Setup is repaired in the ECO stage before.
+# The router's own extraction and a session with both corners loaded each
+# read the fast corner's hold tens of ps away from the sign-off command (run
+# 801). This session loads the fast corner alone and reads the command's
+# fast parasitics of the ECO stage, so its hold figures are the command's.
+# Setup is repaired in the ECO stage before.
 set ::env(CORNERS) fast
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1

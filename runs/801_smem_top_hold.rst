@@ -11,13 +11,14 @@ Cause
 
 Two things separate the ECO's session from the command.
 
-The ECO extracts its own parasitics, and that extraction gives the vias no
-resistance. The command extracts with the same rules but first gives each
-cut layer the kit's resistance (17.2 ohm on V1 to V3, down to 6.3 on V8).
-The capture side of the worst paths is the deeper one. The resolver's pass
-register is clocked 265 ps after the edge and the lane-group register that
-launches into it at 197 ps, so the missing via resistance shortens the
-capture path more and the session sees hold 40 to 60 ps better than it is.
+The ECO extracts its own parasitics. On the same rules and the same layout,
+that extraction gives about 12% more capacitance than the command's (the
+command's is 0.88 of it, median over 44,840 nets), and with it the fast corner read
+the worst resolver paths 40 to 60 ps better than the command does. The
+command extracts its own database, read back from the DEF. The vias'
+resistance is not the cause, because a session that gave the cut layers
+the kit's resistance first read the same figures. What makes the
+difference was not found.
 
 A session with both corners loaded reads the fast corner's hold wrong as
 well, here pessimistically. On the command's own parasitics it gave the
