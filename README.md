@@ -122,11 +122,21 @@ netlist, the scan shift simulation, the four-state reset check, the early
 sign-off checks of every level, and the partition budgets against their
 SDCs.
 
-`make signoff` builds every level to GDS, partitions first, runs the
-sign-off command on each and then the project's own checks (scan shift
-simulation, four-state reset check, flat timing, IR sum, budgets, ports at
-partition pins). `make
-views`, which plain `make` runs, builds every level to GDS and gathers the
+`make signoff` builds every level to GDS, partitions first, draws the
+routed pictures, and runs the sign-off command: each partition whole in its
+default folder, and the top in four parts, because its whole run does not
+fit in this machine's 47 GB. The parts are the top's checks but DRC, LVS and
+levels (in its default folder, beside the partitions and its DRC), its
+levels check once the partitions are done, and its LVS last, alone, on one
+thread and under a memory cap 4 GB below the machine's size. Between them
+run the project's own checks (scan shift simulation, four-state reset
+check, flat timing, IR sum, floorplan targets on the routed layouts,
+budgets, ports at partition pins). It ends by printing each run's and
+part's verdict line and each own check's result, and exits 0 only when
+every failure stands on the pending list. The release run was
+`make -j 2 THREADS=6 signoff`.
+
+`make views`, which plain `make` runs, builds every level to GDS and gathers the
 hand-off views in `build/views/LEVEL/`: netlist, SPEF and Liberty per
 corner, SDC per sign-off mode, abstract and GDS (run 603). The top's pin
 stage also writes the pin-order tables for the teams beside the block, which
