@@ -103,6 +103,9 @@ TOP_PARTS := checks drc levels lvs
 TOP_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,goals,faults
 LVS_MEMORY_KB = $(shell awk '/^MemTotal/ {print $$2 - 4 * 1048576}' /proc/meminfo)
 TIME_RUN = /usr/bin/time -v -o $(SIGNOFF_LOGS)/$@.time
+# A release run records its figures in runs/signoff.csv (RECORD=--record),
+# to be committed with it. Without it the record check holds a run to them.
+RECORD ?=
 
 .PHONY: signoff-runs signoff-summary $(addprefix signoff-,$(PARTITIONS)) $(addprefix signoff-top-,$(TOP_PARTS)) \
 	$(addprefix own-,$(OWN_CHECKS))
@@ -121,10 +124,10 @@ signoff-runs:
 # Each part's exit status goes into its log folder, so that one failed part
 # stops none of the others.
 $(addprefix signoff-,$(PARTITIONS)): signoff-%:
-	$(TIME_RUN) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$@.status
+	$(TIME_RUN) signoff run signoff/$*.toml $(RECORD) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$@.status
 
 signoff-top-checks:
-	$(TIME_RUN) signoff run signoff/smem_top.toml --only $(TOP_CHECKS) -j $(SIGNOFF_JOBS) \
+	$(TIME_RUN) signoff run signoff/smem_top.toml --only $(TOP_CHECKS) $(RECORD) -j $(SIGNOFF_JOBS) \
 	  > $(SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$@.status
 
 signoff-top-drc signoff-top-levels: signoff-top-%:
