@@ -135,7 +135,7 @@ budgets, ports at partition pins). It ends by printing each run's and
 part's verdict line and each own check's result, and exits 0 only when
 every failure stands on the pending list. The release run was
 `make -j 2 THREADS=6 RECORD=--record signoff`, which writes the runs'
- figures into `runs/signoff.csv`.
+figures into `runs/signoff.csv`.
 
 `make views`, which plain `make` runs, builds every level to GDS and gathers the
 hand-off views in `build/views/LEVEL/`: netlist, SPEF and Liberty per
