@@ -117,6 +117,26 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rows))
 	$(PYTHON) scripts/flat_report.py --out $(FLAT_DIR)/REPORT.txt --source "$(FLAT_SOURCE)" $^
 
+# hold at the top: the sign-off command against a session
+# The hold stage repairs in a session with the fast corner alone on the
+# command's parasitics. This reads the routed top in such a session at the
+# command's 20 worst hold endpoints of the func mode and holds the two
+# within 3 ps of each other.
+HOLD_COMPARE_DIR := $(BUILD)/hold_compare
+HOLD_COMPARE_STA := $(SIGNOFF_DIR)/smem_top/timing/func/FF/sta.tsv
+
+.PHONY: hold-compare
+hold-compare: scripts/hold_compare.py scripts/hold_compare.tcl
+	@mkdir -p $(HOLD_COMPARE_DIR)
+	$(PYTHON) scripts/hold_compare.py --sta $(HOLD_COMPARE_STA) --list $(HOLD_COMPARE_DIR)/endpoints.txt
+	LEVEL=smem_top PNR_OUT=$(PNR_ROOT)/smem_top PNR_ROOT=$(PNR_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  NETLIST=$(SYNTH_DIR)/smem_top/synth.v SDC=$(SDC_DIR)/smem_top.sdc STAGE=final \
+	  HOLD_SPEF=$(SIGNOFF_DIR)/smem_top/parasitics/FF.spef ENDPOINTS=$(HOLD_COMPARE_DIR)/endpoints.txt \
+	  $(PNR) scripts/hold_compare.tcl > $(HOLD_COMPARE_DIR)/session.log 2>&1 \
+	  || { tail -n 20 $(HOLD_COMPARE_DIR)/session.log; exit 1; }
+	$(PYTHON) scripts/hold_compare.py --sta $(HOLD_COMPARE_STA) --session $(HOLD_COMPARE_DIR)/session.log \
+	  | tee $(HOLD_COMPARE_DIR)/REPORT.txt; test $${PIPESTATUS[0]} -eq 0
+
 # IR drop across the levels
 # The drops of the top's grid and of a partition's add, so each rail is
 # held to the specification's 3 % as a sum.
