@@ -1,10 +1,10 @@
 # Hold repair at the fast corner alone, on the routed database
 
-# A session with the slow corner loaded as well reads the fast corner's hold
-# 6 ps worse than the sign-off command does, and the router's own extraction
-# 11 ps worse again (run 801). This session loads the fast corner alone and
-# reads the sign-off command's fast parasitics of the ECO stage, so its hold
-# figures are the command's. Setup is repaired in the ECO stage before.
+# The router's own extraction and a session with both corners loaded each
+# read the fast corner's hold tens of ps away from the sign-off command (run
+# 801). This session loads the fast corner alone and reads the command's
+# fast parasitics of the ECO stage, so its hold figures are the command's.
+# Setup is repaired in the ECO stage before.
 set ::env(CORNERS) fast
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
@@ -56,10 +56,28 @@ foreach net [[ord::get_db_block] getNets] {
 puts "hold: [llength $crossing] nets between partition pins held"
 # The margin covers the new buffers' own wires, which the command's
 # parasitics do not hold yet.
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend masters $inst [$inst getMaster]
+  }
+}
 repair_timing -hold -hold_margin 4
 report_corners "hold repair, before routing"
+
+# Only the new and resized cells move.
+set locked {}
+foreach {inst master} $masters {
+  if {[$inst getMaster] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
 check_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental
 
 # fill and route
