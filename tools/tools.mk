@@ -41,17 +41,6 @@ $(SYNTH_DIR)/%/synth.v: $(call content,$(RTL) constraints/%.sdc $(SYNTH_SCRIPT) 
 	  > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 
-# synthesis of the release 1.1 change
-# The patched copy of the RTL (eco/eco.mk) against the released partitions'
-# views, for the change's cones and the sign-off command's equivalence.
-ECO_SYNTH := $(BUILD)/eco/synth/smem_top/synth.v
-$(ECO_SYNTH): $(BUILD)/eco/src/.patched $(BLOCK_LIBS) $(call content,constraints/smem_top.sdc $(SYNTH_SCRIPT) tools/tools.mk)
-	@mkdir -p $(@D) $(SYNTH_CACHE)
-	GATESYN_CACHE=$(SYNTH_CACHE) BLOCK_LIBS="$(BLOCK_LIBS)" \
-	  $(SYNTH) $(SYNTH_SCRIPT) smem_top $(@D) $(BANKS) $(THREADS) constraints/smem_top.sdc \
-	  $(addprefix $(BUILD)/eco/src/,$(RTL)) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(@D)/synth.log
-
 # clock tree
 # The tree builder spends skew on timing unless it is bounded.
 CTS_ARGS ?= -max_skew 25
