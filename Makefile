@@ -42,6 +42,7 @@ include model/model.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include tools/eco.mk
 include eco/eco.mk
 
 clean:
