@@ -97,7 +97,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The directed cases of the stores run:
  
-@@ -295,7 +330,10 @@
+@@ -294,7 +329,10 @@
  ``reset_config`` in the simulator, and write ``build/bench/32/summary.txt``
  and ``build/bench/16/summary.txt``. The two simulators order the processes
  that wake at one edge differently, so one seed gives slightly different
@@ -109,7 +109,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  .. list-table::
     :header-rows: 1
-@@ -403,3 +441,7 @@
+@@ -402,3 +440,7 @@
  ``req_ready`` and ``fill_ready`` low until it is applied, so the bench
  takes the values written before the release. The run is kept out of the
  sign-off runs, and the make targets list it as a miss.
