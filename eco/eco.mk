@@ -113,6 +113,31 @@ $(ECO_PNR)/final.gds: $(ECO_PNR)/final.def $(foreach partition,$(PARTITIONS),$(P
 	  -r flow/gds.py > $(ECO_PNR)/gds.log 2>&1 || { tail -n 20 $(ECO_PNR)/gds.log; exit 1; }
 
 # sign-off of the change, after the released levels
+# As the released top: in parts, each with its own output folder, LVS last
+# and alone under the memory cap, then the summary of every part. The
+# levels check reads the released partitions' runs in their default folders.
+ECO_SIGNOFF_OUT := $(ECO_DIR)/signoff_runs
+ECO_SIGNOFF_LOGS := $(ECO_DIR)/signoff_logs
+ECO_TIME_RUN = /usr/bin/time -v -o $(ECO_SIGNOFF_LOGS)/$@.time
+ECO_PARTS := checks drc levels lvs
+
+.PHONY: eco-signoff-runs $(addprefix eco-signoff-,$(ECO_PARTS))
 eco-signoff: eco-layout
-	signoff run signoff/smem_top_eco.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/eco.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/eco.status
-	tail -n 1 $(SIGNOFF_LOGS)/eco.log
+	rm -rf $(ECO_SIGNOFF_LOGS) && mkdir -p $(ECO_SIGNOFF_LOGS)
+	$(MAKE) -j 2 ABSTRACT_SOURCE=final eco-signoff-checks eco-signoff-drc
+	$(MAKE) ABSTRACT_SOURCE=final eco-signoff-levels
+	$(MAKE) ABSTRACT_SOURCE=final eco-signoff-lvs
+	$(PYTHON) scripts/signoff_summary.py --logs $(ECO_SIGNOFF_LOGS) --pending signoff/pending \
+	  --runs $(addprefix eco-signoff-,$(ECO_PARTS)) --own
+
+eco-signoff-checks:
+	$(ECO_TIME_RUN) signoff run signoff/smem_top_eco.toml --only $(TOP_CHECKS) $(RECORD) -j $(SIGNOFF_JOBS) \
+	  --out $(ECO_SIGNOFF_OUT)/checks > $(ECO_SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(ECO_SIGNOFF_LOGS)/$@.status
+
+eco-signoff-drc eco-signoff-levels: eco-signoff-%:
+	$(ECO_TIME_RUN) signoff run signoff/smem_top_eco.toml --only $* -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)/$* \
+	  > $(ECO_SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(ECO_SIGNOFF_LOGS)/$@.status
+
+eco-signoff-lvs:
+	ulimit -v $(LVS_MEMORY_KB); $(ECO_TIME_RUN) signoff run signoff/smem_top_eco.toml --only lvs -j 1 \
+	  --out $(ECO_SIGNOFF_OUT)/lvs > $(ECO_SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(ECO_SIGNOFF_LOGS)/$@.status

@@ -178,6 +178,6 @@ global_connect
 check_placement
 detailed_route -output_drc $out_dir/change_drc.rpt -verbose 1 -droute_end_iter 24
 
-extract_routed
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_corners "after the change"
 save_stage eco

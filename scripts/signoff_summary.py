@@ -38,7 +38,7 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--pending", required=True)
     parser.add_argument("--runs", nargs="+", required=True)
-    parser.add_argument("--own", nargs="+", required=True)
+    parser.add_argument("--own", nargs="*", default=[])
     args = parser.parse_args()
 
     keys = pending_keys(args.pending)
