@@ -48,6 +48,9 @@ first top              placement          -1018     -1198     n/r       0.098   
 702   collector        sign-off, routed   -106      -8.9      +1.6 FF   capped route    73,631 DRT  5,703
 702   top              sign-off, parts    +14.0     0         -20.7 FF  0 edges GR      0 DRT       3,946
 703   top              sign-off, parts    +0        0         -13.3 FF  0 edges GR      0 DRT       n/r
+802   bank group       release sign-off   -135.5    -27.4     -4.4 FF   capped route    65,888 DRT  3,694
+802   collector        release sign-off   -127.9    -7.3      -2.8 FF   capped route    74,616 DRT  5,723
+802   top              release, parts     -30.8     -0.04     +0.07 FF  0 edges GR      0 DRT       4,234
 ===== ================ ================== ========= ========= ========= =============== =========== =========
 
 "GR" marks a figure read at global route and "FF" one at the fast corner;
@@ -55,16 +58,21 @@ hold is otherwise at the slow corner. DRT counts the detailed router's
 violations when it was stopped. The top's area before run 206 is not in its
 records, and run 304's area counts the partitions' abstracts.
 
+Run 802 is the release run of 1.0: ``make signoff`` from a clean clone and
+an empty build folder, every level built again from the RTL and judged by
+the sign-off command, the partitions whole and the top in four parts, with
+the own checks. Its figures are those of ``signoff.csv``, and its record
+gives its verdicts, excerpts and the top's LVS measurement. The report
+excerpts beside this page (``signoff_smem_*.txt``) are those of run 802,
+written from its logs by ``scripts/signoff_excerpt.py``.
+
 Run 701 is the attempt at routability within the architecture, judged at
 global route, and runs 702 and 703 sign every level off again on its
-layouts, the top in parts; the report excerpts beside this page are those
-of runs 702 and 703. Runs 502 to 504 are trials of the wiring, outside the flow but with its
+layouts, the top in parts. Runs 502 to 504 are trials of the wiring, outside the flow but with its
 scripts, and run 601 is the first top with its own clock trunk, on the
 partitions of runs 401 and 402. Run 602 is the first pass of every level
 from a clean build folder through the whole sign-off command, with flat
-timing across the levels; the report excerpts beside this page are those
-of run 602, and its figures are in ``signoff.csv`` as far as runs 702 and
-703 did not replace them.
+timing across the levels.
 
 Run 603 built the hand-off views of every level from the layouts of run
 602 and changed no layout, so it has no row above.

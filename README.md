@@ -15,62 +15,78 @@ to the north and the L1 tag and miss unit to the south.
 
 ## Status
 
-**Not signed off.** The partitions cannot finish their routes on this
-architecture, so neither reaches SIGNOFF PASS, and the top, which now routes
-clean and meets setup at every corner, still misses hold at FF by 13 ps.
-Every level was built to GDS with the layouts of run 701, whose attempt at
-routability within the architecture took 87% off the bank group's global
-route shortfall and 67% off the collector's, and was signed off again
-(runs 702 and 703). Every miss stands in `signoff/pending` with its figure
-and cause; the open list below gives them in short.
+**Release 1.0 is not signed off.** The partitions cannot finish their
+routes on this architecture, so neither reaches SIGNOFF PASS, and the top
+misses setup at SS by 30.8 ps on two clock-gate enables. Release 1.0 goes
+out from the best routed databases with every miss listed: the layouts
+that the release run, run 802, built from a clean clone of commit 8e5776e
+and ran through the sign-off command with `make signoff` (1 h 06 min,
+exit 0, `MAKE SIGNOFF OPEN: no failure outside the pending list`). The
+figures below come from that
+run unless a row names another. Every miss stands in `signoff/pending` with
+its figure from run 802 and its cause; the open list below gives them in
+short.
 
-- **Bank group** (run 702): 22 checks pass, among them bench, gate-level
-  simulation, coverage, mutants, equivalence, crossings, power, IR (0.34%),
-  clocks and constraints. Routing (64,780 router markers), DRC (5,888), LVS
-  (200 shorts), slack and electrical fail on the unfinished route.
-- **Collector** (run 702): 21 checks pass, IR at 0.68%. Routing (73,631
-  markers and one open net), DRC (6,027), LVS (293 shorts), parasitics
-  (the open net), slack and electrical fail on the unfinished route.
-- **Top** (run 703): routes with no violation, setup passes at SS, TT and FF,
-  IR drop 0.33% on VDD and 0.29% on VSS (19.9% and 7.0% in run 602), the
-  region check, slew and load pass. Hold misses at FF by 13.3 ps at 228
-  endpoints. The port-buffer item fails on 2,101 ports that meet a
-  partition pin, which the command cannot see into (a `tool:` row, with
-  `make check-port-buffers` standing in). Its DRC, run alone, finds 9,616
-  markers on the windows it ran, every one inside a partition. Its LVS,
-  run alone, grew past 34 GB and was stopped, and its whole run does not fit
-  in the machine's 47 GB (a `tool:` row).
-- **Flat timing** (run 703): 24 misses, the worst -316.5 ps setup on the pass
-  through group 2 into group 3 and -13.4 ps hold, on the partitions'
-  unfinished routes.
-- **Own checks** on the final data (run 703): scan shift through all 4, 12
+- **Bank group** (run 802): SIGNOFF OPEN, 22 checks pass, among them bench,
+  gate-level simulation, coverage, mutants, equivalence, crossings, power,
+  IR (0.34%), clocks and constraints. Routing (65,888 router markers), DRC
+  (6,358), LVS (229 shorts), slack (-135.5 ps setup at SS, -4.4 ps hold at
+  FF) and electrical fail on the unfinished route.
+- **Collector** (run 802): SIGNOFF OPEN, 21 checks pass, IR at 0.68%.
+  Routing (74,616 markers and one open net), DRC (6,108), LVS (245 shorts),
+  parasitics (the open net), slack (-127.9 ps setup at SS, -2.8 ps hold at
+  FF) and electrical fail on the unfinished route.
+- **Top** (run 802, in four parts): the checks part is SIGNOFF PARTIAL with
+  25 checks passing, among them routing with no violation, hold at every
+  corner in both modes (worst +0.07 ps, after the hold stage's 382
+  buffers), IR drop 0.31% on VDD and 0.32% on VSS, power, clocks, slew and
+  load. Setup misses at SS in func mode by 30.8 ps on two endpoints,
+  `fill_valid` into the fill queue's clock-gate enables. The port-buffer
+  item fails on 2,101 ports that meet a partition pin, which the command
+  cannot see into (a `tool:` row, with `make check-port-buffers` standing
+  in). Its DRC finds 10,069 markers on the windows it ran, every one inside
+  a partition. Its levels check fails because neither partition passes.
+  Its LVS, run alone at `-j 1` under a 43.2 GB cap, reached 42.4 GB in
+  7 min 39 s and stopped at the cap while the command gathered the pin
+  shapes (a `tool:` row).
+- **Flat timing** (run 802): 22 misses, the worst -310.3 ps setup on the
+  pass from group 1 into group 0 over the partitions' unfinished routes,
+  and -12.1 ps hold at FF on `scan_out[10]`, whose budget the flat reading
+  counts from a collector register.
+- **Own checks** on the final data (run 802): scan shift through all 4, 12
   and 37 chains, the four-state reset check, the floorplan and scan targets
   on the routed layouts, the ports at partition pins, the partition
-  budgets and the IR sum (0.94% on VDD, 0.96% on VSS against 3%) pass.
+  budgets with their driver and load pairs and the IR sum (0.93% on VDD,
+  1.00% on VSS against 3%) pass. `make hold-compare`, run on run 802's
+  build after it, reads the top's 20 worst hold endpoints in a session with
+  the fast corner alone within 0.05 ps of the command.
 
-The RTL is frozen at commit 1ab6a34. The partitions' figures come from run
-702 (layouts built on commit f5e4dc0), the top's and flat timing's from run
-703 (commit 415bd26). The function figures also come from CI.
+The RTL is frozen at commit 1ab6a34. The figures come from run 802
+(`runs/802_release_signoff.rst`, commit 8e5776e); the function figures
+also come from CI.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| peak load bandwidth | 128 B/cycle | 128 B/cycle | testbench `+test=workload`, run 703 |
-| conflict-free load latency, first beat | at most 12 cycles | 11 (16-byte), 8 (single pass) | testbench `+test=workload`, run 703 |
-| setup at SS, routed, func | no negative slack | bank group -189.9 ps, collector -105.8 ps, top passes | runs 702, 703 |
-| hold at FF, routed | no negative slack | bank group -5.0 ps, collector +1.6 ps, top -13.3 ps | runs 702, 703 |
-| flat timing, both modes, SS and FF | no negative slack | -316.5 ps setup, -13.4 ps hold (24 misses) | run 703, `make flat-timing` |
-| outline | about 4.5 to 1 | 613.9 x 136.5 um, 4.50 to 1 | run 703 |
-| starting utilization | bank groups 48%, collector 52% | 48.0%, 52.0% | floorplan, run 702 |
-| channels between partitions | at most 12 um | 9.1 um widest | floorplan check, run 703 |
-| scan chains | at most 800 flops | 453 (top), 491 (bank group), 610 (collector) | floorplan check on the routed layouts, run 703 |
-| SLVT share | at most 35% of cells | 22.2% (bank group), 18.0% (collector), 9.1% (top) | floorplan check on the routed layouts, run 703 |
-| static IR drop | 3% per rail (1% partition, 2% top) | bank group 0.34%, collector 0.68%, top 0.33% VDD and 0.29% VSS | runs 702, 703 |
-| DRC, LVS | clean | bank group 5,888 DRC markers and 200 shorts, collector 6,027 and 293, from the unfinished routes; top: see `signoff/pending` | runs 702, 703 |
-| antennas | clean | not applicable: the kit has no antenna rules | run 703 |
-| coverage | 90% of lines and branches | 100% and 100% at every level | CI, runs 702, 703 |
-| mutants | 26 of 30, 14 of 20 control | passed, survivors listed below | CI, runs 702, 703 |
+| peak load bandwidth | 128 B/cycle | 128 B/cycle | testbench `+test=workload`, run 802 |
+| conflict-free load latency, first beat | at most 12 cycles | 11 (16-byte), 8 (single pass) | testbench `+test=workload`, run 802 |
+| setup at SS, routed, func | no negative slack | bank group -135.5 ps, collector -127.9 ps, top -30.8 ps | run 802 |
+| hold at FF, routed | no negative slack | bank group -4.4 ps, collector -2.8 ps, top +0.07 ps | run 802 |
+| flat timing, both modes, SS and FF | no negative slack | -310.3 ps setup, -12.1 ps hold (22 misses) | run 802, `make flat-timing` |
+| outline | about 4.5 to 1 | 613.9 x 136.5 um, 4.50 to 1 | run 802 |
+| starting utilization | bank groups 48%, collector 52% | 48.0%, 52.0% | floorplan check, run 802 |
+| channels between partitions | at most 12 um | 9.1 um widest | floorplan check, run 802 |
+| scan chains | at most 800 flops | 453 (top), 491 (bank group), 610 (collector) | floorplan check on the routed layouts, run 802 |
+| SLVT share | at most 35% of cells | 23.5% (bank group), 18.6% (collector), 6.8% (top) | floorplan check on the routed layouts, run 802 |
+| static IR drop | 3% per rail (1% partition, 2% top) | bank group 0.34%, collector 0.68%, top 0.31% VDD and 0.32% VSS; sum 0.93% and 1.00% | run 802, `make ir-total` |
+| DRC, LVS | clean | bank group 6,358 DRC markers and 229 shorts, collector 6,108 and 245 shorts with one open net, from the unfinished routes; top: DRC 10,069 markers inside the partitions, LVS stopped at the memory cap | run 802 |
+| antennas | clean | not applicable: the kit has no antenna rules | run 802 |
+| coverage | 90% of lines and branches | 100% and 100% at every level | CI, run 802 |
+| mutants | 26 of 30, 14 of 20 control | 28, 30 and 27 of 30; 19, 20 and 19 of 20 (bank group, collector, top); survivors listed below | CI, run 802 |
 | testbench at `BANKS` = 16 | passes | twelve runs pass; peak load bandwidth 42.9 B/cycle against 64 | `make bench-16`, CI |
-| cells at BANKS = 32 (synthesis) | about 126,000 | 135,028 | `make synth` |
+| cells at BANKS = 32 (synthesis) | about 126,000 | 134,955 | synthesis in run 802 |
+
+A check that did not run to its end in run 802 counts as failed here: the
+top's LVS.
 
 ## RTL freeze and outline
 
@@ -91,15 +107,18 @@ starting utilizations (floorplan logs of run 602):
 | channels | | | | 9.1 um, five of them |
 | die | | | | 613.9 x 136.5, 4.50 to 1, partitions 8.64 um above the south edge |
 
-Cells of each level's synthesized netlist (`make synth` and
-`make synth BANKS=16`, slow corner, buffers included):
+Cells of each level's synthesized netlist (slow corner, buffers
+included). The figures at 32 are those of run 802's synthesis; the top's is
+synthesized against the partitions' views, so its count moves a little
+with them (19,601 in run 703). Those at 16 come from an earlier
+`make synth BANKS=16`:
 
 | level | BANKS = 32 | BANKS = 16 |
 | --- | --- | --- |
 | bank group (each of four) | 22,953 (1,963 flops) | 15,396 (1,863 flops) |
 | collector | 23,567 (7,311 flops) | 23,583 |
-| top logic | 19,601 (3,737 flops) | 19,470 |
-| whole block | 135,028 | 104,637 |
+| top logic | 19,576 (3,737 flops) | 19,470 |
+| whole block | 134,955 | 104,637 |
 
 32 comes nearest the planned 126,000, so `BANKS` is 32; at 16 a
 conflict-free 16-byte load would also miss the 12-cycle first beat. The
@@ -133,7 +152,7 @@ run the project's own checks (scan shift simulation, four-state reset
 check, flat timing, IR sum, floorplan targets on the routed layouts,
 budgets, ports at partition pins). It ends by printing each run's and
 part's verdict line and each own check's result, and exits 0 only when
-every failure stands on the pending list. The release run was
+every failure stands on the pending list. The release run, run 802, was
 `make -j 2 THREADS=6 RECORD=--record signoff`, which writes the runs'
 figures into `runs/signoff.csv`.
 
@@ -144,6 +163,7 @@ stage also writes the pin-order tables for the teams beside the block, which
 are committed under `runs/` and held to the rebuilt ones by the sign-off
 command. Other targets: `make synth`, `make place`, `make layouts`,
 `make pin-tables`, `make check-budgets`, `make check-floorplan`,
+`make hold-compare` (the top's hold in a session against the command),
 `make flat-timing`, `make bench-32` (the testbench's runs at the design
 point in the simulator), `make model` (protocol models, outside CI).
 
@@ -172,54 +192,61 @@ Closed:
   budgets, review table, protocol models (`make model`, outside CI).
 - RTL of every level at full size, frozen; testbench runs passing in the
   sign-off command and in the four-state simulator, at `BANKS` = 32 and 16;
-  mutants and coverage passing in CI.
+  mutants and coverage passing in CI and in run 802.
 - Constraints by mode for every level, partition port budgets held to the
-  SDCs by `make check-budgets`, sign-off configurations; early checks pass
-  on every level.
+  SDCs by `make check-budgets`, with the driver and load pairs across the
+  channels, sign-off configurations; early checks pass on every level.
 - Floorplan, pins, power grid, scan, placement, clock tree, routing, ECO,
-  GDS, abstracts and views of every level as scripted stages, with
-  `make views` gathering the hand-off views (run 603) and pin-order tables
-  of the north, south and west edges held by the rebuilt check.
-- The top: routing with no violation, setup at every corner, IR drop
-  (0.33%), the region check, slew and load (run 703).
-- Whole sign-off runs of both partitions, recorded in `runs/signoff.csv`
-  (run 702), and of the top in parts (run 703).
+  hold, GDS, abstracts and views of every level as scripted stages, with
+  `make views` gathering the hand-off views and pin-order tables of the
+  north, south and west edges held by the rebuilt check.
+- The top (run 802): routing with no violation, hold at every corner in
+  both modes after the hold stage, which repairs at the fast corner alone
+  on the command's parasitics (`make hold-compare` agrees with the command
+  within 0.05 ps), IR drop (0.31% and 0.32%), power, clocks, the region
+  check, slew and load.
+- `make signoff` finishes on this machine in 1 h 06 min: both partitions
+  whole, the top in four parts with its LVS last under a memory cap, the
+  own checks, and a summary of every verdict (run 802). Its figures are in
+  `runs/signoff.csv`.
 - Own checks on the final data: scan shift through every chain, the
   four-state reset check, the floorplan and scan targets on the routed
-  layouts, the ports at partition pins, each seen to fail on a bad input.
+  layouts, the ports at partition pins, the budgets and the IR sum, each
+  seen to fail on a bad input.
 
-Open:
+Open (run 802 unless named):
 - Routing of the partitions: a miss after three attempts within the
   architecture (runs 602, 503 and 504, 701). The bank group's north band and
   bank row and the collector's whole width have less global-route capacity
-  than their crossing bits and crossbars need, so routing, DRC, LVS, routed
-  slack and electrical fail at both partitions, and the collector's
+  than their crossing bits and crossbars need, so routing (65,888 and
+  74,616 router markers), DRC, LVS, routed slack (-135.5 and -127.9 ps at
+  SS) and electrical fail at both partitions, and the collector's
   parasitics on one open net (design review row 20). Closing it needs fewer
   crossing bits than the requirements' partition content allows.
-- Hold at the top, -13.3 ps at FF at 228 endpoints: the collector's store
-  beat into group 1, the lane-group register into the resolver and the scan
-  ports into the west end. The ECO's own session reads them as met (run 703).
-- The top's port-buffer item on the 2,101 ports at partition pins (a
-  `tool:` row), its levels check, which waits for the partitions, and its
-  record row, which needs a whole run that does not fit in the machine's
-  memory; its DRC and LVS as in `signoff/pending`.
-- Flat timing: 24 misses (run 703), from the partitions' unfinished routes
-  and the return registers, which run 701 moved away from `ret_out`.
+- Setup at the top, -30.8 ps at SS in func mode on two endpoints:
+  `fill_valid` into the fill queue's clock-gate enables, whose clock
+  arrives 207 ps before the mean that the port budget counts from. The
+  top's synthesis maps the path in seven stages, and the ECO stage's setup
+  repair stopped at -36 ps.
+- The top's port-buffer item on the 2,101 ports at partition pins and its
+  LVS, which stops at the machine's memory (both `tool:` rows), its levels
+  check, which waits for the partitions, and its DRC, whose 10,069 markers
+  all lie inside the partitions.
+- Flat timing: 22 misses, from the partitions' unfinished routes and the
+  return registers, which run 701 moved away from `ret_out`, and a hold
+  reading at `scan_out[10]`.
 - `BANKS` = 16: the twelve testbench runs pass at 16 (`make bench-16`, in
   CI), but peak load bandwidth there is 42.9 bytes per cycle against the
   specification's 64.
 - A configuration written during a core reset is applied only after the
   core has taken requests with the old values (`+test=reset_config`, a miss
   at both sizes, outside the sign-off runs; BANBURY-SMEM testbench, Misses).
-- The hand-off views of run 603 give `core_clk` at the top a
-  `min_clock_tree_path` larger than its `max_clock_tree_path`. The view
-  script now writes both arcs with the partitions' own clock trees
-  included, and `make views` checks them. Views rebuilt on the run 703
-  layouts pass, and the integration notes give their figures.
 - Weaknesses: the sign-off command draws a partition's supply current at
   the middle of each pin shape, so the top's IR figure rests on the
-  abstracts' strap pieces (run 703); the ECO's session and the sign-off
-  command read hold at FF 20 to 30 ps apart.
+  abstracts' strap pieces (run 703); the router's own extraction reads
+  about 12% more capacitance than the command's, whose cause was not found
+  (run 801), so every hold figure that a stage of the flow prints before
+  the hold stage is an estimate.
 
 Mutants that survived the sign-off runs of run 602 or earlier CI runs were
 worked through one by one. Four are caught now by testbench cases added
