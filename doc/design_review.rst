@@ -222,3 +222,285 @@ Changes after the review
        (runs 602, 503 and 504, 701). Closing it needs fewer crossing bits,
        which the requirements' partition content does not allow.
      - bank-group and collector global route (runs 302, 303, 401 on, 701)
+
+Configuration after reset (release 1.1)
+---------------------------------------
+
+The release 1.1 change was reviewed by reading, against the specification
+alone and before the layout ECO. The material read was the release 1.1
+sections of the BANBURY-SMEM specification and interface description, the
+Registers, Configuration, Resets and Ordering sections they rely on, the
+frozen RTL and testbench, and the release 1.1 patch
+(``eco/config_after_reset.patch``) with its change to ``smem_config_core``
+and its five testbench runs.
+
+Edges are counted from the release of ``core_rst_n``, as R1, R2 and so on
+for ``core_clk`` (1 ns) and H1, H2 and so on for ``HCLK`` (2 ns).
+``u_core_reset`` lets the core leave reset at R2, so R3 is its first working
+edge. The crossing stages named below are the core's ``u_request_sync``, the
+fabric's ``u_sync`` (acknowledge, reload and busy) and the slave's
+``u_idle_sync``, each of two stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - Case 1. CARVE is written from 12 to 20 in a data phase that ends at
+       the last ``HCLK`` edge before ``core_rst_n`` rises, and the core is
+       released 0.1 to 1.9 ns later. The copy that the fabric started early
+       in the reset still holds 12 and its request has stayed up through the
+       reset, so the write only sets ``dirty``. ``u_request_sync`` samples
+       the request at R3 and R4, and at R5 the core captures the old copy
+       with ``stale_copy`` set, acknowledges it and drops it, while
+       ``reload`` and ``busy`` stay set. ``u_sync`` passes the acknowledge
+       and the request falls. ``u_request_sync`` passes the fall, the
+       acknowledge falls, ``u_sync`` passes that, and after three quiet
+       edges the second transfer starts at about H12 or H13 with CARVE 20.
+       The core captures it at the third core edge after the start and
+       applies it at the fourth, where ``req_ready`` and ``fill_ready``
+       rise, 27 to 29 core cycles after the release.
+     - none
+     - None. A second capture needs ``u_request_sync`` to see the request
+       fall and rise again after R3, and that rise is a new start, which
+       samples CARVE and SWIZZLE after the release. A write that ends
+       before the release is therefore in the applied copy, with about ten
+       fabric edges to spare.
+     - ``+test=reset_config_last_cycle``
+   * - 22
+     - Case 2. CARVE is written in the reset and SWIZZLE in a data phase
+       that ends at Hn, while the hand-over of row 21 runs. If the write
+       ends before the start edge S of the second transfer (up to about
+       H11), that copy holds it and the first requests use it. If it ends
+       at S, the start samples the old SWIZZLE, but ``config_write`` is high
+       in the cycle before S and keeps ``dirty`` set. If it ends later, it
+       sets ``dirty`` again. The ports then open with the second copy, and a
+       third transfer starts once the handshake has been quiet for three
+       edges. Its copy differs from the applied one, so at the edge K that
+       captures it ``config_hold`` closes both ports. Requests accepted up
+       to K use the second copy, the apply waits until they have drained,
+       and at least edge K+1 finds both ports closed.
+     - none
+     - None. ``dirty`` is cleared only by a start that comes after the
+       write's data phase, and every copy that differs from the applied one
+       closes both ports before it is applied. No request sees the values
+       from before the release, and the two groups are split as the
+       specification requires.
+     - ``+test=reset_config_handover``
+   * - 23
+     - Case 3, a fabric reset inside the core reset. ``HRESETn`` falls 16
+       core cycles into a core reset and rises four fabric cycles later,
+       with or without a write of CARVE and SWIZZLE ten fabric cycles after
+       that. At the first fabric edge of its reset CARVE and SWIZZLE return
+       to 16 and 0, ``transfer_request`` and ``u_sync`` clear and ``boot``
+       is set, while the transfer copy keeps the old values.
+       ``u_request_sync`` is held in the core reset, so the core captures
+       nothing. The slave leaves reset at the second edge after ``HRESETn``
+       rises, and ``boot`` starts a transfer with the reset values about
+       four edges later. The write finds that request up and only sets
+       ``dirty``. After the core release that copy is the first captured
+       and is dropped, and the second transfer carries the write, or the
+       reset values without it.
+     - none
+     - None. The dropped copy is whatever stood on the crossing, and the
+       applied one is started after the core release, so it follows the
+       fabric reset and every write before the release.
+     - ``+test=reset_config_fabric_reset``
+   * - 24
+     - Case 3, a fabric reset that ends after the core reset. ``HRESETn``
+       and ``core_rst_n`` fall together, the core is released six cycles
+       later and the fabric 40 cycles after that. After R2 the core holds
+       ``reload``, ``busy`` and ``stale_copy`` set, and the fabric reset
+       holds ``transfer_request`` at 0, so ``u_request_sync`` reads 0 and
+       both ports stay closed. After the fabric leaves reset its boot
+       transfer carries the reset values and is the first copy the core
+       captures, so it is dropped although it is already current.
+       ``reload`` is still up, so the fabric starts one more transfer, and
+       that one is applied. If ``HRESETn`` falls just before the core
+       release, a request that the fabric reset clears near R3 may or may
+       not be captured, and both outcomes end the same way, since the copy
+       cannot change for at least five fabric edges after the request
+       falls.
+     - none
+     - None for the rule. The current first copy costs one more transfer,
+       about 20 core cycles, which the specification's figure for the
+       ports opening leaves out (row 32).
+     - ``+test=core_reset`` ("core took requests before the fabric side
+       left reset", model)
+   * - 25
+     - Case 4, both writes in the reset. Two writes end on consecutive
+       fabric edges, the second at the last edge before the release (CARVE
+       then SWIZZLE, SWIZZLE then CARVE, or CARVE twice). Each register
+       takes its value at the edge that ends its data phase and ``dirty``
+       stays set, but the request of the early copy is up, so neither write
+       can start a transfer in the reset. The second transfer after the
+       release samples both registers at one edge, and the ports open with
+       both writes.
+     - none
+     - None. No copy is started between the two writes, so no request sees
+       the first without the second.
+     - ``+test=reset_config_back_to_back``
+   * - 26
+     - Case 4, one write just before the release and one just after. CARVE
+       ends at the last fabric edge before the release and SWIZZLE at H1.
+       Both registers hold their new values from H1, and the second
+       transfer does not start before about H12, so both come with the
+       hand-over and the first request uses both. Only a second write that
+       ends at about H12 or later is applied after the ports have opened,
+       as in row 22.
+     - none
+     - None. The rule asks only that the first write be used, and the
+       margin of row 21 carries the second one as well.
+     - none. ``+test=reset_config_handover`` writes its pair five or more
+       fabric edges apart.
+   * - 27
+     - Case 5. A load (or a store) and a fill raise their valids just
+       after R2, in the first core cycle after the reset ends. The reset
+       cleared ``request_open`` and ``fill_open`` at R2, so ``req_ready``
+       and ``fill_ready`` are low in that cycle and nothing is taken at R3,
+       while ``st_ready`` rises there. From R3 on ``config_hold`` is high,
+       since ``reload`` is set, until the apply edge of row 21. At that edge
+       ``applied`` and both ready registers change together, so the request
+       and the fill are taken at the next edge with the new values, the
+       fill first.
+     - none
+     - None. The ready registers are loaded from ``config_hold`` at the
+       same edge that loads ``applied``.
+     - ``+test=reset_config_first_request``
+   * - 28
+     - A core reset cuts the acknowledge of an ordinary transfer one core
+       cycle after it rose, or a fabric reset clears ``transfer_request``
+       one fabric cycle after a start. Either pulse is shorter than the
+       two-cycle level that ``u_sync`` and ``u_request_sync`` need, so the
+       far side may or may not see it. If the fabric misses the acknowledge
+       it keeps the old request up, and the core captures that copy first
+       after its reset and drops it. If the fabric sees it, it starts the
+       next copy during the reset, which is dropped in the same way. A
+       request cut by a fabric reset is either captured, with a copy that
+       cannot change for at least five fabric edges, or missed, and the
+       boot transfer follows.
+     - none
+     - None. Every outcome leads to a copy started after the release,
+       because the first capture after a core reset is dropped whatever it
+       holds.
+     - ``+test=fabric_reset`` for a fabric reset during a transfer. No run
+       times a core reset to the acknowledge.
+   * - 29
+     - A case in which the ports never open after a core reset was looked
+       for and not found. ``reload`` is set from the first core edge of the
+       reset and is cleared only by an apply, so after the dropped copy
+       ``u_sync`` still shows the reload request and the fabric starts
+       another transfer once the handshake has been quiet for three edges.
+       Every request is acknowledged, since ``acknowledge`` follows
+       ``u_request_sync``, and an apply needs only a drained core, which it
+       is with both ports closed. After a fabric reset ``boot`` starts a
+       transfer whatever ``u_sync`` shows. The ports stay closed only while
+       ``HRESETn`` is held, as the specification asks.
+     - none
+     - None.
+     - the five release 1.1 runs and ``+test=core_reset``, each of which
+       fails if the ports stay closed
+   * - 30
+     - A fabric reset lies inside a core reset, and STATUS is read at the
+       first or second edge at which the slave takes a transfer again (the
+       third and fourth edges after ``HRESETn`` rises). The read returns
+       0x1. ``u_idle_sync`` restarts from 0 with the fabric reset and needs
+       two edges to pass CORE_IDLE, while CFG_BUSY reads 1 through
+       ``boot``. This contradicts the register map (CORE_IDLE is 1 during a
+       core reset) and the release 1.1 rule of the interface description
+       that STATUS reads 0x3 from the fifth edge after ``core_rst_n`` falls
+       until the ports open.
+     - minor
+     - The interface description should count the 0x3 reading from the later of
+       the fifth edge after ``core_rst_n`` falls and the fifth edge after
+       ``HRESETn`` rises, and say in the register map that CORE_IDLE reads 0
+       for two fabric cycles after a fabric reset. Resetting ``u_idle_sync`` to
+       1 instead would show an idle core after a fabric reset under traffic, so
+       the text should change, not the RTL.
+     - none. ``+test=reset_config_fabric_reset`` reads STATUS ten fabric
+       cycles after the fabric reset.
+   * - 31
+     - STATUS is read in the first few fabric cycles of a core reset that
+       starts on an idle crossing under traffic. It can return CFG_BUSY 0
+       and CORE_IDLE 0, because ``busy`` and ``core_idle`` are set at the
+       first core edge of the reset and then cross ``u_sync`` and
+       ``u_idle_sync``. The register map says that CFG_BUSY is set while
+       the core is in reset and that CORE_IDLE is 1 during a core reset,
+       with no delay, while the release 1.1 section counts from the fifth
+       fabric edge.
+     - minor
+     - The register map should say that CFG_BUSY and CORE_IDLE are set
+       from the fifth fabric edge after ``core_rst_n`` falls, as the
+       release 1.1 section does.
+     - none. ``+test=core_reset`` reads STATUS from the fourth fabric
+       cycle of the reset on.
+   * - 32
+     - The specification says that the ports open 27 to 29 core cycles
+       after the release. That holds only when the first copy is already
+       waiting at the release. After a short core reset (the specification
+       allows three cycles) the fabric may still be finishing a transfer
+       that the reset cut, or raising the reload request, when the core
+       leaves reset. The first capture then comes after R5, and by a count
+       of the synchronizer stages the ports open up to about ten core
+       cycles later. After a core reset that ends inside a fabric reset
+       they open two transfers after the fabric side leaves reset (row 24).
+     - minor
+     - The specification should give the figure for a core reset of at least
+       about 20 core cycles that ends outside a fabric reset, and for the other
+       cases count from the later of the release and the end of the fabric
+       reset, plus one transfer.
+     - none. The release 1.1 runs print the figure without checking it,
+       and each of their resets lasts more than 16 core cycles.
+   * - 33
+     - The rule says that a write ending before the release "is used by
+       every request and fill that the core accepts after the reset", and
+       the hand-over bullet says that otherwise "the ports open with the
+       values of the release". Read literally, CARVE written to 20 in the
+       reset and to 8 at H16 breaks the first, since requests after the
+       second apply use 8. A write at H5 followed by one at H16 breaks the
+       second, since the ports open with the value written at H5, which is
+       not a value of the release.
+     - minor
+     - The specification should say that a write before the release is used by
+       every request and fill accepted after the reset until a later write is
+       applied, and the ports open with the values sampled by the second
+       transfer, which include every write before the release and may include
+       later ones.
+     - ``+test=reset_config_handover`` (the model accepts either state for
+       the later write)
+   * - 34
+     - The Resets section says that the core asks the fabric side for the
+       configuration again "when the reset ends". The RTL raises
+       ``reload`` at the first core edge of the reset and the fabric
+       answers during it, which the release 1.1 section describes and which
+       caused the release 1.0 miss. The two sections disagree on when the
+       request is made.
+     - minor
+     - The Resets section should say that the core raises its reload request
+       from the first edge of the reset and applies only a copy started after
+       the release.
+     - none, as the request is not seen at the ports
+   * - 35
+     - Outside a reset, CARVE and SWIZZLE written on consecutive fabric
+       edges with the crossing idle are applied one after the other.
+       ``dirty`` rises at the edge that ends the first data phase and the
+       transfer starts at the next edge, which also ends the second data
+       phase, so the copy holds the new CARVE with the old SWIZZLE.
+       Requests accepted between the two applies see CARVE without
+       SWIZZLE. "Never sampled half-changed" in the Configuration section
+       and "no request sees a half-changed state" in the Ordering table
+       mean a copy whose bits are never torn. The release 1.1 bullet "no
+       request sees the first without the second" is about the pair, so a
+       reader can take the older text to promise the pair too.
+     - minor
+     - The Configuration section should say that a copy is never torn, two
+       writes are applied one after the other when a transfer starts between
+       them, and only writes that both end before a core reset is released are
+       sure to be applied together.
+     - ``+test=config`` ("back-to-back writes not applied", model, which
+       accepts the state after either write)
