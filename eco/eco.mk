@@ -141,3 +141,13 @@ eco-signoff-drc eco-signoff-levels: eco-signoff-%:
 eco-signoff-lvs:
 	ulimit -v $(LVS_MEMORY_KB); $(ECO_TIME_RUN) signoff run signoff/smem_top_eco.toml --only lvs -j 1 \
 	  --out $(ECO_SIGNOFF_OUT)/lvs > $(ECO_SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(ECO_SIGNOFF_LOGS)/$@.status
+
+# picture of the change: the cells around it, the new ones in red
+ECO_PICTURE := $(PICTURES)/smem_top_eco_change.png
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
+$(ECO_PICTURE): $(ECO_PNR)/final.def flow/picture_eco.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -rd layout_def=$< -rd cells=$(ECO_PNR)/eco_cells.txt \
+	  -rd lefs="$(CELL_LEFS) $(foreach partition,$(PARTITIONS),$(PNR_ROOT)/$(partition)/$(partition).lef)" \
+	  -rd out=$@ -r flow/picture_eco.py
