@@ -73,7 +73,12 @@ eco-bench-frozen-rtl-16 eco-bench-frozen-rtl-32: eco-bench-frozen-rtl-%: $(ECO_S
 # then repaired as in the released flow, on the sign-off command's
 # parasitics of the changed layout.
 ECO_PNR := $(ECO_DIR)/pnr/smem_top
-ECO_PREFIXES := u_config_core.
+# Every register of the top is compared but those of the reset
+# synchronizers, whose asynchronous cells the cone reader does not model;
+# the change does not reach them, and the sign-off command's equivalence
+# check covers every register.
+ECO_PREFIXES := u_admission. u_ahb. u_config_core. u_config_fabric. u_fill_drops. u_fill_queue. \
+	u_lane_errors. u_lane_group. u_order. u_request_queue. u_resolver. u_status.
 ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE INVBUF SEQ, \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
 ECO_ENV = LEVEL=smem_top PNR_OUT=$(ECO_PNR) PNR_ROOT=$(PNR_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
@@ -82,16 +87,19 @@ ECO_ENV = LEVEL=smem_top PNR_OUT=$(ECO_PNR) PNR_ROOT=$(PNR_ROOT) PLATFORM_DIR=$(
 .PHONY: eco-layout eco-signoff
 eco-layout: $(ECO_PNR)/final.gds
 
-$(ECO_DIR)/cones.tcl: $(SYNTH_DIR)/smem_top/synth.v $(ECO_SYNTH) scripts/eco_cones.py
+# The edits are written again whenever the script or its settings change,
+# and replace the last ones only where they differ, so that the layout is
+# redone only for a different change.
+$(ECO_DIR)/cones.tcl: $(SYNTH_DIR)/smem_top/synth.v $(ECO_SYNTH) $(NETLIST_DIR)/smem_top.v \
+		$(call content,scripts/eco_cones.py eco/eco.mk)
 	$(PYTHON) scripts/eco_cones.py --top smem_top --old $< --new $(ECO_SYNTH) $(addprefix --prefix ,$(ECO_PREFIXES)) \
-	  --liberty $(ECO_LIBERTY) --tcl $@.part --summary $(ECO_DIR)/cones.json
-	mv $@.part $@
+	  --released $(NETLIST_DIR)/smem_top.v --liberty $(ECO_LIBERTY) --tcl $@.part --summary $(ECO_DIR)/cones.json
+	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
 
 $(ECO_PNR)/eco.odb $(ECO_PNR)/eco.def: $(PNR_ROOT)/smem_top/final.odb $(ECO_DIR)/cones.tcl \
 		$(call content,flow/eco_change.tcl flow/corners.tcl)
 	@mkdir -p $(ECO_PNR)
 	$(ECO_ENV) RELEASED_ODB=$< ECO_EDITS=$(ECO_DIR)/cones.tcl \
-	  ECO_ANCHOR="$$(sed -n 's/^# changed registers: //p' $(ECO_DIR)/cones.tcl)" \
 	  $(PNR) flow/eco_change.tcl 2>&1 | tee $(ECO_PNR)/change.log; test $${PIPESTATUS[0]} -eq 0
 
 $(ECO_PNR)/eco_parasitics/parasitics/FF.spef: $(ECO_PNR)/eco.def $(call content,signoff/smem_top_eco.toml)

@@ -25,6 +25,13 @@ proc eco_new_net {key} {
   return $eco_net($key)
 }
 
+# Each new cell starts beside the changed register that eco_cones.py
+# names for it.
+array set eco_anchor_of {}
+proc eco_anchor {name register} {
+  set ::eco_anchor_of($name) $register
+}
+
 proc eco_instance {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
@@ -58,6 +65,22 @@ proc eco_pin_net {name pin} {
 }
 
 # An input's logic hangs behind its port buffer.
+# A released net named by its drivers in the synthesized netlist, the
+# first that the routed database still has.
+proc eco_any_net {candidates} {
+  foreach candidate $candidates {
+    lassign $candidate name pin
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL"} {
+      set net [[eco_term $inst $pin] getNet]
+      if {$net ne "NULL"} {
+        return $net
+      }
+    }
+  }
+  error "none of the released drivers $candidates is in the layout"
+}
+
 proc eco_port_net {name} {
   set port [$::block findBTerm $name]
   if {$port eq "NULL"} {
@@ -148,9 +171,9 @@ foreach name $removed {
 close $stream
 
 # placement
-# New cells start beside the first register they feed, and only they move.
-set anchor [eco_instance [lindex $::env(ECO_ANCHOR) 0]]
-set origin [$anchor getLocation]
+# New cells start beside the changed register whose cone holds them, and
+# only they move.
+set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -158,15 +181,73 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst $new_cells {
-  $inst setLocation {*}$origin
+  set name [$inst getName]
+  if {![info exists eco_anchor_of($name)]} {
+    error "no anchor for the new cell $name"
+  }
+  $inst setLocation {*}[[eco_instance $eco_anchor_of($name)] getLocation]
   $inst setPlacementStatus PLACED
 }
 global_connect
 detailed_placement
 check_placement
+
+# repairs
+# The new cones reach registers and ports across the top core, so their
+# nets are buffered to the slew and load limits, and setup is repaired on
+# their paths. Every released cell and every net that the change does not
+# touch is held as it is: the repairs may only size the new cells and add
+# buffers on the touched nets.
 foreach inst $locked {
+  $inst setDoNotTouch 1
+}
+array set touched {}
+foreach inst $new_cells {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL"} {
+      set touched([$net getName]) 1
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![info exists touched([$net getName])] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "ECO: [array size touched] nets touched by the change, [llength $held_nets] others held"
+estimate_parasitics -placement
+report_corners "after the change, placed"
+repair_design
+repair_timing -setup -setup_margin 5
+report_corners "after the change's repairs"
+detailed_placement
+check_placement
+foreach inst $locked {
+  $inst setDoNotTouch 0
   $inst setPlacementStatus PLACED
 }
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+array set before {}
+foreach inst [concat $locked $new_cells] {
+  set before([$inst getName]) 1
+}
+set repaired {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists before([$inst getName])]} {
+    lappend repaired $inst
+  }
+}
+puts "ECO: [llength $repaired] cells added by the repairs"
+set stream [open $out_dir/eco_cells.txt a]
+foreach inst $repaired {
+  puts $stream "added [$inst getName] [[$inst getMaster] getName]"
+}
+close $stream
 global_route -end_incremental
 
 # fill and route

@@ -302,6 +302,7 @@ def main():
     parser.add_argument("--old", required=True, help="synthesized netlist of the frozen RTL")
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--prefix", action="append", required=True, help="register names the change may touch")
+    parser.add_argument("--released", required=True, help="netlist of the released routed layout")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--tcl", required=True)
@@ -336,13 +337,82 @@ def main():
         print("ECO CONES FAIL: the change touches no register under the prefixes")
         return 1
 
-    # cells of the new cones, shared where the cones share them
+    # The new cones are cut wherever a net of the new netlist carries the
+    # same function as a net of the released layout's own netlist: that net
+    # is used as it is, and only the cells in front of such cuts are built.
+    # The layout's nets are found by their values over the random patterns,
+    # and never by the synthesized netlist's names, which the layout's
+    # repairs may have given to other functions. Several with one value are
+    # all offered, and the edits take the first that the database has.
+    released = Design(args.released, args.top)
+    old_index = {}
+    for name, (master, pins) in released.cells.items():
+        if SEQUENTIAL.match(master) or not CELL.search(master):
+            continue
+        for pin, net in pins.items():
+            if released.is_output(master, pin) and isinstance(net, str):
+                try:
+                    old_index.setdefault(released.value(net, functions, args.patterns), []).append((name, pin))
+                except ValueError:
+                    pass  # a net that the cone reader cannot evaluate is offered to no cut
+
     found = {}
+    reuse = {}
+
+    def walk(net):
+        if net.startswith("CONST:") or net in new.ports or net not in new.driver or net in reuse:
+            return
+        name, _ = new.driver[net]
+        master, pins = new.cells[name]
+        if SEQUENTIAL.match(master) or not CELL.search(master) or name in found:
+            return
+        value = new.value(net, functions, args.patterns)
+        if value in old_index:
+            reuse[net] = old_index[value][:8]
+            return
+        for pin, input_net in sorted(pins.items()):
+            if not new.is_output(master, pin):
+                walk(input_net)
+        found[name] = True
+
     for name in changed + added:
         master, pins = new.cells[name]
         for pin in data_pins(master, pins):
-            new.cone(pins[pin], found)
+            walk(pins[pin])
     gates = list(found)
+
+    # Each new cell is placed beside a changed register whose cone holds
+    # it, the one with the fewest new cells, which is the nearest in logic;
+    # a cell of an added register's cone only, and the added register
+    # itself, beside the first changed register.
+    def own_cells(net, into):
+        if net not in new.driver or net in reuse:
+            return
+        name, _ = new.driver[net]
+        if name not in found or name in into:
+            return
+        master, pins = new.cells[name]
+        for pin, input_net in sorted(pins.items()):
+            if not new.is_output(master, pin):
+                own_cells(input_net, into)
+        into[name] = True
+
+    cones = {}
+    for name in changed + added:
+        own = {}
+        master, pins = new.cells[name]
+        for pin in data_pins(master, pins):
+            own_cells(pins[pin], own)
+        cones[name] = own
+    anchor = {}
+    for name in sorted(changed, key=lambda register: (len(cones[register]), register)) + added:
+        for gate in cones[name]:
+            anchor.setdefault(gate, name if name in changed else changed[0] if changed else None)
+    for name in added:
+        anchor[name] = changed[0] if changed else None
+    if any(anchor.get(gate) is None for gate in gates + added):
+        print("ECO CONES FAIL: a new cell has no changed register to stand beside")
+        return 1
 
     nets = {}
 
@@ -352,7 +422,10 @@ def main():
             raise ValueError(f"a constant ({net}) feeds the cone; tie cells are not handled")
         if net in nets:
             return nets[net]
-        if net in new.ports:
+        if net in reuse:
+            candidates = " ".join(f"{{{{{name}}} {pin}}}" for name, pin in reuse[net])
+            ref = f"[eco_any_net {{{candidates}}}]"
+        elif net in new.ports:
             ref = f"[eco_port_net {{{net}}}]"
         else:
             name, pin = new.driver[net]
@@ -370,6 +443,7 @@ def main():
         master, pins = new.cells[name]
         instance = name if name in added else f"eco_cell_{index}"
         lines.append(f"eco_cell {master} {{{instance}}}")
+        lines.append(f"eco_anchor {{{instance}}} {{{anchor[name]}}}")
         for pin, net in sorted(pins.items()):
             if pin == "CLK" and name in added:
                 continue
@@ -399,13 +473,13 @@ def main():
     with open(args.tcl, "w") as stream:
         stream.write("\n".join(lines) + "\n")
 
-    summary = {"changed": changed, "added": added, "cone_cells": len(gates),
+    summary = {"changed": changed, "added": added, "cuts": len(reuse), "cone_cells": len(gates),
                "cells": {master: sum(1 for g in gates if new.cells[g][0] == master)
                          for master in sorted({new.cells[g][0] for g in gates})}}
     with open(args.summary, "w") as stream:
         json.dump(summary, stream, indent=1)
     print(f"ECO CONES: {len(changed)} changed registers ({', '.join(changed)}), {len(added)} added "
-          f"({', '.join(added)}), {len(gates)} cone cells")
+          f"({', '.join(added)}), {len(gates)} new cone cells, cut at {len(reuse)} released nets")
     return 0
 
 

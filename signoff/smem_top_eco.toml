@@ -2,7 +2,7 @@
 # built into the released routed top. The partitions are those of release
 # 1.0, and so are the limits.
 
-include = ["signoff/smem_top.limits.toml", "signoff/smem_top.common.toml"]
+include = ["signoff/smem_top.limits.toml", "signoff/smem_top.common.toml", "signoff/smem_top_eco.bounds.toml"]
 design = "designs/smem_top_eco.json"
 patience = 4
 
@@ -30,37 +30,3 @@ plusargs = [
   "+test=reset_config_first_request +seed=1",
 ]
 
-# What the change may touch. The start is the released routed top; its
-# pins, their order, the outline and the placement of every released cell
-# stay. The change removes one gate of the old cones.
-[frozen]
-start = "build/pnr/smem_top/final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_47402_", "u_config_core.stale_copy*"]
-reason = "_47402_ fed only the old cones of the configuration registers and is removed with them; u_config_core.stale_copy is the change's new register, a new sink of the top core's clock tree"
-
-# The change's bounds. Its timing is no worse than release 1.0's (setup
-# -30.772 ps at SS, hold met), and its size stays that of a late fix: the
-# 45 cells of the new cones, hold buffers for them, and only the nets that
-# they touch routed again. No released cell moves or changes size.
-[[goal]]
-figure = "setup_slack_ns"
-min = -0.030772
-[[goal]]
-figure = "hold_slack_ns"
-min = 0
-[[goal]]
-figure = "cells_added"
-max = 100
-[[goal]]
-figure = "cells_removed"
-max = 5
-[[goal]]
-figure = "cells_moved"
-max = 0
-[[goal]]
-figure = "cells_resized"
-max = 0
-[[goal]]
-figure = "nets_rerouted"
-max = 500
