@@ -90,10 +90,13 @@ eco-layout: $(ECO_PNR)/final.gds
 # The edits are written again whenever the script or its settings change,
 # and replace the last ones only where they differ, so that the layout is
 # redone only for a different change.
-$(ECO_DIR)/cones.tcl: $(SYNTH_DIR)/smem_top/synth.v $(ECO_SYNTH) $(NETLIST_DIR)/smem_top.v \
+# The released top's sign-off run (make signoff) names its slowest paths,
+# whose nets the change leaves alone.
+ECO_CRITICAL := $(SIGNOFF_DIR)/smem_top/timing/func/SS/setup.rpt
+$(ECO_DIR)/cones.tcl: $(SYNTH_DIR)/smem_top/synth.v $(ECO_SYNTH) $(NETLIST_DIR)/smem_top.v $(ECO_CRITICAL) \
 		$(call content,scripts/eco_cones.py eco/eco.mk)
 	$(PYTHON) scripts/eco_cones.py --top smem_top --old $< --new $(ECO_SYNTH) $(addprefix --prefix ,$(ECO_PREFIXES)) \
-	  --released $(NETLIST_DIR)/smem_top.v --liberty $(ECO_LIBERTY) --tcl $@.part --summary $(ECO_DIR)/cones.json
+	  --released $(NETLIST_DIR)/smem_top.v --critical $(ECO_CRITICAL) --liberty $(ECO_LIBERTY) --tcl $@.part --summary $(ECO_DIR)/cones.json
 	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
 
 $(ECO_PNR)/eco.odb $(ECO_PNR)/eco.def: $(PNR_ROOT)/smem_top/final.odb $(ECO_DIR)/cones.tcl \

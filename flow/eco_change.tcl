@@ -98,8 +98,38 @@ proc eco_connect {name pin key} {
   [eco_term [eco_instance $name] $pin] connect [eco_new_net $key]
 }
 
+# A new cell's input on a released net is fed through a tap buffer that
+# stands at the net's driver, one for each such net, so that the released
+# net, which may lie on a critical path, takes only the tap's input and a
+# short stub, and the long wire to the new cells hangs on the tap. Clock
+# pins and nets driven by a register, a port or a partition are joined
+# directly.
+array set eco_tap {}
+set eco_taps 0
 proc eco_connect_existing {name pin net} {
-  [eco_term [eco_instance $name] $pin] connect $net
+  set term [eco_term [eco_instance $name] $pin]
+  set driver NULL
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$pin eq "CLK" || $driver eq "NULL" || [[$driver getMaster] isBlock] || [llength [$net getBTerms]]
+      || [regexp {^(DFF|SDF|ICG)} [[$driver getMaster] getName]]} {
+    $term connect $net
+    return
+  }
+  set key [$net getName]
+  if {![info exists ::eco_tap($key)]} {
+    eco_cell BUFx2_ASAP7_75t_R "eco_tap_$::eco_taps"
+    set tap [lindex $::new_cells end]
+    [eco_term $tap A] connect $net
+    set ::eco_tap($key) [eco_new_net "tap_$::eco_taps"]
+    [eco_term $tap Y] connect $::eco_tap($key)
+    set ::eco_anchor_of([$tap getName]) [$driver getName]
+    incr ::eco_taps
+  }
+  $term connect $::eco_tap($key)
 }
 
 proc eco_reconnect {name pin key} {
@@ -232,20 +262,25 @@ foreach inst $locked {
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-array set before {}
-foreach inst [concat $locked $new_cells] {
-  set before([$inst getName]) 1
+# The list of the change's cells is written again: the repairs add buffers
+# and may take out a new cell that they find of no use.
+array set released {}
+foreach inst $locked {
+  set released([$inst getName]) 1
 }
-set repaired {}
+set added {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists before([$inst getName])]} {
-    lappend repaired $inst
+  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists released([$inst getName])]} {
+    lappend added $inst
   }
 }
-puts "ECO: [llength $repaired] cells added by the repairs"
-set stream [open $out_dir/eco_cells.txt a]
-foreach inst $repaired {
+puts "ECO: [llength $added] cells added with the repairs"
+set stream [open $out_dir/eco_cells.txt w]
+foreach inst $added {
   puts $stream "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach name $removed {
+  puts $stream "removed $name"
 }
 close $stream
 global_route -end_incremental

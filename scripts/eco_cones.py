@@ -303,6 +303,8 @@ def main():
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--prefix", action="append", required=True, help="register names the change may touch")
     parser.add_argument("--released", required=True, help="netlist of the released routed layout")
+    parser.add_argument("--critical", action="append", help="the sign-off command's setup report of the released layout")
+    parser.add_argument("--critical-slack", type=float, default=0.06, help="ns")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--tcl", required=True)
@@ -344,12 +346,33 @@ def main():
     # and never by the synthesized netlist's names, which the layout's
     # repairs may have given to other functions. Several with one value are
     # all offered, and the edits take the first that the database has.
+    # Nets of the released layout's critical paths take no new load: the
+    # sign-off command's report of the slowest paths names their cells, and
+    # where such a path has less slack than --critical-slack, the new cones
+    # copy its gates instead of hanging on them.
+    critical = set()
+    for report in args.critical or []:
+        block = []
+        with open(report) as stream:
+            for line in stream:
+                if line.startswith("Startpoint:"):
+                    block = []
+                found_pin = re.search(r"[v^] (\S+)/(\w+) \((\w+)\)\s*$", line)
+                if found_pin:
+                    block.append((found_pin.group(1), found_pin.group(2)))
+                found_slack = re.match(r"\s*(-?[\d.]+)\s+slack \(", line)
+                if found_slack:
+                    if float(found_slack.group(1)) < args.critical_slack:
+                        critical.update(block)
+                    block = []
     released = Design(args.released, args.top)
     old_index = {}
     for name, (master, pins) in released.cells.items():
         if SEQUENTIAL.match(master) or not CELL.search(master):
             continue
         for pin, net in pins.items():
+            if (name, pin) in critical:
+                continue
             if released.is_output(master, pin) and isinstance(net, str):
                 try:
                     old_index.setdefault(released.value(net, functions, args.patterns), []).append((name, pin))
@@ -479,7 +502,8 @@ def main():
     with open(args.summary, "w") as stream:
         json.dump(summary, stream, indent=1)
     print(f"ECO CONES: {len(changed)} changed registers ({', '.join(changed)}), {len(added)} added "
-          f"({', '.join(added)}), {len(gates)} new cone cells, cut at {len(reuse)} released nets")
+          f"({', '.join(added)}), {len(gates)} new cone cells, cut at {len(reuse)} released nets, "
+          f"{len(critical)} pins of critical paths left alone")
     return 0
 
 

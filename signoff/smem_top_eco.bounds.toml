@@ -37,10 +37,9 @@ except = [
   "rebuffer260",
   "rebuffer264",
   "rebuffer3830",
-  "rebuffer6359",
   "u_config_core.stale_copy*",
 ]
-reason = "the 27 cells listed fed only the old next-state logic of u_config_core.busy, u_config_core.waiting, u_admission.fill_open and u_admission.request_open, and are removed with it; u_config_core.stale_copy is the change's new register, a new sink of the top core's clock tree"
+reason = "the 26 cells listed fed only the old next-state logic of u_config_core.busy, u_config_core.waiting, u_admission.fill_open and u_admission.request_open, and are removed with it; u_config_core.stale_copy is the change's new register, a new sink of the top core's clock tree"
 
 # The change's bounds, set as those of a late fix: timing no worse than
 # release 1.0's (setup -30.772 ps at SS, hold met); at most 100 cells added
