@@ -35,14 +35,14 @@ Floorplan and delays
 --------------------
 
 The budgets were first set on a plan of 602 x 136 um with 12 um channels.
-The layouts of run 703 are 613.9 x 136.5 um. From west to east the die holds
+The layouts of run 802 are 613.9 x 136.5 um. From west to east the die holds
 the west end, bank groups 0 and 1, the collector over the top core, and bank
 groups 2 and 3, mirrored. The partitions stand from 8.64 um to 134.73 um
 above the south edge, and the channels between them are 9.1 um wide at most,
 so the channel figure below still holds. The reset synchronizer stands at
 the west end of the top core, 330 um from the reset pin of group 3, and the
 scan ports at the west edge are about 560 um from the scan pins of group 3
-(run 703).
+(run 802).
 
 =============== ============== =============================================
 region          x (um)         contents
@@ -188,7 +188,8 @@ drivers promise only what that needs. ``st_west``, ``st_east`` and
 30 ps before the mean clock, and the feedthrough from ``st_in`` to
 ``st_out`` needs no padding. ``make check-budgets`` also holds each such
 pair to a sum of 0 or less, so that no driver promises less than its load
-assumes.
+assumes. In run 802 the path passes at the top with 0.07 ps at FF, and
+the bank group's own run meets hold from ``st_in`` to ``st_out``.
 
 Reset, strap and scan
 ---------------------

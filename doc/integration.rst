@@ -8,10 +8,10 @@ one collector partition are hardened on their own and placed by the top. The
 ports are defined in the BANBURY-SMEM interface description, and the
 partitions' budgets in Partition budgets.
 
-The partitions' figures come from run 702 and the top's from run 703, which
-placed the partitions of run 702, unless the text names another run. The
-block is not signed off, so every figure here will move when the partitions
-route cleanly.
+The figures come from run 802, the release run of 1.0, which built every
+level from the RTL and ran the sign-off command on it with ``make signoff``,
+unless the text names another run. The block is not signed off, so every figure here
+will move when the partitions route cleanly.
 
 Placement
 ---------
@@ -70,10 +70,10 @@ shared as 1% inside each partition and 2% in the top grid:
 ================ ========= ================ ================ ===============
 level            share     VDD              VSS              power at TT
 ================ ========= ================ ================ ===============
-bank group       1%        0.34% (run 702)  0.34% (run 702)  41.3 mW each
-collector        1%        0.62% (run 702)  0.68% (run 702)  116.8 mW
-top grid         2%        0.33% (run 703)  0.29% (run 703)  7.6 mW
-whole rail       3%        0.94% (run 703)  0.96% (run 703)  about 290 mW
+bank group       1%        0.34%            0.34%            41.4 mW each
+collector        1%        0.62%            0.68%            116.9 mW
+top grid         2%        0.31%            0.32%            7.9 mW
+whole rail       3%        0.93%            1.00%            about 290 mW
 ================ ========= ================ ================ ===============
 
 A rail's whole drop is the top's plus the worst partition's (the
@@ -105,19 +105,20 @@ Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The SM's clock must therefore reach the
 block's pin one insertion delay ahead of the edge that its own registers
 see. For example, ``req_valid`` has 450 ps at the slow corner, counted from
-263 ps after the edge at ``core_clk``, so the SM must deliver it at the pin
-by 713 ps after that edge. The insertion delays of the routed top, from the
-sessions that write its timing views, rebuilt on the layouts of run 703:
+244 ps after the edge at ``core_clk``, so the SM must deliver it at the pin
+by 694 ps after that edge. The insertion delays of the routed top, from the
+sessions that write its timing views (``make views`` on the layouts of run
+802):
 
 =========== ========= ========== ========== ========== ========== ==========
 clock       corner    mean (ps)  min rise   min fall   max rise   max fall
 =========== ========= ========== ========== ========== ========== ==========
-core_clk    slow      263.0      222.8      257.5      342.3      387.5
-core_clk    typical   192.2      164.4      177.1      249.9      267.8
-core_clk    fast      152.2      131.2      134.7      197.0      203.6
-HCLK        slow      68.5       65.8       75.4       71.6       83.1
-HCLK        typical   50.7       49.0       52.5       53.3       57.5
-HCLK        fast      40.7       39.5       40.6       42.7       44.0
+core_clk    slow      244.3      216.3      248.1      319.0      361.5
+core_clk    typical   178.8      159.6      171.3      233.9      249.9
+core_clk    fast      141.9      127.5      130.7      185.2      190.3
+HCLK        slow      68.4       63.4       73.2       71.2       80.3
+HCLK        typical   50.6       47.1       50.8       52.4       55.8
+HCLK        fast      40.6       38.1       39.2       41.8       42.9
 =========== ========= ========== ========== ========== ========== ==========
 
 The mean is over the top's own registers, which are the reference of the
@@ -125,11 +126,11 @@ top's port budgets. The min and max columns are the view's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` in ps, the earliest and
 latest sink over the whole block, the partitions' registers included
 through their own views' clock tree arcs. For ``core_clk`` the earliest
-sink is a flop of the top's lane-group register at every corner, and the
-latest lies inside the collector. Like every arc of the view, these carry no on-chip
-variation derate. With the constraints' 5% derates the session measures
-211.7 to 349.5 ps for a rising edge at the slow corner. The SM should
-balance its tree to the means and take the arcs for the spread.
+sink is a flop of the resolver's pass register, and the latest lies inside
+the collector. Like every arc of the view, these carry no on-chip
+variation derate, so the constraints' 5% derates widen the spread further.
+The SM should balance its tree to the means and take the arcs for the
+spread.
 
 The views of run 603 gave ``core_clk`` a ``min_clock_tree_path`` larger
 than its ``max_clock_tree_path`` (196.9 and 100.5 ps at the slow corner).
@@ -190,14 +191,14 @@ chains      clock           flops        where
 25 to 36    ``core_clk``    603 to 612   collector
 =========== =============== ============ ===========================================
 
-The lengths are those of the run 703 layouts, as the scan shift simulation
+The lengths are those of the run 802 layouts, as the scan shift simulation
 counted them through the routed netlists. A partition chain holds its
 partition's flops and two retiming scan flops of the top, one beside each of
 its ports. Some chains invert, because the kit's scan flop has only an
 inverting output. ``make scan-sim-smem_top`` writes the length and polarity
 of every chain to ``build/scan/smem_top/chains.txt``, and its simulation
 shifts through all 37 chains of the routed netlists (``SCAN PASS: 37
-chains``, run 703). No test patterns or fault coverage exist yet.
+chains``, run 802). No test patterns or fault coverage exist yet.
 
 Timing at the boundary
 ----------------------
@@ -256,7 +257,8 @@ of the top's layout). The sign-off command's rebuilt check holds the
 committed tables equal to the ones just built, so a change to the pins or
 to the top's constraints shows as a failed check until the tables are
 committed again. ``core_clk``, ``core_rst_n`` and the scan and test pins are
-only in the whole order. The tables are of run 703's pin stage.
+only in the whole order. Run 802's pin stage built tables equal to the
+committed ones (the rebuilt check passes).
 
 Views
 -----
@@ -301,11 +303,11 @@ or fragment SRAM, in the partitions' timing models and in the top's, is
 therefore an estimate.
 
 The partitions' layouts are not finished. Both stop routing after the
-router's first pass, with 64,780 and 73,631 markers (run 702), while the top
-routes with no violation (run 703). The partitions' parasitics are those of
-the detoured and shorted wires as drawn, and so are the arcs of their timing
-models. Inside, the bank group misses setup by 190 ps and the collector by
-106 ps at the slow corner (run 702). The views will change once the
+router's first pass, with 65,888 and 74,616 markers, while the top routes
+with no violation. The partitions' parasitics are those of the detoured
+and shorted wires as drawn, and so are the arcs of their timing models.
+Inside, the bank group misses setup by 135.5 ps and the collector by
+127.9 ps at the slow corner. The views will change once the
 partitions route, after the feedthrough change of design review row 20.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
@@ -313,9 +315,9 @@ hold the same resistances and capacitances, and only the cells differ
 between the corners. A partition's timing model is what the top is timed
 with, in its own flow and in its timing model. The top's model therefore
 leaves out the paths inside the partitions, which only flat timing
-(``make flat-timing``) checks, and which miss by up to 316.5 ps there (run
-703).
+(``make flat-timing``) checks, and which miss by up to 310.3 ps there.
 
 The supply figures rest on the modelled bump array. The top was signed off
-in parts in run 703, and its DRC and LVS did not finish there, so the views
-have not been through a whole sign-off run.
+in parts in run 802: its DRC ran on 174 of the die's 868 windows, and its
+LVS stopped at the machine's memory, so the views have not been through a
+whole sign-off run.

@@ -317,7 +317,7 @@ die             613.9 x 136.5 (4.5:1)  partitions' height plus 8.64 um south and
 bank group      96.9 x 126.1           5,632 um2 of cells and banks at 48%
 collector       163.2 x 91.5           7,479 um2 of cells and SRAMs at 52%
 top core        163.2 x 34.6           under the collector, 47.5% at the
-                                       floorplan, 63.7% routed
+                                       floorplan, 67.5% routed
 west end        13.8 x 126.1           AHB-Lite, status, scan ports
 channels        9.1 at most            what is left of the width, 12 um allowed
 =============== ====================== ==========================================
@@ -336,9 +336,8 @@ columns of two, each under the writeback pins of its lanes, with the two
 SRAMs of a column at opposite ends of its pitch, so that a vertical cut
 meets at most one of them. Since run 701 all sixteen stand in the
 collector's southern 42 um, whose side pins face the bank groups' bank rows
-and cross on M6 in any case (rows at y = 2.16 and 12.96 um in run 702). The
-partitions' figures are those of the layouts of run 702, the top's those of
-run 703.
+and cross on M6 in any case (rows at y = 2.16 and 12.96 um). The figures
+are those of the layouts of run 802, the release run of 1.0.
 
 Partitions route their signals on M2 to M6 and have their supply pins on M6.
 The top routes signals up to M7, which runs north to south over the

@@ -205,6 +205,14 @@ Closed:
   on the command's parasitics (`make hold-compare` agrees with the command
   within 0.05 ps), IR drop (0.31% and 0.32%), power, clocks, the region
   check, slew and load.
+- The hand-off views: the top's `core_clk` view once gave a
+  `min_clock_tree_path` larger than its `max_clock_tree_path` (run 603),
+  because the model writer left the collector's own tree out of the
+  latest sink. The view script writes the whole latency into both arcs,
+  and `make views` refuses a view whose minimum is larger than its
+  maximum. `make views` on run 802's build, after the run, passed that
+  check on all nine views (`core_clk` at the top 216.3 to 319.0 ps for a
+  rising edge at SS; the integration notes give every corner).
 - `make signoff` finishes on this machine in 1 h 06 min: both partitions
   whole, the top in four parts with its LVS last under a memory cap, the
   own checks, and a summary of every verdict (run 802). Its figures are in
