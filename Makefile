@@ -3,7 +3,8 @@
 # make synth        synthesized netlists of every level
 # make place        every level through global and detailed placement
 # make views        every level to GDS, and the hand-off views in build/views
-# make signoff      every level to GDS, then the sign-off command and own checks
+# make signoff      every level to GDS, then the sign-off command and own checks,
+#                   then the release 1.1 change on the routed top and its sign-off
 # make model        protocol models (outside CI)
 # make bench-16     the testbench's twelve runs at BANKS = 16 (bench-32 at 32)
 # make eco-bench-16 the same with the release 1.1 patch and its own runs
@@ -115,6 +116,8 @@ RECORD ?=
 signoff: layouts
 	$(MAKE) ABSTRACT_SOURCE=final $(addprefix routed-picture-,$(LEVELS))
 	$(MAKE) ABSTRACT_SOURCE=final signoff-runs
+	$(MAKE) ABSTRACT_SOURCE=final eco-picture
+	$(MAKE) ABSTRACT_SOURCE=final eco-signoff
 
 signoff-runs:
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
