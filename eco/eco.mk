@@ -99,10 +99,17 @@ $(ECO_DIR)/cones.tcl: $(SYNTH_DIR)/smem_top/synth.v $(ECO_SYNTH) $(NETLIST_DIR)/
 	  --released $(NETLIST_DIR)/smem_top.v --critical $(ECO_CRITICAL) --liberty $(ECO_LIBERTY) --tcl $@.part --summary $(ECO_DIR)/cones.json
 	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
 
-$(ECO_PNR)/eco.odb $(ECO_PNR)/eco.def: $(PNR_ROOT)/smem_top/final.odb $(ECO_DIR)/cones.tcl \
+# The free tracks beside the released clock trunk, closed to the change's
+# routes.
+$(ECO_DIR)/keepout.tcl: $(PNR_ROOT)/smem_top/final.def $(call content,scripts/eco_keepout.py)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_keepout.py --def $< --tcl $@.part --summary $(ECO_DIR)/keepout.json
+	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
+
+$(ECO_PNR)/eco.odb $(ECO_PNR)/eco.def: $(PNR_ROOT)/smem_top/final.odb $(ECO_DIR)/cones.tcl $(ECO_DIR)/keepout.tcl \
 		$(call content,flow/eco_change.tcl flow/corners.tcl)
 	@mkdir -p $(ECO_PNR)
-	$(ECO_ENV) RELEASED_ODB=$< ECO_EDITS=$(ECO_DIR)/cones.tcl \
+	$(ECO_ENV) RELEASED_ODB=$< ECO_EDITS=$(ECO_DIR)/cones.tcl ECO_KEEPOUT=$(ECO_DIR)/keepout.tcl \
 	  $(PNR) flow/eco_change.tcl 2>&1 | tee $(ECO_PNR)/change.log; test $${PIPESTATUS[0]} -eq 0
 
 $(ECO_PNR)/eco_parasitics/parasitics/FF.spef: $(ECO_PNR)/eco.def $(call content,signoff/smem_top_eco.toml)

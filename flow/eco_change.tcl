@@ -292,7 +292,23 @@ filler_placement {
 }
 global_connect
 check_placement
+# The clock trunk's free neighbour tracks are closed to the change's routes:
+# a new wire beside the trunk adds coupling to it and moves the partitions'
+# clock arrivals, where the store beat into group 1 held hold by 0.1 ps in
+# release 1.0. The obstructions touch no released shape and go after routing.
+source $::env(ECO_KEEPOUT)
+set scale [expr {[$block getDbUnitsPerMicron] / 1000.0}]
+set keepout {}
+foreach rect $eco_keepout {
+  lassign $rect layer x1 y1 x2 y2
+  lappend keepout [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}] [expr {round($x2 * $scale)}] [expr {round($y2 * $scale)}]]
+}
+puts "ECO: [llength $keepout] obstructions beside the clock trunk"
 detailed_route -output_drc $out_dir/change_drc.rpt -verbose 1 -droute_end_iter 24
+foreach obstruction $keepout {
+  odb::dbObstruction_destroy $obstruction
+}
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_corners "after the change"
