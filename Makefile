@@ -8,6 +8,7 @@
 # make model        protocol models (outside CI)
 # make bench-16     the testbench's twelve runs at BANKS = 16 (bench-32 at 32)
 # make eco-bench-16 the same with the release 1.1 patch and its own runs
+# make eco-views    the release 1.1 top's hand-off views in build/eco/views (after make signoff)
 # make ci           what CI runs
 
 SHELL := /bin/bash
@@ -119,9 +120,13 @@ signoff: layouts
 	$(MAKE) ABSTRACT_SOURCE=final eco-picture
 	$(MAKE) ABSTRACT_SOURCE=final eco-signoff
 
+# The top's checks follow the partitions' runs, whose power their power and
+# IR checks read: run beside them, they found no such run and counted the
+# partitions as drawing nothing.
 signoff-runs:
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) -j 4 ABSTRACT_SOURCE=final $(addprefix signoff-,$(PARTITIONS)) signoff-top-checks signoff-top-drc
+	$(MAKE) -j 3 ABSTRACT_SOURCE=final $(addprefix signoff-,$(PARTITIONS)) signoff-top-drc
+	$(MAKE) ABSTRACT_SOURCE=final signoff-top-checks
 	$(MAKE) ABSTRACT_SOURCE=final signoff-top-levels
 	$(MAKE) ABSTRACT_SOURCE=final $(addprefix own-,$(OWN_CHECKS))
 	$(MAKE) ABSTRACT_SOURCE=final signoff-top-lvs
