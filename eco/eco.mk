@@ -169,3 +169,48 @@ $(ECO_PICTURE): $(ECO_PNR)/final.def flow/picture_eco.py
 	$(KLAYOUT) -zz -rd layout_def=$< -rd cells=$(ECO_PNR)/eco_cells.txt \
 	  -rd lefs="$(CELL_LEFS) $(foreach partition,$(PARTITIONS),$(PNR_ROOT)/$(partition)/$(partition).lef)" \
 	  -rd out=$@ -r flow/picture_eco.py
+
+# hand-off views of the changed top
+# As make views gathers them for release 1.0, in build/eco/views/smem_top,
+# from the changed top's routed layout: netlist, GDS, abstract, timing view
+# and SPEF per corner (each corner in a session of its own), and the SDC of
+# each sign-off mode. The partitions' views are those of release 1.0, in
+# build/views.
+ECO_VIEWS_DIR := $(ECO_DIR)/views/smem_top
+ECO_VIEW_FILES := $(ECO_VIEWS_DIR)/smem_top.v $(ECO_VIEWS_DIR)/smem_top.gds $(ECO_VIEWS_DIR)/smem_top.lef \
+	$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/smem_top_$(corner).lib $(ECO_VIEWS_DIR)/smem_top_$(corner).spef) \
+	$(foreach mode,$(SIGNOFF_MODES),$(ECO_VIEWS_DIR)/smem_top_$(mode).sdc)
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEW_FILES)
+
+$(ECO_PNR)/smem_top_%.lib $(ECO_PNR)/smem_top_%.spef: $(ECO_PNR)/final.def \
+		$(call content,$(SDC_DIR)/smem_top.sdc flow/views.tcl flow/corners.tcl) \
+		$(foreach partition,$(PARTITIONS),$(PNR_ROOT)/$(partition)/$(partition)_%.lib)
+	$(ECO_ENV) VIEW=$* $(OPENROAD) -exit -no_init flow/views.tcl 2>&1 | tee $(ECO_PNR)/view_$*.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+$(ECO_PNR)/smem_top.lef: $(ECO_PNR)/final.odb $(call content,flow/abstract.tcl)
+	$(ECO_ENV) ABSTRACT_SOURCE=final $(PNR) flow/abstract.tcl 2>&1 | tee $(ECO_PNR)/abstract.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+$(eval $(call netlist_rule,$(ECO_VIEWS_DIR)/smem_top.v,$(ECO_PNR)/final.odb,$(ECO_PNR)/netlist.log))
+
+$(ECO_VIEWS_DIR)/smem_top.gds: $(ECO_PNR)/final.gds
+	$(link_view)
+$(ECO_VIEWS_DIR)/smem_top.lef: $(ECO_PNR)/smem_top.lef
+	$(link_view)
+$(ECO_VIEWS_DIR)/smem_top_%.spef: $(ECO_PNR)/smem_top_%.spef
+	$(link_view)
+$(ECO_VIEWS_DIR)/smem_top_%.lib: $(ECO_PNR)/smem_top_%.lib scripts/check_clock_arcs.py
+	$(PYTHON) scripts/check_clock_arcs.py $<
+	$(link_view)
+
+$(foreach mode,$(SIGNOFF_MODES),$(eval $(ECO_VIEWS_DIR)/smem_top_$(mode).sdc: $(ECO_PNR)/final.odb $(SDC_DIR)/smem_top.sdc \
+	flow/mode_sdc.tcl flow/corners.tcl $(foreach partition,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),\
+	$(PNR_ROOT)/$(partition)/$(partition)_$(corner).lib))))
+$(ECO_VIEWS_DIR)/smem_top_%.sdc:
+	@mkdir -p $(@D)
+	$(ECO_ENV) SIGNOFF_MODE=$* MODE_SDC=$@.part $(PNR) flow/mode_sdc.tcl > $(ECO_PNR)/sdc_$*.log 2>&1 || \
+	  { tail -n 20 $(ECO_PNR)/sdc_$*.log; exit 1; }
+	mv $@.part $@
