@@ -184,6 +184,7 @@ ECO_VIEW_FILES := $(ECO_VIEWS_DIR)/smem_top.v $(ECO_VIEWS_DIR)/smem_top.gds $(EC
 .PHONY: eco-views
 eco-views: $(ECO_VIEW_FILES)
 
+.PRECIOUS: $(ECO_PNR)/smem_top_%.lib $(ECO_PNR)/smem_top_%.spef
 $(ECO_PNR)/smem_top_%.lib $(ECO_PNR)/smem_top_%.spef: $(ECO_PNR)/final.def \
 		$(call content,$(SDC_DIR)/smem_top.sdc flow/views.tcl flow/corners.tcl) \
 		$(foreach partition,$(PARTITIONS),$(PNR_ROOT)/$(partition)/$(partition)_%.lib)
