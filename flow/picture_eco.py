@@ -1,11 +1,15 @@
 # Picture of the release 1.1 change in the routed top, drawn by KLayout:
-# the cells around the change as boxes, the new ones in red and the released
-# ones in grey, and the partitions' outlines where they enter the window.
-#   klayout -zz -rd def=FINAL.def -rd cells=eco_cells.txt -rd lefs="..." -rd out=PNG -r picture_eco.py
+# the whole die, with the partitions in blue, the released cells of the top
+# as grey boxes and the new ones in red. The new cells stand along the whole
+# top core, since each tap buffer sits at the driver of the released net that
+# it taps, so each is drawn as a square of at least MARK_UM around its middle
+# to be seen at this scale.
+#   klayout -zz -rd layout_def=FINAL.def -rd cells=eco_cells.txt -rd lefs="..." -rd out=PNG -r picture_eco.py
 import re
 import pya
 
-MARGIN_UM = 8.0
+MARK_UM = 2.0
+WIDTH_PX = 2400
 
 sizes = {}
 for lef in lefs.split():
@@ -29,6 +33,7 @@ if not added:
     raise RuntimeError(f"no added cell in {cells}")
 
 dbu = None
+die = None
 places = []
 in_components = False
 with open(layout_def) as stream:
@@ -37,6 +42,9 @@ with open(layout_def) as stream:
             found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
             if found:
                 dbu = int(found.group(1))
+        found = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+        if found:
+            die = [int(v) for v in found.groups()]
         if line.startswith("COMPONENTS"):
             in_components = True
             continue
@@ -62,11 +70,16 @@ def box(place):
         w, h = h, w
     return x, y, x + w, y + h
 
-boxes = [box(p) for p in new]
-left = min(b[0] for b in boxes) - MARGIN_UM
-bottom = min(b[1] for b in boxes) - MARGIN_UM
-right = max(b[2] for b in boxes) + MARGIN_UM
-top = max(b[3] for b in boxes) + MARGIN_UM
+if die is None:
+    raise RuntimeError(f"no rectangular DIEAREA in {layout_def}")
+left, bottom, right, top = (v / dbu for v in die)
+
+def mark(place):
+    x1, y1, x2, y2 = box(place)
+    x, y = (x1 + x2) / 2, (y1 + y2) / 2
+    half_w = max(x2 - x1, MARK_UM) / 2
+    half_h = max(y2 - y1, MARK_UM) / 2
+    return x - half_w, y - half_h, x + half_w, y + half_h
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -76,19 +89,18 @@ new_layer = layout.layer(2, 0)
 block_layer = layout.layer(3, 0)
 count = 0
 for place in places:
-    x1, y1, x2, y2 = box(place)
-    if x2 < left or x1 > right or y2 < bottom or y1 > top:
-        continue
     if place[1].startswith(("FILLER", "DECAP", "TAPCELL")):
         continue
     if place[1] in ("smem_bank_group", "smem_collector"):
         layer = block_layer
     elif place[0] in added:
-        layer = new_layer
+        continue
     else:
         layer = old_layer
-    cell.shapes(layer).insert(pya.DBox(x1, y1, x2, y2))
+    cell.shapes(layer).insert(pya.DBox(*box(place)))
     count += 1
+for place in new:
+    cell.shapes(new_layer).insert(pya.DBox(*mark(place)))
 
 # The boxes go through a scratch file beside the picture, which the view
 # loads; it is removed afterwards.
@@ -109,7 +121,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_box(pya.DBox(left, bottom, right, top))
-width = 1000
+width = WIDTH_PX
 height = int(width * (top - bottom) / (right - left))
 view.save_image(out, width, height)
 import os
