@@ -42,9 +42,12 @@ except = [
 reason = "the 26 cells listed fed only the old next-state logic of u_config_core.busy, u_config_core.waiting, u_admission.fill_open and u_admission.request_open, and are removed with it; u_config_core.stale_copy is the change's new register, a new sink of the top core's clock tree"
 
 # The change's bounds, set as those of a late fix: timing no worse than
-# release 1.0's (setup -30.772 ps at SS, hold met); at most 100 cells added
-# and 40 taken out, under 0.2% of the top's cells each; no released cell
-# moved or resized; at most 500 nets routed again.
+# release 1.0's (setup -30.772 ps at SS, hold met); at most 100 cells added,
+# twice the change's 47 structural cells (18 gates, one register, 28 taps)
+# and 0.3% of the top's 32,650 placed cells; at most 40 taken out, above the
+# 27 cells of the four changed registers' fanout-free cones in the released
+# netlist; no released cell moved or resized; at most 500 nets routed again,
+# the change's own nets and the neighbours that the router moves.
 [[goal]]
 figure = "setup_slack_ns"
 min = -0.030772
