@@ -72,12 +72,19 @@ level            share     VDD              VSS              power at TT
 ================ ========= ================ ================ ===============
 bank group       1%        0.34%            0.34%            41.4 mW each
 collector        1%        0.62%            0.68%            116.9 mW
-top grid         2%        0.31%            0.32%            7.9 mW
-whole rail       3%        0.93%            1.00%            about 290 mW
+top grid         2%        0.84%            1.03%            7.9 mW
+whole rail       3%        1.46%            1.71%            290.4 mW
 ================ ========= ================ ================ ===============
 
 A rail's whole drop is the top's plus the worst partition's (the
-collector's), as ``make ir-total`` sums them from the unrounded figures. The
+collector's), as ``make ir-total`` sums them from the unrounded figures.
+The top's drop counts the partitions' currents through its grid, each
+partition with the power of its own run; its worst point lies at the
+collector's supply pins. The top's figures come from run 902, whose top
+checks ran again once the partitions' runs were done; the release 1.1 top
+reads the same (0.84% and 1.03%). Run 802's top read 0.31% and 0.32%
+because its checks ran beside the partitions' runs and counted their power
+as nothing. The
 top's grid runs M7 straps 0.544 um wide at the partitions' strap pitch of
 5.4 um, M8 straps at the same pitch, 1.7 um wide, with VDD over the
 partitions' VDD pins, and the M9 straps, 2.0 um wide, that the bumps land
@@ -293,6 +300,21 @@ whose clock arrival lies nearest the mean at all three corners, so it serves
 only with the netlist beside it. The netlist, the SPEF and the SDC of each
 level were read together in a timer once (run 603): every net with a load is
 annotated, and the constraints resolve on the netlist.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 changes only the top's own logic, by the configuration-after-
+reset ECO on the routed top of release 1.0: its pins, their order, its
+outline and the placement of every released cell are
+those of 1.0, as the sign-off command's frozen check confirms (run 902).
+``make eco-views``, after ``make signoff``, gathers the changed top's views
+in ``build/eco/views/smem_top/``, in the same form as above; the
+partitions' views are those of 1.0. Run on run 902's build, its sessions
+gave the same insertion delays as the table under Clocks at every corner
+(``core_clk`` 244.3, 178.8 and 141.9 ps mean at SS, TT and FF), and every
+timing view passed the clock-arc check. Its power and IR drop are those of
+1.0 within 0.1 mW and 0.001 points (run 902).
 
 What the views rest on
 ----------------------

@@ -51,12 +51,25 @@ first top              placement          -1018     -1198     n/r       0.098   
 802   bank group       release sign-off   -135.5    -27.4     -4.4 FF   capped route    65,888 DRT  3,694
 802   collector        release sign-off   -127.9    -7.3      -2.8 FF   capped route    74,616 DRT  5,723
 802   top              release, parts     -30.8     -0.04     +0.07 FF  0 edges GR      0 DRT       4,234
+902   top, 1.1         release ECO, parts -29.8     -0.04     +0.11 FF  34 incr. GR     0 DRT       4,237
 ===== ================ ================== ========= ========= ========= =============== =========== =========
 
 "GR" marks a figure read at global route and "FF" one at the fast corner;
 hold is otherwise at the slow corner. DRT counts the detailed router's
 violations when it was stopped. The top's area before run 206 is not in its
 records, and run 304's area counts the partitions' abstracts.
+
+Run 902 is the release run of 1.1: ``make signoff`` from a clean clone,
+which built the three levels of 1.0 again, byte for byte those of run 802
+with the same sign-off figures, then built the configuration-after-reset
+change into the routed top by the ECO stage and signed the changed top off
+in parts. Its row is the changed top; its record gives the change's
+bounds and how they follow from the patch, and the attempts before it.
+Its overflow is that of the incremental global route of the change's 113
+nets (34), which the detailed router resolved with no violation. Run 901 was the same command on an earlier commit, whose changed top
+missed hold by 0.012 ps at FF; it has no row, and its record is part of
+run 902's. ``signoff_smem_top_eco.txt`` is the changed top's excerpt from
+run 902.
 
 Run 802 is the release run of 1.0: ``make signoff`` from a clean clone and
 an empty build folder, every level built again from the RTL and judged by

@@ -37,8 +37,23 @@ smem_top,exceptions,8
 smem_top,hold_slack_ns,7.1e-05
 smem_top,max_delays_ns,1
 smem_top,period_ns,1
-smem_top,power_mw,7.94221
+smem_top,power_mw,290.417
 smem_top,setup_slack_ns,-0.030772
 smem_top,synth_cells,19576
 smem_top,timed_endpoints,36506
 smem_top,wire_length_um,535488
+smem_top_eco,bench_load_latency_cycles,11
+smem_top_eco,bench_peak_load_bytes_per_cycle,128
+smem_top_eco,cell_area_um2,4237.31
+smem_top_eco,core_area_um2,81755.3
+smem_top_eco,die_area_um2,83767.7
+smem_top_eco,excepted_endpoints,208
+smem_top_eco,exceptions,8
+smem_top_eco,hold_slack_ns,0.000112
+smem_top_eco,max_delays_ns,1
+smem_top_eco,period_ns,1
+smem_top_eco,power_mw,290.357
+smem_top_eco,setup_slack_ns,-0.029838
+smem_top_eco,synth_cells,19515
+smem_top_eco,timed_endpoints,36508
+smem_top_eco,wire_length_um,539273

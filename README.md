@@ -15,6 +15,27 @@ to the north and the L1 tag and miss unit to the south.
 
 ## Status
 
+**Release 1.1** is release 1.0 with one functional ECO: a CARVE or SWIZZLE
+write made during a core reset now takes effect before the core accepts
+its first request (the configuration-after-reset change, a patch in `eco/`
+applied to a copy of the frozen RTL and testbench). The change was built
+into the routed top of release 1.0 by a scripted ECO stage: 58 cells added,
+26 removed, no released cell moved or resized, 463 nets routed again; the
+partitions, their GDS and their views are those of 1.0. Its release run,
+run 902 (`make signoff` from a clean clone of commit dd1ef83, 1 h 36 min,
+then the change's sign-off again on commit 389ff8c after its pending list
+was brought to the run), meets every target of the change's configuration:
+equivalence with the patched RTL, the bench with `reset_config` and the
+five runs of the review's cases, the frozen pins, pin order, outline,
+placement and clock tree of 1.0, hold at every corner (+0.11 ps at FF,
++0.07 ps in 1.0) and setup no worse than 1.0 (-29.8 ps against -30.8 ps).
+What release 1.0 leaves open stays open in 1.1: the changed top's checks
+end SIGNOFF OPEN with setup, the port-buffer item, DRC inside the
+partitions, levels and LVS on the pending list (`runs/902_release_1_1_signoff.rst`).
+The section below is release 1.0's; the table after it gives 1.1's figures.
+
+![Release 1.1 change in the routed top](runs/pictures/smem_top_eco_change.png)
+
 **Release 1.0 is not signed off.** The partitions cannot finish their
 routes on this architecture, so neither reaches SIGNOFF PASS, and the top
 misses setup at SS by 30.8 ps on two clock-gate enables. Release 1.0 goes
@@ -39,7 +60,9 @@ short.
 - **Top** (run 802, in four parts): the checks part is SIGNOFF PARTIAL with
   25 checks passing, among them routing with no violation, hold at every
   corner in both modes (worst +0.07 ps, after the hold stage's 382
-  buffers), IR drop 0.31% on VDD and 0.32% on VSS, power, clocks, slew and
+  buffers), IR drop (0.84% on VDD and 1.03% on VSS, as read again in run
+  902 once the partitions' runs were there; run 802's part read 0.31% and
+  0.32% without their power), power, clocks, slew and
   load. Setup misses at SS in func mode by 30.8 ps on two endpoints,
   `fill_valid` into the fill queue's clock-gate enables. The port-buffer
   item fails on 2,101 ports that meet a partition pin, which the command
@@ -56,8 +79,9 @@ short.
 - **Own checks** on the final data (run 802): scan shift through all 4, 12
   and 37 chains, the four-state reset check, the floorplan and scan targets
   on the routed layouts, the ports at partition pins, the partition
-  budgets with their driver and load pairs and the IR sum (0.93% on VDD,
-  1.00% on VSS against 3%) pass. `make hold-compare`, run on run 802's
+  budgets with their driver and load pairs and the IR sum pass (1.46% on
+  VDD and 1.71% on VSS against 3%, from run 902's reading of the top; 0.93%
+  and 1.00% in run 802, whose top figure left the partitions' power out). `make hold-compare`, run on run 802's
   build after it, reads the top's 20 worst hold endpoints in a session with
   the fast corner alone within 0.05 ps of the command.
 
@@ -77,7 +101,7 @@ also come from CI.
 | channels between partitions | at most 12 um | 9.1 um widest | floorplan check, run 802 |
 | scan chains | at most 800 flops | 453 (top), 491 (bank group), 610 (collector) | floorplan check on the routed layouts, run 802 |
 | SLVT share | at most 35% of cells | 23.5% (bank group), 18.6% (collector), 6.8% (top) | floorplan check on the routed layouts, run 802 |
-| static IR drop | 3% per rail (1% partition, 2% top) | bank group 0.34%, collector 0.68%, top 0.31% VDD and 0.32% VSS; sum 0.93% and 1.00% | run 802, `make ir-total` |
+| static IR drop | 3% per rail (1% partition, 2% top) | bank group 0.34%, collector 0.68%, top 0.84% VDD and 1.03% VSS; sum 1.46% and 1.71% | partitions run 802; top run 902 (its checks part again after the partitions' runs), `make ir-total` |
 | DRC, LVS | clean | bank group 6,358 DRC markers and 229 shorts, collector 6,108 and 245 shorts with one open net, from the unfinished routes; top: DRC 10,069 markers inside the partitions, LVS stopped at the memory cap | run 802 |
 | antennas | clean | not applicable: the kit has no antenna rules | run 802 |
 | coverage | 90% of lines and branches | 100% and 100% at every level | CI, run 802 |
@@ -87,6 +111,23 @@ also come from CI.
 
 A check that did not run to its end in run 802 counts as failed here: the
 top's LVS.
+
+Release 1.1, the changed top (run 902, second pass on commit 389ff8c; the
+partitions' figures are those of release 1.0 above, rebuilt byte for byte
+in run 902):
+
+| target | required | measured | run |
+| --- | --- | --- | --- |
+| function | the patched RTL's bench passes, `reset_config` included | 16 bench runs and 24 gate-level runs pass in the sign-off command; `make eco-bench-16` and `-32` pass 18 runs each | run 902; run record Configuration after reset: bench; `eco-bench-16` in CI |
+| equivalence | changed netlist equals the patched RTL | pass (equiv and rtl, 6 of 6 each) | run 902 |
+| setup at SS, func | no worse than release 1.0 (-30.772 ps) | -29.838 ps, on 1.0's path | run 902 |
+| hold, every corner and mode | no negative slack | +0.112 ps at FF | run 902 |
+| cells added | at most 100 | 58 | run 902, frozen check |
+| cells removed | at most 40 | 26 | run 902, frozen check |
+| released cells moved or resized | none | none | run 902, frozen check |
+| nets routed again | at most 500 | 463 | run 902, frozen check |
+| pins, pin order, outline, clock tree | as release 1.0 | pass | run 902, frozen check |
+| DRC, LVS | clean | 9,822 DRC markers, all inside the partitions of 1.0; LVS stopped at the memory cap | run 902 |
 
 ## RTL freeze and outline
 
@@ -145,15 +186,19 @@ SDCs.
 `make signoff` builds every level to GDS, partitions first, draws the
 routed pictures, and runs the sign-off command: each partition whole in its
 default folder, and the top in four parts, because its whole run does not
-fit in this machine's 47 GB. The parts are the top's checks but DRC, LVS and
-levels (in its default folder, beside the partitions and its DRC), its
-levels check once the partitions are done, and its LVS last, alone, on one
+fit in this machine's 47 GB. The parts are the top's DRC (beside the
+partitions), the top's checks but DRC, LVS and levels (in its default
+folder, once the partitions are done, since its power and IR checks read
+their power), its levels check, and its LVS last, alone, on one
 thread and under a memory cap 4 GB below the machine's size. Between them
 run the project's own checks (scan shift simulation, four-state reset
 check, flat timing, IR sum, floorplan targets on the routed layouts,
 budgets, ports at partition pins). It ends by printing each run's and
 part's verdict line and each own check's result, and exits 0 only when
-every failure stands on the pending list. The release run, run 802, was
+every failure stands on the pending list. It then builds the release 1.1
+change into the routed top (`make eco-layout`), draws its picture and runs
+the changed top's sign-off in the same four parts (`make eco-signoff`).
+The release runs, run 802 for 1.0 and run 902 for both, were
 `make -j 2 THREADS=6 RECORD=--record signoff`, which writes the runs'
 figures into `runs/signoff.csv`.
 
@@ -165,7 +210,9 @@ are committed under `runs/` and held to the rebuilt ones by the sign-off
 command. Other targets: `make synth`, `make place`, `make layouts`,
 `make pin-tables`, `make check-budgets`, `make check-floorplan`,
 `make hold-compare` (the top's hold in a session against the command),
-`make flat-timing`, `make bench-32` (the testbench's runs at the design
+`make flat-timing`, `make eco-views` (the release 1.1 top's hand-off views
+in `build/eco/views`, after `make signoff`; run on run 902's build),
+`make bench-32` (the testbench's runs at the design
 point in the simulator), `make eco-bench-32` (the same with the release 1.1
 patch), `make eco-bench-frozen-rtl-16` and `-32` (the patch's new runs on
 the frozen RTL, where each must fail), `make model` (protocol models,
@@ -208,7 +255,7 @@ Closed:
 - The top (run 802): routing with no violation, hold at every corner in
   both modes after the hold stage, which repairs at the fast corner alone
   on the command's parasitics (`make hold-compare` agrees with the command
-  within 0.05 ps), IR drop (0.31% and 0.32%), power, clocks, the region
+  within 0.05 ps), IR drop (0.84% and 1.03%, run 902), power, clocks, the region
   check, slew and load.
 - The hand-off views: the top's `core_clk` view once gave a
   `min_clock_tree_path` larger than its `max_clock_tree_path` (run 603),
@@ -226,6 +273,15 @@ Closed:
   four-state reset check, the floorplan and scan targets on the routed
   layouts, the ports at partition pins, the budgets and the IR sum, each
   seen to fail on a bad input.
+
+- Release 1.1 (run 902): the configuration-after-reset change, as a patch
+  in `eco/` on a copy of the frozen RTL and testbench, built into the
+  routed top of 1.0 by a scripted ECO stage with every released cell
+  locked, and signed off with its own configuration: equivalence with the
+  patched RTL, the bench with `reset_config` and the review's five cases,
+  hold at every corner, setup no worse than 1.0, and the frozen check
+  against 1.0 within the change's bounds (58 cells added, 26 removed, 463
+  nets rerouted). `make eco-views` gathers its hand-off views.
 
 Open (run 802 unless named):
 - Routing of the partitions: a miss after three attempts within the
@@ -251,14 +307,20 @@ Open (run 802 unless named):
 - `BANKS` = 16: the twelve testbench runs pass at 16 (`make bench-16`, in
   CI), but peak load bandwidth there is 42.9 bytes per cycle against the
   specification's 64.
-- A configuration written during a core reset is applied only after the
-  core has taken requests with the old values (`+test=reset_config`, a miss
-  at both sizes, outside the sign-off runs; BANBURY-SMEM testbench, Misses).
-  The configuration-after-reset change of release 1.1, a patch in `eco/`,
-  passes it and five new runs at both sizes in the simulator (run record
-  Configuration after reset: bench). Its equivalence and its placement on
-  the routed layouts are still to do.
-- Weaknesses: the sign-off command draws a partition's supply current at
+- In release 1.0's RTL, a configuration written during a core reset is
+  applied only after the core has taken requests with the old values
+  (`+test=reset_config`, a listed miss of `make bench-16` and `bench-32`,
+  whose RTL stays frozen; BANBURY-SMEM testbench, Misses). Release 1.1
+  fixes it (below).
+- Release 1.1's changed top (run 902): setup -29.8 ps at SS on release
+  1.0's path, the port-buffer item and LVS (`tool:` rows), DRC inside the
+  partitions of 1.0, and the levels check, which waits for them.
+- Weaknesses: until commit 2102c05, `make signoff` ran the top's checks
+  beside the partitions' runs, so its power and IR checks counted the
+  partitions as drawing nothing (7.9 mW and 0.32% in runs 802 and 902,
+  against 290.4 mW and 1.03% with them); the 1.0 figures above come from
+  that part run again after the partitions in run 902, and the changed
+  schedule itself has not yet run inside a whole `make signoff`. The sign-off command draws a partition's supply current at
   the middle of each pin shape, so the top's IR figure rests on the
   abstracts' strap pieces (run 703); the router's own extraction reads
   about 12% more capacitance than the command's, whose cause was not found
