@@ -15,7 +15,7 @@ to the north and the L1 tag and miss unit to the south.
 
 ## Status
 
-**Release 1.1** is release 1.0 with one functional ECO: a CARVE or SWIZZLE
+**Release 1.1 is not signed off either.** It is release 1.0 with one functional ECO: a CARVE or SWIZZLE
 write made during a core reset now takes effect before the core accepts
 its first request (the configuration-after-reset change, a patch in `eco/`
 applied to a copy of the frozen RTL and testbench). The change was built
@@ -24,14 +24,15 @@ into the routed top of release 1.0 by a scripted ECO stage: 58 cells added,
 partitions, their GDS and their views are those of 1.0. Its release run,
 run 902 (`make signoff` from a clean clone of commit dd1ef83, 1 h 36 min,
 then the change's sign-off again on commit 389ff8c after its pending list
-was brought to the run), meets every target of the change's configuration:
+was brought to the run), meets every goal that the change's configuration sets:
 equivalence with the patched RTL, the bench with `reset_config` and the
 five runs of the review's cases, the frozen pins, pin order, outline,
 placement and clock tree of 1.0, hold at every corner (+0.11 ps at FF,
 +0.07 ps in 1.0) and setup no worse than 1.0 (-29.8 ps against -30.8 ps).
-What release 1.0 leaves open stays open in 1.1: the changed top's checks
-end SIGNOFF OPEN with setup, the port-buffer item, DRC inside the
-partitions, levels and LVS on the pending list (`runs/902_release_1_1_signoff.rst`).
+What release 1.0 leaves open stays open in 1.1, each on the pending list:
+the setup miss on 1.0's path, the port-buffer item and LVS (`tool:` rows),
+DRC inside the partitions and the levels check, so the run ends `MAKE
+SIGNOFF OPEN` (`runs/902_release_1_1_signoff.rst`).
 The section below is release 1.0's; the table after it gives 1.1's figures.
 
 ![Release 1.1 change in the routed top](runs/pictures/smem_top_eco_change.png)
