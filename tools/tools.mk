@@ -44,3 +44,7 @@ $(SYNTH_DIR)/%/synth.v: $(call content,$(RTL) constraints/%.sdc $(SYNTH_SCRIPT) 
 # clock tree
 # The tree builder spends skew on timing unless it is bounded.
 CTS_ARGS ?= -max_skew 25
+
+# The router's own means for a detailed route that does not close at once,
+# taken by the height study and the derivative (flow/smem_t.mk).
+FULL_ROUTE_HOOK := tools/route_full.tcl
