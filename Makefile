@@ -46,6 +46,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include tools/eco.mk
 include eco/eco.mk
+include flow/smem_t.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -37,9 +37,12 @@ if {$level eq "smem_top"} {
   foreach inst [$block getInsts] {
     set netlist_area [expr {$netlist_area + [master_area [$inst getMaster]]}]
   }
+  # The width comes from the outline's own height, so that a taller
+  # derivative keeps it.
   set die_height [level_setting $level height]
   set core_height [expr {$die_height - 2 * $die_margin}]
-  set core_width [snap_up [expr {$netlist_area / ([level_setting $level utilization] * $core_height)}] $site_width]
+  set base_core_height [expr {[level_setting $level base_height] - 2 * $die_margin}]
+  set core_width [snap_up [expr {$netlist_area / ([level_setting $level utilization] * $base_core_height)}] $site_width]
   set die_width [expr {[snap_up [expr {2 * $die_margin + $core_width - 0.024}] 0.048] + 0.024}]
   puts [format "outline: netlist %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
     $netlist_area $core_width $core_height $die_width $die_height \

@@ -118,6 +118,8 @@ foreach inst [$block getInsts] {
 # enough for its cells at 50%.
 set aspect 4.5
 set die_height [expr {$group_height + $south_margin + $north_margin}]
+# A taller derivative keeps the width of the outline.
+set base_die_height [expr {$base_group_height + $south_margin + $north_margin}]
 set tie_column 1.62
 set channel_limit [expr {$max_channel - $grid}]
 
@@ -132,10 +134,10 @@ proc place_columns {west_width} {
 }
 
 proc spare_width {x} {
-  return [expr {$::aspect * $::die_height - ($x - $::channel + $::tie_column + $::die_margin)}]
+  return [expr {$::aspect * $::base_die_height - ($x - $::channel + $::tie_column + $::die_margin)}]
 }
 
-set west_width [snap_up [expr {max(10.0, $west_area / (0.5 * $group_height))}] $grid]
+set west_width [snap_up [expr {max(10.0, $west_area / (0.5 * $base_group_height))}] $grid]
 set x [place_columns $west_width]
 set spare [spare_width $x]
 if {$spare > 0} {

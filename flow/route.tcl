@@ -20,6 +20,12 @@ if {[file exists $route_script]} {
   source $route_script
 }
 global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
+# Under a route hook the global routes are also written out, for the
+# demand figures of the height study.
+set route_hook [expr {[info exists ::env(ROUTE_HOOK)] ? $::env(ROUTE_HOOK) : ""}]
+if {$route_hook ne ""} {
+  write_guides $out_dir/route.guide
+}
 
 # No repair on the global routes: with setup missed by over a tenth of the
 # period it has ended the detailed route early, so the routes are only
@@ -51,8 +57,14 @@ check_placement
 # six rounds and the violations it leaves are kept. On the current
 # floorplans both stop after the first pass, in under three minutes. A
 # level's hook may allow more rounds.
+# A route hook (ROUTE_HOOK) may take the detailed route over with the
+# router's own means; it writes the same report.
 set_thread_count $::env(THREADS)
-detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_rounds
+if {$route_hook ne ""} {
+  source $route_hook
+} else {
+  detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_rounds
+}
 check_antennas -report_file $out_dir/antenna.rpt
 global_connect
 report_wire_length -summary

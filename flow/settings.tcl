@@ -17,8 +17,22 @@ set max_channel 12.0
 # group, so the two share their north edge with rows and tracks in step, and
 # the top core below the collector is 34.56 um tall.
 set die_margin 1.08
-set group_height 126.09
+set base_group_height 126.09
 set core_band 34.56
+set base_collector_height [expr {$base_group_height - $core_band}]
+
+# taller outline
+# The derivative SMEM-T (HEIGHT_STEPS set) grows the partitions and the die
+# by whole 2.16 um steps (eight rows, 45 M4 tracks) and keeps every width:
+# the partitions' and the die's widths are still derived from the heights
+# above. The banks and the collector's SRAMs keep their distance from the
+# south edge, so the added height is all north of them.
+set height_step 2.16
+set height_steps [expr {[info exists ::env(HEIGHT_STEPS)] && $::env(HEIGHT_STEPS) ne "" ? $::env(HEIGHT_STEPS) : 0}]
+if {![string is integer -strict $height_steps] || $height_steps < 0} {
+  error "HEIGHT_STEPS must be a whole number of steps, not '$height_steps'"
+}
+set group_height [expr {$base_group_height + $height_steps * $height_step}]
 set collector_height [expr {$group_height - $core_band}]
 
 # levels
@@ -39,6 +53,8 @@ dict set levels smem_top {
 }
 dict set levels smem_bank_group height $group_height
 dict set levels smem_collector height $collector_height
+dict set levels smem_bank_group base_height $base_group_height
+dict set levels smem_collector base_height $base_collector_height
 
 proc level_setting {level name} {
   return [dict get $::levels $level $name]
