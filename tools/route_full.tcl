@@ -3,7 +3,7 @@
 # detailed route when ROUTE_HOOK names this file.
 #
 # - every round the router allows (64), with off-track spreading, under a
-#   wall-time limit of ROUTE_TIME_LIMIT seconds (default 2,700); a route
+#   wall-time limit of ROUTE_TIME_LIMIT seconds (default 5,400); a route
 #   whose marker count has stopped falling is ended early by creating the
 #   file route.stop in the stage's folder;
 # - then the router's command that mends the markers left on a routed
@@ -11,7 +11,7 @@
 # - then a count of what is left, written as the stage's marker report.
 # The log keeps the markers by layer after every round.
 
-set limit [expr {[info exists ::env(ROUTE_TIME_LIMIT)] && $::env(ROUTE_TIME_LIMIT) ne "" ? $::env(ROUTE_TIME_LIMIT) : 2700}]
+set limit [expr {[info exists ::env(ROUTE_TIME_LIMIT)] && $::env(ROUTE_TIME_LIMIT) ne "" ? $::env(ROUTE_TIME_LIMIT) : 5400}]
 file delete $out_dir/route.stop
 puts "route hook: 64 rounds, off-track spreading, limit $limit s"
 detailed_route -output_drc $out_dir/route_drc_rounds.rpt -verbose 1 -droute_end_iter 64 -spread_off_track \

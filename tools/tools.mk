@@ -48,3 +48,4 @@ CTS_ARGS ?= -max_skew 25
 # The router's own means for a detailed route that does not close at once,
 # taken by the height study and the derivative (flow/smem_t.mk).
 FULL_ROUTE_HOOK := tools/route_full.tcl
+ROUTE_ROUNDS := tools/route_rounds.py
