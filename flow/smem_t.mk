@@ -13,7 +13,7 @@
 STUDY_ROOT ?= $(BUILD)/study
 STUDY_POINTS ?= 0 3 6 12 18
 STUDY_THREADS ?= 4
-ROUTE_TIME_LIMIT ?= 2700
+ROUTE_TIME_LIMIT ?= 5400
 
 HEIGHT_STEPS ?= 0
 ROUTE_HOOK ?=
@@ -32,3 +32,24 @@ study-$(2)-$(1):
 	  $(STUDY_ROOT)/h$(1)/$(2)/pnr/$(2)/routed.odb
 endef
 $(foreach point,$(STUDY_POINTS),$(foreach level,$(PARTITIONS),$(eval $(call study_rule,$(point),$(level)))))
+
+# figures of a point
+# make study-figures-N writes, for both partitions, the markers by layer and
+# round, the global route's demand against free tracks across the cuts, and
+# heat maps of the markers and of the global route's crowded gcells, into
+# build/study/hN/figures.
+STUDY_PICTURES ?= $(PICTURES)/study
+.PHONY: $(addprefix study-figures-,$(STUDY_POINTS))
+$(addprefix study-figures-,$(STUDY_POINTS)): study-figures-%:
+	@mkdir -p $(STUDY_ROOT)/h$*/figures $(STUDY_PICTURES)
+	set -e; for level in $(PARTITIONS); do \
+	  stage=$(STUDY_ROOT)/h$*/$$level/pnr/$$level; figures=$(STUDY_ROOT)/h$*/figures/$$level; \
+	  $(PYTHON) $(ROUTE_ROUNDS) $$stage/route.log --csv $$figures.rounds.csv > $$figures.rounds.txt; \
+	  $(OPENROAD) -python -exit -no_init -no_splash scripts/cut_demand.py --level $$level --def $$stage/routed.def \
+	    --guides $$stage/route.guide --csv $$figures.cuts.csv $(CELL_LEFS) > $$figures.cuts.txt 2> $$figures.cuts.log; \
+	  $(PYTHON) scripts/draw_markers.py --report $$stage/route_drc.rpt --def $$stage/routed.def \
+	    --png $(STUDY_PICTURES)/h$*_$${level}_markers.png --title "$$level, $* steps, router markers" > $$figures.markers.txt; \
+	  $(PYTHON) scripts/draw_markers.py --report $$stage/congestion.rpt --def $$stage/routed.def \
+	    --png $(STUDY_PICTURES)/h$*_$${level}_congestion.png --title "$$level, $* steps, global route" > $$figures.congestion.txt; \
+	done
+	@tail -n +1 $(STUDY_ROOT)/h$*/figures/*.txt
