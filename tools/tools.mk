@@ -34,10 +34,14 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(SYNTH_DIR)/%/synth.v
 
 $(SYNTH_DIR)/smem_top/synth.v: $(BLOCK_LIBS)
 
+# A derivative may give a level constraints of its own for synthesis alone
+# (constraints/DERIVATIVE_LEVEL.synth.sdc), which read the level's SDC.
+synth_sdc = $(or $(and $(DERIVATIVE),$(wildcard constraints/$(DERIVATIVE)_$(patsubst smem_%,%,$(1)).synth.sdc)),constraints/$(1).sdc)
+
 $(SYNTH_DIR)/%/synth.v: $(call content,$(RTL) constraints/%.sdc $(SYNTH_SCRIPT) tools/tools.mk)
 	@mkdir -p $(@D) $(SYNTH_CACHE)
 	GATESYN_CACHE=$(SYNTH_CACHE) BLOCK_LIBS="$(BLOCK_LIBS)" \
-	  $(SYNTH) $(SYNTH_SCRIPT) $* $(@D) $(BANKS) $(THREADS) constraints/$*.sdc $(RTL) \
+	  $(SYNTH) $(SYNTH_SCRIPT) $* $(@D) $(BANKS) $(THREADS) $(call synth_sdc,$*) $(RTL) \
 	  > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 
