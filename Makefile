@@ -19,7 +19,21 @@ LEVELS := smem_bank_group smem_collector smem_top
 PARTITIONS := smem_bank_group smem_collector
 
 RTL_PKG := rtl/smem_pkg.sv
-RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
+FROZEN_RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
+
+# derivative
+# The taller derivative SMEM-T builds with DERIVATIVE = smem_t in a build
+# folder of its own (flow/smem_t.mk). It takes release 1.1's RTL, the frozen
+# RTL with the change's patch, its own sign-off configurations
+# (signoff/smem_t_*.toml), and keeps its sign-off runs in its build folder.
+DERIVATIVE ?=
+ifneq ($(DERIVATIVE),)
+RTL := $(addprefix $(BUILD)/eco/src/,$(FROZEN_RTL))
+else
+RTL := $(FROZEN_RTL)
+endif
+config_of = signoff/$(if $(DERIVATIVE),$(patsubst smem_%,$(DERIVATIVE)_%,$(1)),$(1)).toml
+out_of = $(if $(DERIVATIVE),--out $(SIGNOFF_DIR)/$(1))
 SIM_MODELS := $(sort $(wildcard sim/*.sv))
 
 .PHONY: all synth place layouts views signoff model ci clean
@@ -65,14 +79,14 @@ FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: $(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 $(addprefix function-,$(LEVELS)): function-%:
-	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/$*.function
+	signoff run $(call config_of,$*) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/$*.function
 
 # The bank group is judged on its placed layout, the other levels on their
 # synthesized netlists.
 early-smem_bank_group: $(PNR_ROOT)/smem_bank_group/placed.def
-	signoff run signoff/smem_bank_group.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/smem_bank_group.early
+	signoff run $(call config_of,smem_bank_group) --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/smem_bank_group.early
 early-smem_collector early-smem_top: early-%: $(SYNTH_DIR)/%/synth.v
-	signoff run signoff/$*.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/$*.early
+	signoff run $(call config_of,$*) --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/$*.early
 
 # CI
 .PHONY: ci ci-function ci-flow ci-early
@@ -118,8 +132,8 @@ RECORD ?=
 signoff: layouts
 	$(MAKE) ABSTRACT_SOURCE=final $(addprefix routed-picture-,$(LEVELS))
 	$(MAKE) ABSTRACT_SOURCE=final signoff-runs
-	$(MAKE) ABSTRACT_SOURCE=final eco-picture
-	$(MAKE) ABSTRACT_SOURCE=final eco-signoff
+	$(if $(DERIVATIVE),,$(MAKE) ABSTRACT_SOURCE=final eco-picture)
+	$(if $(DERIVATIVE),,$(MAKE) ABSTRACT_SOURCE=final eco-signoff)
 
 # The top's checks follow the partitions' runs, whose power their power and
 # IR checks read: run beside them, they found no such run and counted the
@@ -136,18 +150,19 @@ signoff-runs:
 # Each part's exit status goes into its log folder, so that one failed part
 # stops none of the others.
 $(addprefix signoff-,$(PARTITIONS)): signoff-%:
-	$(TIME_RUN) signoff run signoff/$*.toml $(RECORD) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$@.status
+	$(TIME_RUN) signoff run $(call config_of,$*) $(call out_of,$*) $(RECORD) -j $(SIGNOFF_JOBS) \
+	  > $(SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$@.status
 
 signoff-top-checks:
-	$(TIME_RUN) signoff run signoff/smem_top.toml --only $(TOP_CHECKS) $(RECORD) -j $(SIGNOFF_JOBS) \
+	$(TIME_RUN) signoff run $(call config_of,smem_top) --only $(TOP_CHECKS) $(call out_of,smem_top) $(RECORD) -j $(SIGNOFF_JOBS) \
 	  > $(SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$@.status
 
 signoff-top-drc signoff-top-levels: signoff-top-%:
-	$(TIME_RUN) signoff run signoff/smem_top.toml --only $* -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/smem_top.$* \
+	$(TIME_RUN) signoff run $(call config_of,smem_top) --only $* -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/smem_top.$* \
 	  > $(SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$@.status
 
 signoff-top-lvs:
-	ulimit -v $(LVS_MEMORY_KB); $(TIME_RUN) signoff run signoff/smem_top.toml --only lvs -j 1 --out $(SIGNOFF_OUT)/smem_top.lvs \
+	ulimit -v $(LVS_MEMORY_KB); $(TIME_RUN) signoff run $(call config_of,smem_top) --only lvs -j 1 --out $(SIGNOFF_OUT)/smem_top.lvs \
 	  > $(SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$@.status
 
 $(addprefix own-,$(OWN_CHECKS)): own-%:
@@ -156,4 +171,4 @@ $(addprefix own-,$(OWN_CHECKS)): own-%:
 signoff-summary:
 	$(PYTHON) scripts/signoff_summary.py --logs $(SIGNOFF_LOGS) --pending signoff/pending \
 	  --runs $(addprefix signoff-,$(PARTITIONS)) $(addprefix signoff-top-,$(TOP_PARTS)) \
-	  --own $(addprefix own-,$(OWN_CHECKS))
+	  --own $(addprefix own-,$(OWN_CHECKS)) --own-prefix "$(if $(DERIVATIVE),$(DERIVATIVE):)"

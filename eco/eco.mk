@@ -13,7 +13,7 @@ ECO_FROZEN_RTL_RUNS := test=reset_config,seed=1 $(ECO_RUNS)
 # patched copy
 # Only a patch that applies exactly is taken. An offset or fuzz means that a
 # frozen file has changed under it, so the patch must be made again.
-$(ECO_SRC)/.patched: $(call content,$(RTL) $(ECO_TB) $(SIM_MODELS) $(ECO_PATCH))
+$(ECO_SRC)/.patched: $(call content,$(FROZEN_RTL) $(ECO_TB) $(SIM_MODELS) $(ECO_PATCH))
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb sim $(ECO_SRC)/

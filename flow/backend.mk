@@ -22,8 +22,9 @@ final-smem_top: gds-smem_top $(PIN_TABLES)
 $(PNR_ROOT)/%/cts.odb: $(PNR_ROOT)/%/placed.odb $(call content,flow/cts.tcl flow/corners.tcl)
 	$(PNR_ENV) CTS_ARGS="$(CTS_ARGS)" $(PNR) flow/cts.tcl 2>&1 | tee $(@D)/cts.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_ROOT)/%/routed.odb: $(PNR_ROOT)/%/cts.odb $(call content,flow/route.tcl flow/corners.tcl)
-	$(PNR_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log; test $${PIPESTATUS[0]} -eq 0
+# A route hook, where one is set, takes the partitions' detailed routes.
+$(PNR_ROOT)/%/routed.odb: $(PNR_ROOT)/%/cts.odb $(call content,flow/route.tcl flow/corners.tcl $(ROUTE_HOOK))
+	$(PNR_ENV) ROUTE_HOOK=$(if $(filter $*,$(PARTITIONS)),$(ROUTE_HOOK)) $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log; test $${PIPESTATUS[0]} -eq 0
 
 # The ECO repairs the last timing misses on the routed database, and the
 # hold stage then repairs hold at the fast corner alone, on the sign-off
@@ -37,8 +38,8 @@ $(PNR_ROOT)/%/final.odb $(PNR_ROOT)/%/final.def: $(PNR_ROOT)/%/eco.odb $(call co
 
 # The command extracts the layout that its configuration names, so the top's
 # names its stage by a variable. Only the parasitics are taken from the run.
-$(PNR_ROOT)/smem_top/eco_parasitics/parasitics/FF.spef: $(PNR_ROOT)/smem_top/eco.def $(call content,signoff/smem_top.toml)
-	signoff run signoff/smem_top.toml --only parasitics -D layout=eco -j $(THREADS) --out $(PNR_ROOT)/smem_top/eco_parasitics \
+$(PNR_ROOT)/smem_top/eco_parasitics/parasitics/FF.spef: $(PNR_ROOT)/smem_top/eco.def $(call content,$(call config_of,smem_top))
+	signoff run $(call config_of,smem_top) --only parasitics -D layout=eco -j $(THREADS) --out $(PNR_ROOT)/smem_top/eco_parasitics \
 	  > $(PNR_ROOT)/smem_top/eco_parasitics.log 2>&1 || { tail -n 20 $(PNR_ROOT)/smem_top/eco_parasitics.log; exit 1; }
 	test -s $@
 $(PNR_ROOT)/smem_top/final.odb: $(PNR_ROOT)/smem_top/eco_parasitics/parasitics/FF.spef

@@ -53,3 +53,36 @@ $(addprefix study-figures-,$(STUDY_POINTS)): study-figures-%:
 	    --png $(STUDY_PICTURES)/h$*_$${level}_congestion.png --title "$$level, $* steps, global route" > $$figures.congestion.txt; \
 	done
 	@tail -n +1 $(STUDY_ROOT)/h$*/figures/*.txt
+
+# SMEM-T
+# The derivative at the study's height, every level to GDS and signed off
+# as make signoff does it for release 1.x, in build/smem_t. Its design
+# descriptions and configurations are made from release 1.1's by
+# scripts/smem_t_configs.py, and make smem-t-configs checks that the
+# committed ones are up to date.
+SMEM_T_STEPS ?= 12
+SMEM_T_BUILD := build/smem_t
+SMEM_T_MAKE = $(MAKE) BUILD=$(SMEM_T_BUILD) HEIGHT_STEPS=$(SMEM_T_STEPS) DERIVATIVE=smem_t \
+	ROUTE_HOOK=$(FULL_ROUTE_HOOK) PICTURES=$(PICTURES)/smem_t
+
+.PHONY: smem-t-configs smem-t-layouts smem-t-signoff
+smem-t-configs:
+	$(PYTHON) scripts/smem_t_configs.py --steps $(SMEM_T_STEPS) --check
+
+smem-t-layouts: smem-t-configs
+	$(SMEM_T_MAKE) layouts
+
+smem-t-signoff: smem-t-configs
+	$(SMEM_T_MAKE) signoff
+
+smem-t-%: smem-t-configs
+	$(SMEM_T_MAKE) $*
+
+# The derivative's RTL is the patched copy, made before anything reads it.
+ifneq ($(DERIVATIVE),)
+$(RTL): $(BUILD)/eco/src/.patched ;
+$(patsubst %,$(STAMPS)/%.md5,$(RTL)): $(BUILD)/eco/src/.patched
+endif
+ifneq ($(DERIVATIVE),)
+$(SYNTH_DIR)/smem_top/synth.v: $(call content,$(wildcard constraints/$(DERIVATIVE)_top.synth.sdc))
+endif

@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--pending", required=True)
     parser.add_argument("--runs", nargs="+", required=True)
     parser.add_argument("--own", nargs="*", default=[])
+    parser.add_argument("--own-prefix", default="", help="prefix of the own checks' pending rows (smem_t:)")
     args = parser.parse_args()
 
     keys = pending_keys(args.pending)
@@ -58,7 +59,7 @@ def main():
     print("own checks")
     for name in args.own:
         status = (read(os.path.join(args.logs, f"{name}.status")) or "").strip()
-        row = name.removeprefix("own-").replace("-", "_")
+        row = args.own_prefix + name.removeprefix("own-").replace("-", "_")
         if status == "0":
             result = "pass"
         elif row in keys:
