@@ -53,3 +53,4 @@ CTS_ARGS ?= -max_skew 25
 # taken by the height study and the derivative (flow/smem_t.mk).
 FULL_ROUTE_HOOK := tools/route_full.tcl
 ROUTE_ROUNDS := tools/route_rounds.py
+ROUTE_GLOBAL := tools/route_global.py
