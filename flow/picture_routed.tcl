@@ -14,7 +14,7 @@ if {$::env(LEVEL) eq "smem_top"} {
     read_lef $::env(PNR_ROOT)/$partition/$partition.lef
   }
 }
-read_def $out_dir/final.def
+read_def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$out_dir/final.def"}]
 
 # The supply grid is left out, so that the signal routes show. The top is
 # drawn at its full length in about 1,500 pixels, a partition at 0.3 um a

@@ -45,12 +45,17 @@ $(addprefix study-figures-,$(STUDY_POINTS)): study-figures-%:
 	set -e; for level in $(PARTITIONS); do \
 	  stage=$(STUDY_ROOT)/h$*/$$level/pnr/$$level; figures=$(STUDY_ROOT)/h$*/figures/$$level; \
 	  $(PYTHON) $(ROUTE_ROUNDS) $$stage/route.log --csv $$figures.rounds.csv > $$figures.rounds.txt; \
+	  $(PYTHON) $(ROUTE_GLOBAL) $$stage/route.log --csv $$figures.global.csv > $$figures.global.txt; \
+	  grep -h "^outline:\|^Design area" $$stage/floorplan.log $$stage/route.log > $$figures.area.txt; \
 	  $(OPENROAD) -python -exit -no_init -no_splash scripts/cut_demand.py --level $$level --def $$stage/routed.def \
 	    --guides $$stage/route.guide --csv $$figures.cuts.csv $(CELL_LEFS) > $$figures.cuts.txt 2> $$figures.cuts.log; \
 	  $(PYTHON) scripts/draw_markers.py --report $$stage/route_drc.rpt --def $$stage/routed.def \
 	    --png $(STUDY_PICTURES)/h$*_$${level}_markers.png --title "$$level, $* steps, router markers" > $$figures.markers.txt; \
 	  $(PYTHON) scripts/draw_markers.py --report $$stage/congestion.rpt --def $$stage/routed.def \
 	    --png $(STUDY_PICTURES)/h$*_$${level}_congestion.png --title "$$level, $* steps, global route" > $$figures.congestion.txt; \
+	  LEVEL=$$level PNR_OUT=$$stage PNR_ROOT=$(STUDY_ROOT)/h$*/$$level/pnr PLATFORM_DIR=$(PLATFORM_DIR) HEIGHT_STEPS=$* \
+	    DEF=$$stage/routed.def PICTURE=$(STUDY_PICTURES)/h$*_$${level}_routed.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit flow/picture_routed.tcl > $$figures.picture.log 2>&1; \
 	done
 	@tail -n +1 $(STUDY_ROOT)/h$*/figures/*.txt
 
