@@ -35,9 +35,12 @@ $(foreach point,$(STUDY_POINTS),$(foreach level,$(PARTITIONS),$(eval $(call stud
 
 # figures of a point
 # make study-figures-N writes, for both partitions, the markers by layer and
-# round, the global route's demand against free tracks across the cuts, and
-# heat maps of the markers and of the global route's crowded gcells, into
-# build/study/hN/figures.
+# round, the global route's usage by layer and demand against free tracks
+# across the cuts, the utilization and the floorplan targets, into
+# build/study/hN/figures, and draws the routed layout and heat maps of the
+# markers and of the global route's crowded gcells. The taller points miss
+# the starting utilization by design, so the floorplan check's verdict is
+# kept as a figure here.
 STUDY_PICTURES ?= $(PICTURES)/study
 .PHONY: $(addprefix study-figures-,$(STUDY_POINTS))
 $(addprefix study-figures-,$(STUDY_POINTS)): study-figures-%:
@@ -47,6 +50,11 @@ $(addprefix study-figures-,$(STUDY_POINTS)): study-figures-%:
 	  $(PYTHON) $(ROUTE_ROUNDS) $$stage/route.log --csv $$figures.rounds.csv > $$figures.rounds.txt; \
 	  $(PYTHON) $(ROUTE_GLOBAL) $$stage/route.log --csv $$figures.global.csv > $$figures.global.txt; \
 	  grep -h "^outline:\|^Design area" $$stage/floorplan.log $$stage/route.log > $$figures.area.txt; \
+	  LEVEL=$$level PNR_OUT=$$stage PNR_ROOT=$(STUDY_ROOT)/h$*/$$level/pnr PLATFORM_DIR=$(PLATFORM_DIR) HEIGHT_STEPS=$* \
+	    NETLIST=$(STUDY_ROOT)/h$*/$$level/synth/$$level/synth.v SDC=$(SDC_DIR)/$$level.sdc \
+	    THREADS=$(STUDY_THREADS) $(PNR) scripts/check_floorplan.tcl > $$figures.floorplan.log 2>&1 || true; \
+	  grep "^ok \|^MISS\|^check_floorplan" $$figures.floorplan.log > $$figures.floorplan.txt; \
+	  grep -q "^check_floorplan" $$figures.floorplan.txt; \
 	  $(OPENROAD) -python -exit -no_init -no_splash scripts/cut_demand.py --level $$level --def $$stage/routed.def \
 	    --guides $$stage/route.guide --csv $$figures.cuts.csv $(CELL_LEFS) > $$figures.cuts.txt 2> $$figures.cuts.log; \
 	  $(PYTHON) scripts/draw_markers.py --report $$stage/route_drc.rpt --def $$stage/routed.def \
