@@ -73,7 +73,7 @@ $(addprefix study-figures-,$(STUDY_POINTS)): study-figures-%:
 # descriptions and configurations are made from release 1.1's by
 # scripts/smem_t_configs.py, and make smem-t-configs checks that the
 # committed ones are up to date.
-SMEM_T_STEPS ?= 12
+SMEM_T_STEPS ?= 18
 SMEM_T_BUILD := build/smem_t
 SMEM_T_MAKE = $(MAKE) BUILD=$(SMEM_T_BUILD) HEIGHT_STEPS=$(SMEM_T_STEPS) DERIVATIVE=smem_t \
 	ROUTE_HOOK=$(FULL_ROUTE_HOOK) PICTURES=$(PICTURES)/smem_t

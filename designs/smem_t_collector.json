@@ -1,0 +1,92 @@
+{
+  "top": "smem_collector",
+  "files": [
+    "build/smem_t/eco/src/rtl/smem_pkg.sv",
+    "build/smem_t/eco/src/rtl/smem_clock_gate.sv",
+    "build/smem_t/eco/src/rtl/smem_collector.sv",
+    "build/smem_t/eco/src/rtl/smem_fragment_buffer.sv",
+    "build/smem_t/eco/src/rtl/smem_fragment_extract.sv",
+    "build/smem_t/eco/src/rtl/smem_fragment_write.sv",
+    "build/smem_t/eco/src/rtl/smem_sram_64x64_2p.sv",
+    "build/smem_t/eco/src/rtl/smem_store_queue.sv",
+    "build/smem_t/eco/src/rtl/smem_writeback.sv",
+    "build/smem_t/eco/src/rtl/smem_writeback_table.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "smem_tb",
+    "files": [
+      "build/smem_t/eco/src/rtl/smem_admission.sv",
+      "build/smem_t/eco/src/rtl/smem_ahb_slave.sv",
+      "build/smem_t/eco/src/rtl/smem_bank_byte_select.sv",
+      "build/smem_t/eco/src/rtl/smem_bank_group.sv",
+      "build/smem_t/eco/src/rtl/smem_bank_map.sv",
+      "build/smem_t/eco/src/rtl/smem_bank_slice.sv",
+      "build/smem_t/eco/src/rtl/smem_blocker_matrix.sv",
+      "build/smem_t/eco/src/rtl/smem_config_core.sv",
+      "build/smem_t/eco/src/rtl/smem_config_fabric.sv",
+      "build/smem_t/eco/src/rtl/smem_counter_crossing.sv",
+      "build/smem_t/eco/src/rtl/smem_group_return.sv",
+      "build/smem_t/eco/src/rtl/smem_input_queue.sv",
+      "build/smem_t/eco/src/rtl/smem_lane_group.sv",
+      "build/smem_t/eco/src/rtl/smem_order_queue.sv",
+      "build/smem_t/eco/src/rtl/smem_pass_status.sv",
+      "build/smem_t/eco/src/rtl/smem_prefix_or.sv",
+      "build/smem_t/eco/src/rtl/smem_reset_sync.sv",
+      "build/smem_t/eco/src/rtl/smem_resolver.sv",
+      "build/smem_t/eco/src/rtl/smem_slot_expand.sv",
+      "build/smem_t/eco/src/rtl/smem_sram_256x32.sv",
+      "build/smem_t/eco/src/rtl/smem_sync.sv",
+      "build/smem_t/eco/src/rtl/smem_top.sv",
+      "build/smem_t/eco/src/tb/smem_ref_model.sv",
+      "build/smem_t/eco/src/tb/smem_stimulus.sv",
+      "build/smem_t/eco/src/tb/smem_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_collector",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=access +seed=1",
+      "+test=conflicts +seed=1",
+      "+test=stores +seed=1",
+      "+test=fills +seed=1",
+      "+test=swizzle +seed=1",
+      "+test=stall +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +wb_ready_pct=25",
+      "+test=config +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=fabric_reset +seed=1"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/smem_t/eco/src/tb/smem_ref_model.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/smem_collector.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
