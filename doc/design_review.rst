@@ -221,7 +221,19 @@ Changes after the review
        beside them need. Routing stays open as a miss after three attempts
        (runs 602, 503 and 504, 701). Closing it needs fewer crossing bits,
        which the requirements' partition content does not allow.
-     - bank-group and collector global route (runs 302, 303, 401 on, 701)
+
+       Run 1001 corrects that last sentence for the bank group. With the
+       router's full means the partitions still fail at this outline, and
+       at the same width a taller outline relieves the horizontal layers:
+       the collector routes with no marker at +30.8% of the die's height.
+       The bank group does not route at any height up to +30.8% (209
+       markers at +20.6%, 884 at +30.8%), because its limit is then the
+       upright tracks across the bank row (about 2,270 nets on 2,669 raw
+       M3 and M5 tracks at the worst line), which height does not add.
+       Fewer horizontal crossing bits alone would not close it. It needs
+       fewer nets through the bank row or more upright tracks there.
+     - bank-group and collector global route (runs 302, 303, 401 on, 701);
+       height study (run 1001)
 
 Configuration after reset (release 1.1)
 ---------------------------------------
@@ -504,3 +516,73 @@ fabric's ``u_sync`` (acknowledge, reload and busy) and the slave's
        sure to be applied together.
      - ``+test=config`` ("back-to-back writes not applied", model, which
        accepts the state after either write)
+
+Taller derivative (SMEM-T)
+--------------------------
+
+Before the height study, the plan for a taller derivative was reviewed by
+reading, against the requirements and the run records of the partitions'
+routes. Its first version grew the partitions at the same area, so that
+they narrowed as they grew. Each finding changed the plan, and the study
+was run to the changed plan (run 1001).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 36
+     - At the same area the bank group narrows from 96.9 um to 92.2, 87.9
+       and 85.3 um at +5, +10 and +14% of height, its pin channels from 6.91
+       to 4.05 um, and the bank row's upright capacity falls from about 1,930
+       to about 1,510 tracks against its 2,037 upright nets (run 701). A
+       point that fails then says nothing about the height.
+     - serious
+     - The width stays and only the height grows. Every point records the
+       upright layers (M3, M5) across the bank row as well as the
+       horizontal ones, and the cause is named from the layer and direction
+       of the crowded gcells and the markers.
+     - run 1001, study table
+   * - 37
+     - The upper points of the same-area plan cannot be built: at 145.5 um
+       the bank channels are 3.73 um, under the macro script's 4 um floor,
+       and the collector's paired 8.36 um fragment SRAM columns close their
+       shared 3.1 um pin gap to 1.74 um at +5% and overlap at +12%.
+     - serious
+     - Same width, so both macro rows stay as built.
+     - run 1001, floorplan check at each point
+   * - 38
+     - Holding the group at 85.3 um and growing it drops its utilization
+       from 48.0% to 47.3% at the first step and adds about 1,170 um2 to the
+       die's 83,800, and the plan listed neither.
+     - serious
+     - The derivative lists three differences, the height and, as its
+       consequences, the partitions' utilizations and the die area. Nothing
+       else is relaxed.
+     - run 1001, utilization at each point (the derivative was not built,
+       because no point routed)
+   * - 39
+     - The router's own options and commands cannot stand in the flow's
+       route script, which keeps to OpenROAD's, and a new route for release
+       1.x is not a study point: release 1.1 holds the partitions to 1.0's
+       byte for byte, and its hold (+0.11 ps) rests on their views.
+     - serious
+     - The means go in a route hook under ``tools/``, used at every point.
+       Release 1.x gains a route only as a release of its own, with its own
+       sign-off.
+     - run 1001 (``tools/route_full.tcl``; at point 0 the floorplan to tree
+       databases equal release 1.0's byte for byte)
+   * - 40
+     - Choosing the height by global-route setup within 5% is weaker than
+       sign-off: the locked limits need 0 ps at SS, the unrepaired routes
+       stand at -135.5 and -127.9 ps, and the router's extraction reads
+       about 12% more capacitance than the sign-off command's (run 801).
+     - serious
+     - The height is confirmed by the full flow (repair, hold stage) and
+       the sign-off command's slack and electrical checks at 0 ps or better
+       on both partitions.
+     - not reached: no point of run 1001 routed both partitions

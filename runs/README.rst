@@ -52,12 +52,19 @@ first top              placement          -1018     -1198     n/r       0.098   
 802   collector        release sign-off   -127.9    -7.3      -2.8 FF   capped route    74,616 DRT  5,723
 802   top              release, parts     -30.8     -0.04     +0.07 FF  0 edges GR      0 DRT       4,234
 902   top, 1.1         release ECO, parts -29.8     -0.04     +0.11 FF  34 incr. GR     0 DRT       4,237
+1001  group, +30.8%    height study       -848.8 GR n/r       n/r       56 edges GR     884 DRT     n/r
+1001  coll., +30.8%    height study       -335.6 GR n/r       n/r       29 edges GR     0 DRT       n/r
 ===== ================ ================== ========= ========= ========= =============== =========== =========
 
 "GR" marks a figure read at global route and "FF" one at the fast corner;
 hold is otherwise at the slow corner. DRT counts the detailed router's
 violations when it was stopped. The top's area before run 206 is not in its
 records, and run 304's area counts the partitions' abstracts.
+
+Run 1001 routes the partitions with the router's full means, at the
+requirements' outline and grown by +5.1 to +30.8% of the die's height at
+the same width. Its rows are the tallest point. No point routes both
+partitions, and its record tabulates every point.
 
 Run 902 is the release run of 1.1: ``make signoff`` from a clean clone,
 which built the three levels of 1.0 again, byte for byte those of run 802

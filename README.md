@@ -35,6 +35,23 @@ DRC inside the partitions and the levels check, so the run ends `MAKE
 SIGNOFF OPEN` (`runs/902_release_1_1_signoff.rst`).
 The section below is release 1.0's; the table after it gives 1.1's figures.
 
+**No taller outline routes both partitions either.** Run 1001 gave the
+router every means it has (all its rounds, off-track spreading, further
+calls with new seeds, its marker-mending command; the route hook in
+`tools/`), first on release 1.0's partitions and then on the same
+partitions grown north of their macro rows by +5.1, +10.3, +20.6 and
++30.8% of the die's height, at the same width and with the same flow. At
+the requirements' outline 88,444 and 151,243 markers remain, so there is no
+release 1.2. The collector routes with no marker at +30.8%. The bank group
+keeps 209 markers at +20.6% and 884 at +30.8%, on M5 and M3 where the
+upright nets enter its bank row: height relieves the horizontal layers,
+but it adds no upright track across the bank row, which is what binds
+(`runs/1001_height_study.rst`). The taller derivative SMEM-T, which was to
+be signed off at the least height where both partitions route, was
+therefore not built. Its make targets and configurations stand
+(`make smem-t-signoff`, `scripts/smem_t_configs.py`), and have run only
+for the collector at +30.8%.
+
 ![Release 1.1 change in the routed top](runs/pictures/smem_top_eco_change.png)
 
 **Release 1.0 is not signed off.** The partitions cannot finish their
@@ -217,7 +234,11 @@ in `build/eco/views`, after `make signoff`; run on run 902's build),
 point in the simulator), `make eco-bench-32` (the same with the release 1.1
 patch), `make eco-bench-frozen-rtl-16` and `-32` (the patch's new runs on
 the frozen RTL, where each must fail), `make model` (protocol models,
-outside CI).
+outside CI), `make study-point-N` and `make study-figures-N` (the height
+study's point N, both partitions N steps of 2.16 um taller, routed with the
+route hook, and its figures and pictures), and `make smem-t-signoff` (the
+taller derivative at `SMEM_T_STEPS`, built and signed off in
+`build/smem_t`; not run to its end, see above).
 
 Required tools: the sign-off command `signoff`, and the synthesis, router,
 simulator and equivalence tools named in `tools/` (`tools/README.rst` gives
@@ -291,8 +312,14 @@ Open (run 802 unless named):
   than their crossing bits and crossbars need, so routing (65,888 and
   74,616 router markers), DRC, LVS, routed slack (-135.5 and -127.9 ps at
   SS) and electrical fail at both partitions, and the collector's
-  parasitics on one open net (design review row 20). Closing it needs fewer
-  crossing bits than the requirements' partition content allows.
+  parasitics on one open net (design review row 20). The router's full
+  means leave 88,444 and 151,243 markers (run 1001). A taller outline at
+  the same width routes the collector at +30.8% of the die's height but no
+  bank group up to +30.8% (884 markers), because the upright tracks across
+  the bank row, which height does not add, are then short. Closing the bank
+  group needs fewer nets through its bank row or more upright tracks there,
+  not only fewer horizontal crossing bits (run 1001, which corrects design
+  review row 20).
 - Setup at the top, -30.8 ps at SS in func mode on two endpoints:
   `fill_valid` into the fill queue's clock-gate enables, whose clock
   arrives 207 ps before the mean that the port budget counts from. The
