@@ -179,16 +179,43 @@ unrepaired global-route setup goes from -229 ps at point 0 to -356 ps at
 +20% and -849 ps at +30%, as the pins of the north band spread over a
 taller edge and the crossbars' taps follow them.
 
+The collector at +30.8%, through the whole flow
+------------------------------------------------
+
+``make smem-t-final-smem_collector`` built the collector at 18 steps in
+``build/smem_t`` with the derivative's flow, from synthesis through the
+route hook (one call, no marker again), the ECO stage's repair, the hold
+stage, GDS and views. The sign-off command's slack and electrical checks
+then ran on it (5 min 43 s)::
+
+    signoff run signoff/smem_t_collector.toml --only slack,electrical -j 2
+
+It routes, but it does not meet timing:
+
+    fail output_setup/func/SS: -0.10121 ns (at least 0), u_store.store_beat[953]$_DFF_P_/QN to st_west[953]; 25 of 3139 endpoints miss
+    fail setup/func/SS: -0.10071 ns (at least 0), ret_west[937] to u_fragment_buffer.g_sram[7].u_sram/u_ram/wdata_in[9]; 216 of 16918 endpoints miss
+    fail hold/func/FF: -0.000589 ns (at least 0), st_data[916] to u_store.g_entry[0].data[916]$_DFF_P_/D; 3 of 16918 endpoints miss
+    fail slew/func/SS: 116 pins over; worst u_fragment_write.offset4[2]$_DFF_P_/SI 0.4632 ns (at most 0.32)
+    SIGNOFF FAIL smem_t_collector (not signed off): 0 passed; failed: slack, electrical
+
+Release 1.0's collector, on its unfinished route, stands at -127.9 ps and
+-75.3 ps at the outputs (run 802). The taller collector's store beat and
+returns cross the same width, and its SRAM inputs are now fed over a
+taller block. A height at which both partitions route would still need
+the repair of these paths before it is confirmed.
+
 What was not done
 -----------------
 
 - SMEM-T was not built or signed off, since no point routes both
   partitions. Its make targets (``make smem-t-signoff``) and configurations
   (made by ``scripts/smem_t_configs.py`` at 18 steps) ran for the collector
-  alone: the whole partition flow at +30.8% in ``build/smem_t``, which
-  routed again with no marker, and the sign-off command's slack and
-  electrical checks on it (below). A trial of the top at +20.6% ran through
-  floorplan, pins, grid and placement (die 613.9 x 162.4 um, 3.78 to 1).
+  alone (above). A trial of the top at +20.6% ran through floorplan, pins,
+  grid and placement (die 613.9 x 162.4 um, 3.78 to 1), and with it the
+  derivative's synthesis budget for the fill queue's clock-gate enables
+  (``constraints/smem_t_top.synth.sdc``, against release 1.0's -30.8 ps
+  path). No routed top has tested that budget, and the flat hold reading at
+  ``scan_out[10]`` was not taken up.
 - No point past +30.8% was tried, and none between the points above.
 - The routes depend on wall time through the limit, so a rerun on a busier
   machine can end elsewhere. Point 0 gave the same 108,547 markers in the

@@ -42,15 +42,17 @@ calls with new seeds, its marker-mending command; the route hook in
 partitions grown north of their macro rows by +5.1, +10.3, +20.6 and
 +30.8% of the die's height, at the same width and with the same flow. At
 the requirements' outline 88,444 and 151,243 markers remain, so there is no
-release 1.2. The collector routes with no marker at +30.8%. The bank group
+release 1.2. The collector routes with no marker at +30.8%, and then
+misses setup at SS by 101 ps after the flow's repair and hold stages (the
+sign-off command's slack check). The bank group
 keeps 209 markers at +20.6% and 884 at +30.8%, on M5 and M3 where the
 upright nets enter its bank row: height relieves the horizontal layers,
 but it adds no upright track across the bank row, which is what binds
 (`runs/1001_height_study.rst`). The taller derivative SMEM-T, which was to
 be signed off at the least height where both partitions route, was
 therefore not built. Its make targets and configurations stand
-(`make smem-t-signoff`, `scripts/smem_t_configs.py`), and have run only
-for the collector at +30.8%.
+(`make smem-t-signoff`, `scripts/smem_t_configs.py`), and have run to GDS
+only for the collector at +30.8%.
 
 ![Release 1.1 change in the routed top](runs/pictures/smem_top_eco_change.png)
 
