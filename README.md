@@ -48,7 +48,7 @@ sign-off command's slack check). The bank group
 keeps 209 markers at +20.6% and 884 at +30.8%, on M5 and M3 where the
 upright nets enter its bank row: height relieves the horizontal layers,
 but it adds no upright track across the bank row, which is what binds
-(`runs/1001_height_study.rst`). The taller derivative SMEM-T, which was to
+(`runs/1001_height_study.rst`, flow and hook of commit 0bc084d). The taller derivative SMEM-T, which was to
 be signed off at the least height where both partitions route, was
 therefore not built. Its make targets and configurations stand
 (`make smem-t-signoff`, `scripts/smem_t_configs.py`), and have run to GDS
