@@ -134,7 +134,8 @@ steps level      calls rounds after      final    final by layer
 18    collector  1     54     0          0        none
 ===== ========== ===== ====== ========== ======== ===================================================
 
-The counts of every round by layer and type are in
+The counts of every round by layer are in
+``tools/excerpts/route_rounds_1001.txt``, and by type as well in
 ``build/study/hN/figures/LEVEL.rounds.csv``. At the
 requirements' outline the router rests after its first passes, as in
 release 1.0, and each further call with a new seed takes off a little (the
