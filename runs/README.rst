@@ -66,6 +66,10 @@ requirements' outline and grown by +5.1 to +30.8% of the die's height at
 the same width. Its rows are the tallest point. No point routes both
 partitions, and its record tabulates every point.
 
+Run 1002 is ``make signoff`` again on the flow of run 1001, from a clean
+clone. It rebuilt both releases byte for byte and read the same figures,
+so it has no row.
+
 Run 902 is the release run of 1.1: ``make signoff`` from a clean clone,
 which built the three levels of 1.0 again, byte for byte those of run 802
 with the same sign-off figures, then built the configuration-after-reset

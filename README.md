@@ -349,8 +349,10 @@ Open (run 802 unless named):
   beside the partitions' runs, so its power and IR checks counted the
   partitions as drawing nothing (7.9 mW and 0.32% in runs 802 and 902,
   against 290.4 mW and 1.03% with them); the 1.0 figures above come from
-  that part run again after the partitions in run 902, and the changed
-  schedule itself has not yet run inside a whole `make signoff`. The sign-off command draws a partition's supply current at
+  that part run again after the partitions in run 902. Run 1002, a whole
+  `make signoff` from a clean clone of commit 8088bd4 with the changed
+  schedule, gave the same figures and rebuilt the final DEFs of both
+  releases byte for byte (`runs/1002_release_rebuild.rst`). The sign-off command draws a partition's supply current at
   the middle of each pin shape, so the top's IR figure rests on the
   abstracts' strap pieces (run 703); the router's own extraction reads
   about 12% more capacitance than the command's, whose cause was not found
