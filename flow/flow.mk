@@ -41,7 +41,7 @@ $(PNR_ROOT)/%/scan.odb: $(PNR_ROOT)/%/pdn.odb $(call content,flow/scan.tcl flow/
 	$(PNR_ENV) $(PNR) flow/scan.tcl 2>&1 | tee $(@D)/scan.log; test $${PIPESTATUS[0]} -eq 0
 
 $(PNR_ROOT)/%/placed.odb $(PNR_ROOT)/%/placed.def: $(PNR_ROOT)/%/scan.odb \
-		$(call content,flow/place.tcl flow/chains.tcl)
+		$(call content,flow/place.tcl flow/chains.tcl flow/cones.tcl)
 	$(PNR_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(@D)/place.log; test $${PIPESTATUS[0]} -eq 0
 $(PNR_ROOT)/smem_top/placed.odb $(PNR_ROOT)/smem_top/placed.def: $(call content,flow/place_smem_top.tcl flow/ports_smem_top.tcl)
 

@@ -19,11 +19,14 @@ if {$channel < 4.0} {
   error "bank channels of [format %.2f $channel] um leave no room for the pins"
 }
 
+# Under the band plan every bank is mirrored about its x axis as well
+# (bank_orientations), at its own row (bank_row_y).
+lassign $bank_orientations left_orientation right_orientation
 set x $core_left
 foreach {left right} $banks {
-  place_macro -macro_name $left -location [list $x $bank_row_y] -orientation MY -exact
+  place_macro -macro_name $left -location [list $x $bank_row_y] -orientation $left_orientation -exact
   set x [expr {$x + $bank_width + $channel}]
-  place_macro -macro_name $right -location [list $x $bank_row_y] -orientation R0 -exact
+  place_macro -macro_name $right -location [list $x $bank_row_y] -orientation $right_orientation -exact
   set x [expr {$x + $bank_width}]
 }
 

@@ -1,7 +1,8 @@
 # Bank-group pins
 
 # The edge that faces the centre (east, before mirroring) carries st_in and
-# ret_out over the band beside the collector, slot by slot with the two
+# ret_out over the band beside the collector (under the band plan, over the
+# band above the banks), slot by slot with the two
 # buses interleaved bit by bit, and pass_in over the pass band. The far edge
 # carries st_out, chain_in and pass_out at exactly the same heights, so the
 # groups and the collector line up across every channel.
@@ -15,7 +16,11 @@ for {set slot 0} {$slot < 32} {incr slot} {
   }
   lappend north_order ret [expr {1024 + $slot}]
 }
-set sites [side_pin_sites $die_height {*}$north_band [expr {[llength $north_order] / 2}] {M2 M4 M6}]
+if {$band_plan && $band_pins ne "spread"} {
+  set sites [band_pin_sites [expr {[llength $north_order] / 2}]]
+} else {
+  set sites [side_pin_sites $die_height {*}$north_band [expr {[llength $north_order] / 2}] {M2 M4 M6}]
+}
 foreach {bus bit} $north_order site $sites {
   lassign $site depth layer
   if {$bus eq "st"} {

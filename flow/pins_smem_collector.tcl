@@ -1,7 +1,8 @@
 # Collector pins
 
 # Both side edges carry the store beat out and the merged return in, at the
-# heights of the bank groups' pins across the channel.
+# heights of the bank groups' pins across the channel, under the band plan
+# in the band above the SRAMs.
 set north_band [list 0.6 [expr {$collector_height - 0.6}]]
 set side_order {}
 for {set slot 0} {$slot < 32} {incr slot} {
@@ -10,7 +11,11 @@ for {set slot 0} {$slot < 32} {incr slot} {
   }
   lappend side_order ret [expr {1024 + $slot}]
 }
-set sites [side_pin_sites $die_height {*}$north_band [expr {[llength $side_order] / 2}] {M2 M4 M6}]
+if {$band_plan && $band_pins ne "spread"} {
+  set sites [band_pin_sites [expr {[llength $side_order] / 2}]]
+} else {
+  set sites [side_pin_sites $die_height {*}$north_band [expr {[llength $side_order] / 2}] {M2 M4 M6}]
+}
 foreach {bus bit} $side_order site $sites {
   lassign $site depth layer
   side_pin "${bus}_west\[$bit\]" west $layer $depth

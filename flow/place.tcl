@@ -354,6 +354,108 @@ proc place_port_cells {bterms} {
   return [dict size $places]
 }
 
+# store beat and return meeting points of the collector (band plan)
+# Each store beat register drives its bit on both sides, at one height in
+# the pin band: it stands halfway across, at that height, so that neither
+# line is longer than half the width. Each return bit meets its twin from
+# the other side in one gate: that gate stands at the pins' height, straight
+# over the fragment SRAM pins that it writes, so both lines run along the
+# band and drop to the SRAM once.
+proc macro_pins_reached {net depth} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins $iterm
+    } elseif {$depth > 0 && ![is_register $inst]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pins {*}[macro_pins_reached [$out getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc place_collector_band {beats_too} {
+  set middle [expr {([[$::block getDieArea] xMin] + [[$::block getDieArea] xMax]) / 2}]
+  set beats 0
+  foreach bterm [$::block getBTerms] {
+    if {!$beats_too || ![regexp {^st_west\[} [$bterm getName]]} {
+      continue
+    }
+    set register [lindex [source_chain [$bterm getNet]] end]
+    if {$register eq "" || ![is_register $register]} {
+      continue
+    }
+    lassign [pin_place $bterm] - y
+    $register setLocation {*}[free_place $middle $y]
+    $register setPlacementStatus PLACED
+    incr beats
+  }
+  set meetings 0
+  foreach bterm [$::block getBTerms] {
+    if {![regexp {^ret_west\[(.*)\]$} [$bterm getName] -> bit]} {
+      continue
+    }
+    set east [$::block findBTerm "ret_east\[$bit\]"]
+    if {$east eq "NULL"} {
+      continue
+    }
+    # the lines beyond the port buffers
+    set lines {}
+    foreach port [list $bterm $east] {
+      set line {}
+      foreach iterm [[$port getNet] getITerms] {
+        set buffer [$iterm getInst]
+        set out [$buffer findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend line [$out getNet]
+        }
+      }
+      lappend lines $line
+    }
+    set west_loads {}
+    foreach net [lindex $lines 0] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend west_loads [$iterm getInst]
+        }
+      }
+    }
+    lassign [pin_place $bterm] - y
+    foreach net [lindex $lines 1] {
+      foreach iterm [$net getITerms] {
+        set gate [$iterm getInst]
+        if {![$iterm isInputSignal] || $gate ni $west_loads || [is_register $gate]} {
+          continue
+        }
+        set xs {}
+        foreach out [$gate getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            foreach pin [macro_pins_reached [$out getNet] 3] {
+              set box [$pin getBBox]
+              lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+          }
+        }
+        if {![llength $xs]} {
+          continue
+        }
+        set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+        $gate setLocation {*}[free_place $x $y]
+        $gate setPlacementStatus PLACED
+        incr meetings
+      }
+    }
+  }
+  puts "band plan: $beats store beat registers halfway across, $meetings return meeting points over their SRAM pins"
+}
+
 set buffer_level_ports [level_setting $level port_buffers]
 if {$buffer_level_ports} {
   set clock_ports {}
@@ -373,9 +475,72 @@ if {$buffer_level_ports} {
   keep $port_cells [concat $port_nets $crossing_nets] 1
 }
 
+# cone regions
+# Under the band plan each cone of the bank group stands on its side of the
+# bank row (flow/cones.tcl), in a region from the core's edge to the row's
+# halo. The port cells stand beside their pins and join no region, nor do the
+# buffers that the repairs and the tree add later.
+proc row_snap {y direction} {
+  set core_bottom [microns [[$::block getCoreArea] yMin]]
+  set rows [expr {($y - $core_bottom) / $::row_height}]
+  set rows [expr {$direction eq "up" ? ceil($rows - 1e-6) : floor($rows + 1e-6)}]
+  return [expr {round(($core_bottom + $rows * $::row_height) * $::dbu)}]
+}
+
+if {$band_plan && $level eq "smem_bank_group"} {
+  source [file join $flow_dir cones.tcl]
+  # The placer keeps every cell that joins no region out of the regions, so
+  # every cell joins one: a port cell that of its pin.
+  set preset [dict create]
+  set row_middle [expr {round(($bank_row_y + $bank_height / 2) * $dbu)}]
+  foreach bterm [$block getBTerms] {
+    if {![is_signal_port $bterm] || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+      continue
+    }
+    set side [expr {[lindex [pin_place $bterm] 1] > $row_middle ? "north" : "south"}]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm getInst] in $port_cells} {
+        dict set preset [$iterm getInst] $side
+      }
+    }
+  }
+  lassign [cone_sides $block $preset] sides shared
+  set core [$block getCoreArea]
+  set boxes [dict create \
+    north [list [$core xMin] [row_snap [expr {$bank_row_y + $bank_height + 0.54}] up] [$core xMax] [$core yMax]] \
+    south [list [$core xMin] [$core yMin] [$core xMax] [row_snap [expr {$bank_row_y - 0.54}] down]]]
+  set members [dict create north 0 south 0]
+  set groups [dict create]
+  dict for {side box} $boxes {
+    set region [odb::dbRegion_create $block cone_$side]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    dict set groups $side [odb::dbGroup_create $region cone_$side]
+  }
+  dict for {inst side} $sides {
+    [dict get $groups $side] addInst $inst
+    dict incr members $side
+  }
+  puts [format "cone regions: %d cells north, %d south, %d of them shared or fed by neither" \
+    [dict get $members north] [dict get $members south] $shared]
+}
+
 # Routability-driven placement swells the cells where the global routes
 # crowd, which spreads the crossbars of a partition off its busiest gcells.
 global_placement -timing_driven -routability_driven -density [level_setting $level density]
+
+# The regions have set each cone's side. They go before the repairs, whose
+# buffers join no region and would otherwise have only the bank channels.
+if {$band_plan && $level eq "smem_bank_group"} {
+  dict for {side group} $groups {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+}
 
 if {$buffer_level_ports} {
   set macro_boxes {}
@@ -400,6 +565,15 @@ if {$buffer_level_ports} {
     }
   }
   puts "cells placed beside functional pins: [place_port_cells $functional]"
+  # BAND_MEETING = 1 places both so, and BAND_MEETING = returns the return
+  # meeting points alone (run 1003 judged both at global route).
+  set meeting [expr {[info exists ::env(BAND_MEETING)] ? $::env(BAND_MEETING) : ""}]
+  if {$meeting ni {"" 0 1 returns}} {
+    error "BAND_MEETING must be 0, 1 or returns, not '$meeting'"
+  }
+  if {$band_plan && $level eq "smem_collector" && $meeting in {1 returns}} {
+    place_collector_band [expr {$meeting eq "1"}]
+  }
 }
 
 # The scan chains are stitched again on this placement, after the output

@@ -33,6 +33,15 @@ if {$route_hook ne ""} {
 estimate_parasitics -global_routing
 report_corners "global route"
 
+# A trial of the band plan stops here (ROUTE_STOP = global): it is judged by
+# the global routes, their demand across the cuts and their timing.
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+  write_guides $out_dir/global.guide
+  report_checks -path_delay max -group_path_count 5
+  save_stage global
+  exit
+}
+
 # antennas
 # The kit's LEF has no antenna rules and no diode, so the check finds
 # nothing today. Bridges would repair what a later LEF adds.

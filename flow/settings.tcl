@@ -80,6 +80,25 @@ set west_end_ports {^(H[A-Za-z]+|stat_.*|scan_.*|test_mode)(\[|$)}
 # M4 tracks; off that grid the router found no access to 600 of them.
 set bank_height 42.0
 set bank_row_y 34.56
+set bank_orientations {MY R0}
+
+# band plan
+# The derivative's band plan (BAND_PLAN = 1) cuts what crosses the bank row.
+# The banks are mirrored about their x axis as well, so that their read and
+# write data pins face the crossbars north of the row and their address and
+# enable pins face the row decode south of it. Mirrored at the release's row
+# their M4 pins would stand half a track off; 1.08 um further north they
+# are on the tracks again. The store and return pins then stand in one band
+# above the macros (band_pin_sites), and in the bank group each cone keeps to
+# its side of the row (flow/cones.tcl).
+set band_plan [expr {[info exists ::env(BAND_PLAN)] && $::env(BAND_PLAN) eq "1"}]
+if {[info exists ::env(BAND_PLAN)] && $::env(BAND_PLAN) ni {"" 0 1}} {
+  error "BAND_PLAN must be 0 or 1, not '$::env(BAND_PLAN)'"
+}
+if {$band_plan} {
+  set bank_row_y 35.64
+  set bank_orientations {R180 MX}
+}
 set bank_row_depth [list [expr {$group_height - $bank_row_y - $bank_height - 0.5}] \
   [expr {$group_height - $bank_row_y + 0.5}]]
 
@@ -138,8 +157,15 @@ set side_tracks {
 }
 
 proc side_pin_sites {height depth_from depth_to count layers} {
+  set sites [free_pin_sites $height $depth_from $depth_to $layers $::bank_row_depth]
+  return [spread_sites $sites $count "between depths $depth_from and $depth_to"]
+}
+
+# Every free side pin site between the two depths, in order of depth. M2
+# and M4 sites beside the bank row (bank_depths) are not free.
+proc free_pin_sites {height depth_from depth_to layers bank_depths} {
   set sites {}
-  lassign $::bank_row_depth bank_top bank_bottom
+  lassign $bank_depths bank_top bank_bottom
   foreach {layer track} $::side_tracks {
     if {$layer ni $layers} {
       continue
@@ -159,14 +185,55 @@ proc side_pin_sites {height depth_from depth_to count layers} {
       lappend sites [list [format %.3f $depth] $layer]
     }
   }
-  set sites [lsort -real -index 0 $sites]
+  return [lsort -real -index 0 $sites]
+}
+
+proc spread_sites {sites count where} {
   set free [llength $sites]
   if {$free < $count} {
-    error "$count pins need more than the $free sites between depths $depth_from and $depth_to"
+    error "$count pins need more than the $free sites $where"
   }
   set chosen {}
   for {set i 0} {$i < $count} {incr i} {
     lappend chosen [lindex $sites [expr {int(($i + 0.5) * $free / $count)}]]
   }
   return $chosen
+}
+
+# store and return pins under the band plan
+# The release spreads them over every free site of the band beside the
+# collector, the M6 sites over the banks included. Under the band plan they
+# stand in one band right above the macros, none beside them, and the band
+# takes as many free sites as the release's band has, so that the pins fill
+# it as densely as in the release and do not spread further as the height
+# grows. Where the band above the macros holds fewer sites than that, all of
+# them are taken, and the fill is reported.
+# BAND_PINS chooses the band: "release" for the release's site fill, as
+# above, "above" (the default) for every free site above the macros, or
+# "spread" for the release's rule, every free site of the band beside the
+# collector, the M6 sites beside the macros included. At +20.6% the compact
+# band held the horizontal demand of the bank group's north band at 88.9% of
+# its free tracks in its worst window (run 1003).
+set band_pins [expr {[info exists ::env(BAND_PINS)] && $::env(BAND_PINS) ne "" ? $::env(BAND_PINS) : "above"}]
+if {$band_pins ni {release above spread}} {
+  error "BAND_PINS must be release, above or spread, not '$band_pins'"
+}
+
+proc band_pin_sites {count} {
+  # the release's band, with its bank row at 34.56 um
+  set release [llength [free_pin_sites $::base_group_height 0.6 [expr {$::base_collector_height - 0.6}] \
+    {M2 M4 M6} [list [expr {$::base_group_height - 34.56 - $::bank_height - 0.5}] \
+    [expr {$::base_group_height - 34.56 + 0.5}]]]]
+  set above [free_pin_sites $::group_height 0.6 [lindex $::bank_row_depth 0] {M2 M4 M6} $::bank_row_depth]
+  # nearest the macros first
+  set above [lsort -real -decreasing -index 0 $above]
+  if {$::band_pins eq "release"} {
+    set band [lsort -real -index 0 [lrange $above 0 [expr {$release - 1}]]]
+  } else {
+    set band [lsort -real -index 0 $above]
+  }
+  puts [format "pin band: %d pins on %d sites from depth %.3f to %.3f um (release %d sites, fill %.1f%%, here %.1f%%)" \
+    $count [llength $band] [lindex $band 0 0] [lindex $band end 0] $release \
+    [expr {100.0 * $count / $release}] [expr {100.0 * $count / [llength $band]}]]
+  return [spread_sites $band $count "in the band above the macros"]
 }

@@ -17,7 +17,8 @@ ROUTE_TIME_LIMIT ?= 5400
 
 HEIGHT_STEPS ?= 0
 ROUTE_HOOK ?=
-export HEIGHT_STEPS ROUTE_HOOK ROUTE_TIME_LIMIT
+BAND_PLAN ?= 0
+export HEIGHT_STEPS ROUTE_HOOK ROUTE_TIME_LIMIT BAND_PLAN
 
 .PHONY: study $(addprefix study-point-,$(STUDY_POINTS)) $(foreach level,$(PARTITIONS),$(addprefix study-$(level)-,$(STUDY_POINTS)))
 study: $(addprefix study-point-,$(STUDY_POINTS))
@@ -66,6 +67,86 @@ $(addprefix study-figures-,$(STUDY_POINTS)): study-figures-%:
 	    $(OPENROAD) -exit flow/picture_routed.tcl > $$figures.picture.log 2>&1; \
 	done
 	@tail -n +1 $(STUDY_ROOT)/h$*/figures/*.txt
+
+# band plan
+# make band-global-LEVEL-N   a partition under the band plan (BAND_PLAN = 1),
+#                            N steps taller, up to its global route, in its
+#                            own build folder (build/band/hN/LEVEL)
+# make band-route-LEVEL-N    the same, routed in detail by the route hook
+# make band-figures-N        the figures of both partitions at point N:
+#                            cut demand in windows, global route by layer,
+#                            timing at global route, floorplan check,
+#                            congestion map (and markers once routed)
+# make band-count            the nets that must cross each cut, by cone,
+#                            from the netlist and the band plan's sides
+# The stages do not follow BAND_PLAN or HEIGHT_STEPS, only the files, so
+# every point of the band plan keeps a build folder of its own.
+BAND_ROOT ?= $(BUILD)/band
+BAND_POINTS ?= 0 6 9 12 15 18
+
+$(PNR_ROOT)/%/global.odb: $(PNR_ROOT)/%/cts.odb $(call content,flow/route.tcl flow/corners.tcl)
+	$(PNR_ENV) ROUTE_STOP=global $(PNR) flow/route.tcl 2>&1 | tee $(@D)/global.log; test $${PIPESTATUS[0]} -eq 0
+
+define band_rule
+.PHONY: band-global-$(2)-$(1) band-route-$(2)-$(1)
+band-global-$(2)-$(1):
+	$$(MAKE) BUILD=$(BAND_ROOT)/h$(1)/$(2) HEIGHT_STEPS=$(1) BAND_PLAN=1 THREADS=$(STUDY_THREADS) \
+	  $(BAND_ROOT)/h$(1)/$(2)/pnr/$(2)/global.odb
+band-route-$(2)-$(1):
+	$$(MAKE) BUILD=$(BAND_ROOT)/h$(1)/$(2) HEIGHT_STEPS=$(1) BAND_PLAN=1 ROUTE_HOOK=$(FULL_ROUTE_HOOK) \
+	  THREADS=$(STUDY_THREADS) $(BAND_ROOT)/h$(1)/$(2)/pnr/$(2)/routed.odb
+endef
+$(foreach point,$(BAND_POINTS),$(foreach level,$(PARTITIONS),$(eval $(call band_rule,$(point),$(level)))))
+
+# The count reads the scan stage of a band plan point: the netlist with its
+# pins and macros placed, before placement.
+BAND_COUNT_POINT ?= 18
+.PHONY: band-count
+band-count: $(foreach level,$(PARTITIONS),band-global-$(level)-$(BAND_COUNT_POINT))
+	@mkdir -p $(BAND_ROOT)/count
+	set -e; for level in $(PARTITIONS); do \
+	  root=$(BAND_ROOT)/h$(BAND_COUNT_POINT)/$$level; \
+	  LEVEL=$$level PNR_OUT=$$root/pnr/$$level PNR_ROOT=$$root/pnr PLATFORM_DIR=$(PLATFORM_DIR) \
+	    HEIGHT_STEPS=$(BAND_COUNT_POINT) BAND_PLAN=1 NETLIST=$$root/synth/$$level/synth.v SDC=$(SDC_DIR)/$$level.sdc \
+	    THREADS=$(STUDY_THREADS) $(PNR) scripts/cut_count.tcl > $(BAND_ROOT)/count/$$level.log 2>&1; \
+	  grep "^cone sides\|^count\|^total" $(BAND_ROOT)/count/$$level.log > $(BAND_ROOT)/count/$$level.txt; \
+	  grep -q "^total" $(BAND_ROOT)/count/$$level.txt; \
+	done
+	@cat $(BAND_ROOT)/count/*.txt
+
+BAND_PICTURES ?= $(PICTURES)/band
+.PHONY: $(addprefix band-figures-,$(BAND_POINTS))
+$(addprefix band-figures-,$(BAND_POINTS)): band-figures-%:
+	@mkdir -p $(BAND_ROOT)/h$*/figures $(BAND_PICTURES)
+	set -e; for level in $(PARTITIONS); do \
+	  stage=$(BAND_ROOT)/h$*/$$level/pnr/$$level; figures=$(BAND_ROOT)/h$*/figures/$$level; \
+	  if [ -f $$stage/routed.odb ]; then def=$$stage/routed.def; guides=$$stage/route.guide; log=$$stage/route.log; \
+	  else def=$$stage/global.def; guides=$$stage/global.guide; log=$$stage/global.log; fi; \
+	  $(PYTHON) $(ROUTE_GLOBAL) $$log --csv $$figures.global.csv > $$figures.global.txt; \
+	  grep -h -A2 "^== global route" $$log > $$figures.timing.txt; \
+	  grep -h "^outline:\|^pin band:\|^cone regions:\|^band plan:\|^bank row:\|^SRAM columns:" \
+	    $$stage/floorplan.log $$stage/pins.log $$stage/place.log > $$figures.area.txt || true; \
+	  LEVEL=$$level PNR_OUT=$$stage PNR_ROOT=$(BAND_ROOT)/h$*/$$level/pnr PLATFORM_DIR=$(PLATFORM_DIR) HEIGHT_STEPS=$* \
+	    BAND_PLAN=1 NETLIST=$(BAND_ROOT)/h$*/$$level/synth/$$level/synth.v SDC=$(SDC_DIR)/$$level.sdc \
+	    THREADS=$(STUDY_THREADS) $(PNR) scripts/check_floorplan.tcl > $$figures.floorplan.log 2>&1 || true; \
+	  grep "^ok \|^MISS\|^check_floorplan" $$figures.floorplan.log > $$figures.floorplan.txt; \
+	  grep -q "^check_floorplan" $$figures.floorplan.txt; \
+	  $(OPENROAD) -python -exit -no_init -no_splash scripts/cut_demand.py --level $$level --def $$def \
+	    --guides $$guides --csv $$figures.cuts.csv $(CELL_LEFS) > $$figures.cuts.txt 2> $$figures.cuts.log; \
+	  $(PYTHON) scripts/draw_markers.py --report $$stage/congestion.rpt --def $$def \
+	    --png $(BAND_PICTURES)/h$*_$${level}_congestion.png --title "$$level, band plan, $* steps, global route" \
+	    > $$figures.congestion.txt; \
+	  if [ -f $$stage/routed.odb ]; then \
+	    $(PYTHON) $(ROUTE_ROUNDS) $$stage/route.log --csv $$figures.rounds.csv > $$figures.rounds.txt; \
+	    $(PYTHON) scripts/draw_markers.py --report $$stage/route_drc.rpt --def $$def \
+	      --png $(BAND_PICTURES)/h$*_$${level}_markers.png --title "$$level, band plan, $* steps, router markers" \
+	      > $$figures.markers.txt; \
+	  fi; \
+	  LEVEL=$$level PNR_OUT=$$stage PNR_ROOT=$(BAND_ROOT)/h$*/$$level/pnr PLATFORM_DIR=$(PLATFORM_DIR) HEIGHT_STEPS=$* \
+	    BAND_PLAN=1 DEF=$$def PICTURE=$(BAND_PICTURES)/h$*_$${level}_layout.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit flow/picture_routed.tcl > $$figures.picture.log 2>&1; \
+	done
+	@tail -n +1 $(BAND_ROOT)/h$*/figures/*.txt
 
 # SMEM-T
 # The derivative at the study's height, every level to GDS and signed off

@@ -180,13 +180,13 @@ proc orientation_check {insts allowed} {
 
 if {$level eq "smem_bank_group"} {
   set banks [macros_of [level_setting $level macro]]
-  orientation_check $banks {R0 MY}
+  orientation_check $banks $bank_orientations
 
   # The pins of every bank face a channel of at least 4 um.
   set blocked 0
   foreach bank $banks {
     set box [$bank getBBox]
-    if {[$bank getOrient] eq "R0"} {
+    if {[$bank getOrient] in {R0 MX}} {
       set edge [um [$box xMin]]
       set side -1
     } else {
@@ -208,6 +208,15 @@ if {$level eq "smem_bank_group"} {
     set lowest [expr {min($lowest, [um [[$bank getBBox] yMin]])}]
   }
   figure "banks above the pass band" [format "%.2f um" $lowest] [format ">= %.2f um" $core_band] [expr {$lowest >= $core_band}]
+
+  # The band plan's row: every bank at bank_row_y.
+  set off 0
+  foreach bank $banks {
+    if {abs([um [[$bank getBBox] yMin]] - $bank_row_y) > 0.001} {
+      incr off
+    }
+  }
+  figure "bank row" "$off off" [format "y %.2f um" $bank_row_y] [expr {$off == 0}]
 
   set worst 0.0
   for {set x 0.0} {$x < $die_width} {set x [expr {$x + 0.1}]} {
@@ -355,10 +364,34 @@ proc facing {pairs} {
   figure "facing pins in line" "$off off" "0 off" [expr {$off == 0}]
 }
 
+# Under the band plan the store and return pins stand above the macros,
+# none beside them.
+proc above_macros {patterns} {
+  set beside 0
+  set count 0
+  dict for {name place} $::pin_places {
+    foreach pattern $patterns {
+      if {[string match "$pattern\\\[*" $name]} {
+        incr count
+        if {$::die_height - [lindex $place 3] > [lindex $::bank_row_depth 0]} {
+          incr beside
+        }
+      }
+    }
+  }
+  figure "store and return pins beside macros" "$beside of $count" "0" [expr {$beside == 0 && $count > 0}]
+}
+
 if {$level eq "smem_bank_group"} {
   facing {st_in st_out ret_out chain_in pass_in pass_out}
+  if {$band_plan && $band_pins ne "spread"} {
+    above_macros {st_in st_out ret_out chain_in}
+  }
 } elseif {$level eq "smem_collector"} {
   facing {st_west st_east ret_west ret_east}
+  if {$band_plan && $band_pins ne "spread"} {
+    above_macros {st_west st_east ret_west ret_east}
+  }
 } else {
   # The top's store and writeback pins stand straight over the collector's.
   set collector [$block findInst u_collector]

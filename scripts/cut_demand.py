@@ -11,6 +11,11 @@ import odb
 
 LAYERS = {"horizontal": ("M2", "M4", "M6"), "vertical": ("M3", "M5")}
 MIDDLE = 0.8
+# A cut is also read in windows of 8.64 um across its lines (rows and the M4
+# and M6 tracks come back in step every 8.64 um): the demand and the free
+# tracks of the lines in a window are summed, which evens out single gcell
+# lines.
+WINDOW = 8.64
 
 
 class MeasureError(Exception):
@@ -299,13 +304,43 @@ def measure(cut, layer, track_list, half_width, shapes, outlines, boxes, origin,
     return capacity, demand, kept
 
 
-def summary(points, capacity, demand, kept):
+def windows(points, kept, width):
+    """Lines grouped into windows of the given width, tiled from the first
+    line; a last window of less than half the width joins the one before."""
+    groups = []
+    start = points[kept[0]]
+    current = []
+    for index in kept:
+        if points[index] >= start + width and current:
+            groups.append(current)
+            current = []
+            while points[index] >= start + width:
+                start += width
+        current.append(index)
+    if current:
+        if groups and points[current[-1]] - start < width / 2:
+            groups[-1].extend(current)
+        else:
+            groups.append(current)
+    return groups
+
+
+def summary(points, capacity, demand, kept, width):
     # The mean ratio comes from the mean demand and the mean capacity, so
     # that points with few free tracks do not swing it.
     worst = max(kept, key=lambda index: (demand[index] / capacity[index], demand[index]))
     capacity_mean = sum(capacity[index] for index in kept) / len(kept)
     demand_mean = sum(demand[index] for index in kept) / len(kept)
+    window_worst = None
+    for group in windows(points, kept, width):
+        ratio = sum(demand[index] for index in group) / sum(capacity[index] for index in group)
+        if window_worst is None or ratio > window_worst[0]:
+            window_worst = (ratio, points[group[0]], points[group[-1]], len(group))
     return {
+        "window_ratio": 100 * window_worst[0],
+        "window_from": window_worst[1],
+        "window_to": window_worst[2],
+        "window_lines": window_worst[3],
         "capacity_worst": capacity[worst],
         "demand_worst": demand[worst],
         "ratio_worst": 100 * demand[worst] / capacity[worst],
@@ -320,8 +355,13 @@ def summary(points, capacity, demand, kept):
 def define_cuts(level, die, macros, origin, size):
     columns = gcell_centres(*middle(die.xMin(), die.xMax()), origin[0], size)
     if level == "smem_collector":
+        if not macros:
+            raise MeasureError("DEF has no placed macros, so the SRAM band is unknown")
+        band = (min(inst.getBBox().yMin() for inst in macros), max(inst.getBBox().yMax() for inst in macros))
         return [{"name": "collector", "line": "vertical", "direction": "horizontal",
-                 "span": (die.yMin(), die.yMax()), "points": columns}]
+                 "span": (die.yMin(), die.yMax()), "points": columns},
+                {"name": "sram_band", "line": "vertical", "direction": "horizontal",
+                 "span": band, "points": columns}]
     if not macros:
         raise MeasureError("DEF has no placed macros, so the bank row is unknown")
     row_low = min(inst.getBBox().yMin() for inst in macros)
@@ -340,6 +380,8 @@ def define_cuts(level, die, macros, origin, size):
          "span": (die.xMin(), die.xMax()), "points": rows},
         {"name": "north_band", "line": "vertical", "direction": "horizontal",
          "span": (row_high, die.yMax()), "points": columns},
+        {"name": "pass_band", "line": "vertical", "direction": "horizontal",
+         "span": (die.yMin(), row_low), "points": columns},
     ]
 
 
@@ -381,7 +423,7 @@ def main():
             track_list = tracks(block, layer, cut["direction"])
             capacity, demand, kept = measure(cut, layer, track_list,
                                              tech_layer.getWidth() // 2, shapes, outlines, boxes, origin, size)
-            rows.append((cut, layer, summary(cut["points"], capacity, demand, kept)))
+            rows.append((cut, layer, summary(cut["points"], capacity, demand, kept, WINDOW * units)))
             if totals is None:
                 totals = [capacity, demand]
             else:
@@ -390,7 +432,7 @@ def main():
         if not all(totals[0]):
             raise MeasureError(f"{cut['name']}: a point with no free track on any layer")
         every = list(range(len(cut["points"])))
-        rows.append((cut, "+".join(LAYERS[cut["direction"]]), summary(cut["points"], *totals, every)))
+        rows.append((cut, "+".join(LAYERS[cut["direction"]]), summary(cut["points"], *totals, every, WINDOW * units)))
 
     # CSV
     notes = [
@@ -402,18 +444,21 @@ def main():
     with open(args.csv, "w") as stream:
         stream.write("\n".join(notes) + "\n")
         stream.write("level,cut,layer,direction,span_um,capacity_worst,demand_worst,ratio_worst,"
-                     "capacity_mean,demand_mean,ratio_mean\n")
+                     "capacity_mean,demand_mean,ratio_mean,window_ratio,window_from_um,window_to_um\n")
         for cut, layer, figures in rows:
             span = (cut["span"][1] - cut["span"][0]) / units
             stream.write(f"{args.level},{cut['name']},{layer},{cut['direction']},{span:.3f},"
                          f"{figures['capacity_worst']},{figures['demand_worst']},{figures['ratio_worst']:.1f},"
                          f"{figures['capacity_mean']:.1f},{figures['demand_mean']:.1f},"
-                         f"{figures['ratio_mean']:.1f}\n")
+                         f"{figures['ratio_mean']:.1f},{figures['window_ratio']:.1f},"
+                         f"{figures['window_from'] / units:.3f},{figures['window_to'] / units:.3f}\n")
 
     # table
     print("\n".join(notes))
     header = (f"{'cut':11} {'layer':9} {'dir':4} {'span um':>8} {'points':>6} {'worst at um':>11} "
-              f"{'cap':>5} {'dem':>5} {'ratio':>7} {'cap mean':>9} {'dem mean':>9} {'ratio':>7}")
+              f"{'cap':>5} {'dem':>5} {'ratio':>7} {'cap mean':>9} {'dem mean':>9} {'ratio':>7} "
+              f"{'window':>7} {'window at um':>16}")
+    print(f"# window: the worst {WINDOW} um window of lines")
     print(header)
     print("-" * len(header))
     for cut, layer, figures in rows:
@@ -421,7 +466,8 @@ def main():
         print(f"{cut['name']:11} {layer:9} {cut['direction'][0]:4} {span:8.2f} {figures['points']:6} "
               f"{figures['worst_at'] / units:11.3f} {figures['capacity_worst']:5} {figures['demand_worst']:5} "
               f"{figures['ratio_worst']:6.1f}% {figures['capacity_mean']:9.1f} {figures['demand_mean']:9.1f} "
-              f"{figures['ratio_mean']:6.1f}%")
+              f"{figures['ratio_mean']:6.1f}% {figures['window_ratio']:6.1f}% "
+              f"{figures['window_from'] / units:7.2f}-{figures['window_to'] / units:7.2f}")
 
 
 if __name__ == "__main__":
