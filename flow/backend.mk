@@ -44,6 +44,19 @@ $(PNR_ROOT)/smem_top/eco_parasitics/parasitics/FF.spef: $(PNR_ROOT)/smem_top/eco
 	test -s $@
 $(PNR_ROOT)/smem_top/final.odb: $(PNR_ROOT)/smem_top/eco_parasitics/parasitics/FF.spef
 
+# Under the band plan the partitions' routes close, and they take the ECO's
+# repair and the hold stage on the command's parasitics as the top does.
+ifeq ($(BAND_PLAN),1)
+define eco_spef_rule
+$(PNR_ROOT)/$(1)/eco_parasitics/parasitics/FF.spef: $(PNR_ROOT)/$(1)/eco.def $(call content,$(call config_of,$(1)))
+	signoff run $(call config_of,$(1)) --only parasitics -D layout=eco -j $(THREADS) --out $(PNR_ROOT)/$(1)/eco_parasitics \
+	  > $(PNR_ROOT)/$(1)/eco_parasitics.log 2>&1 || { tail -n 20 $(PNR_ROOT)/$(1)/eco_parasitics.log; exit 1; }
+	test -s $$@
+$(PNR_ROOT)/$(1)/final.odb: $(PNR_ROOT)/$(1)/eco_parasitics/parasitics/FF.spef
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call eco_spef_rule,$(partition))))
+endif
+
 $(PNR_ROOT)/%/final.gds: $(PNR_ROOT)/%/final.def $(call content,flow/gds.py)
 	$(KLAYOUT) -zz -rd design=$* -rd def=$< -rd out=$@ \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(BLOCK_LEFS)" \

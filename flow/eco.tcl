@@ -3,15 +3,27 @@
 # on the routed database, with parasitics extracted from its wires: sizing,
 # buffering and swaps to faster cells within the SLVT share. Only the
 # changed nets are routed again. A level whose route does not close (the
-# partitions, design review row 20) is passed on as it is, because the
-# router rests on it and would not route the changes.
+# release's partitions, design review row 20) is passed on as it is, because
+# the router rests on it and would not route the changes.
 
+# Under the band plan a partition's ECO loads the slow corner alone. With
+# both loaded, the repair also padded hold at the fast corner, whose port
+# budgets this session misreads: three hold cells on a scan input took the
+# collector's chain heads 70 ps past setup (run 1003). Hold is the next
+# stage's, on the fast corner alone.
+if {[info exists ::env(BAND_PLAN)] && $::env(BAND_PLAN) eq "1" && $::env(LEVEL) ne "smem_top"} {
+  set ::env(CORNERS) slow
+}
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 load_stage routed
 
 set top_layer [level_setting $level max_layer]
 set eco_levels {smem_top}
+# Under the band plan the partitions' routes close, so they are repaired too.
+if {$band_plan} {
+  lappend eco_levels smem_bank_group smem_collector
+}
 if {$level ni $eco_levels} {
   puts "ECO: none for $level"
   save_stage eco

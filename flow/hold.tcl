@@ -11,6 +11,9 @@ set ::clock_tree_built 1
 load_stage eco
 
 set hold_levels {smem_top}
+if {$band_plan} {
+  lappend hold_levels smem_bank_group smem_collector
+}
 if {$level ni $hold_levels} {
   puts "hold: none for $level"
   save_stage final

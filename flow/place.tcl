@@ -525,6 +525,25 @@ if {$band_plan && $level eq "smem_bank_group"} {
     [dict get $members north] [dict get $members south] $shared]
 }
 
+# pin-dense gates
+# Under the band plan the crossbars' select gates gather north of the bank
+# row. At +30.8% the router's last 50 markers lay in one 7 x 9 um clump of
+# 281 cells, 220 of them AO21, AO32, AO221 and AO332 gates, at about two
+# thirds of the area, where their pins left the router no access (run 1003).
+# Every AND-OR and OR-AND gate keeps a site free on either side.
+if {$band_plan && $level eq "smem_bank_group"} {
+  set padded {}
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(AO|OA|AOI|OAI)[0-9]+x} [$master getName]]} {
+        lappend padded [$master getName]
+      }
+    }
+  }
+  set_placement_padding -masters $padded -left 1 -right 1
+  puts "pin-dense gates: [llength $padded] masters padded by a site on either side"
+}
+
 # Routability-driven placement swells the cells where the global routes
 # crowd, which spreads the crossbars of a partition off its busiest gcells.
 global_placement -timing_driven -routability_driven -density [level_setting $level density]

@@ -156,7 +156,7 @@ $(addprefix band-figures-,$(BAND_POINTS)): band-figures-%:
 # committed ones are up to date.
 SMEM_T_STEPS ?= 18
 SMEM_T_BUILD := build/smem_t
-SMEM_T_MAKE = $(MAKE) BUILD=$(SMEM_T_BUILD) HEIGHT_STEPS=$(SMEM_T_STEPS) DERIVATIVE=smem_t \
+SMEM_T_MAKE = $(MAKE) BUILD=$(SMEM_T_BUILD) HEIGHT_STEPS=$(SMEM_T_STEPS) DERIVATIVE=smem_t BAND_PLAN=1 \
 	ROUTE_HOOK=$(FULL_ROUTE_HOOK) PICTURES=$(PICTURES)/smem_t
 
 .PHONY: smem-t-configs smem-t-layouts smem-t-signoff

@@ -218,6 +218,34 @@ if {$level eq "smem_bank_group"} {
   }
   figure "bank row" "$off off" [format "y %.2f um" $bank_row_y] [expr {$off == 0}]
 
+  # Under the band plan the registers of each cone stand on its side of the
+  # row: those of the crossbars' and the return's side north of it, those of
+  # the row decode south of it (flow/cones.tcl names them).
+  if {$band_plan} {
+    source [file join $flow_dir cones.tcl]
+    set row_top [expr {$bank_row_y + $bank_height}]
+    set off 0
+    set named 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set side [cone_register_side $inst]
+      if {$side eq ""} {
+        continue
+      }
+      incr named
+      set y [um [[$inst getBBox] yMin]]
+      if {($side eq "north" && $y < $row_top) || ($side eq "south" && $y >= $bank_row_y)} {
+        incr off
+        if {$off <= 5} {
+          puts "     [$inst getName] ($side) stands at y [format %.2f $y] um"
+        }
+      }
+    }
+    figure "cone registers on their side" "$off of $named off" "0 off" [expr {$off == 0 && $named > 0}]
+  }
+
   set worst 0.0
   for {set x 0.0} {$x < $die_width} {set x [expr {$x + 0.1}]} {
     set covered 0.0

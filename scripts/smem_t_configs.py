@@ -64,6 +64,13 @@ def partition_config(level, steps):
     with open(source) as stream:
         text = stream.read()
     text = replace_once(text, f'design = "designs/smem_{level}.json"', f'design = "designs/smem_t_{level}.json"', source)
+    # The derivative's partitions take the hold stage on this command's
+    # parasitics of their ECO stage, so the layout's stage is a variable.
+    text = replace_once(text, f'def = "build/pnr/smem_{level}/final.def"',
+                        f'def = "build/pnr/smem_{level}/$layout.def"', source)
+    text = replace_once(text, "\n[files]\n",
+                        "\n# The layout's stage: the hold repair reads this command's parasitics of the\n"
+                        "# ECO stage (-D layout=eco).\n[vars]\nlayout = \"final\"\n\n[files]\n", source)
     return header(source, steps) + build_paths(text)
 
 
