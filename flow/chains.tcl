@@ -67,13 +67,7 @@ proc is_first_stage {flop} {
   return [string match {*stage_1*} [$flop getName]]
 }
 
-# A flop whose clock pin is on the clock port's own net, ahead of the tree.
-proc ungated {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
-}
-
-proc take_nearest {members_var port allow_first_stage {ungated_only 0}} {
+proc take_nearest {members_var port allow_first_stage} {
   upvar $members_var members
   lassign [pin_location $port] px py
   set best -1
@@ -83,18 +77,12 @@ proc take_nearest {members_var port allow_first_stage {ungated_only 0}} {
     if {!$allow_first_stage && [is_first_stage $flop]} {
       continue
     }
-    if {$ungated_only && ![ungated $flop]} {
-      continue
-    }
     lassign [location $flop] x y
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$distance < $best_distance} {
       set best $i
       set best_distance $distance
     }
-  }
-  if {$best < 0} {
-    error "no flop to take beside $port"
   }
   set flop [lindex $members $best]
   set members [lreplace $members $best $best]
@@ -180,11 +168,7 @@ proc stitch_chains {} {
     set heads {}
     set tails {}
     foreach chain $chains {
-      # Under the band plan a chain's head is a flop on the ungated clock:
-      # a head behind a clock gate took its clock 45 ps before the mean that
-      # the scan input's budget counts from, and the input missed setup by
-      # 66 ps after the ECO in the collector (run 1003).
-      dict set heads $chain [take_nearest members "scan_in\[$chain\]" 1 $::band_plan]
+      dict set heads $chain [take_nearest members "scan_in\[$chain\]" 1]
       dict set tails $chain [take_nearest members "scan_out\[$chain\]" 0]
     }
     set keyed [lsort -real -index 0 [lmap flop $members {list [lindex [location $flop] 0] $flop}]]

@@ -30,8 +30,19 @@ if {$level ni $eco_levels} {
   exit
 }
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Under the band plan the partitions' repair times the routed wires: the
+# extraction goes to the timer (-for_timing). Without it the repair timed
+# the bank group on wires estimated from the placement, read 2,790 ends
+# short where the routed wires left a few, and resized 9,052 cells, whose
+# new routes then left 28 shorts (run 1003).
+set partition_eco [expr {$band_plan && $level ne "smem_top"}]
+if {$partition_eco} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
 report_corners "routed"
+
 
 # repairs
 # The port buffers stay as they are (see cts.tcl), and so does the clock
@@ -40,6 +51,41 @@ report_corners "routed"
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 remove_fillers
 global_route -start_incremental
+
+# The hold cells between a scan input and its chain's head come out, and the
+# hold stage puts back what the fast corner needs. The tree's stage padded
+# these paths for both corners at once, whose port budgets it misreads, and
+# three cells there took the collector's heads 86 ps past setup (run 1003).
+if {$partition_eco} {
+  set scan_hold {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp {^scan_in\[} [$bterm getName]]} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[string match port_buffer_* $name] || [regexp {^hold[0-9]+$} $name]} {
+          if {[regexp {^hold[0-9]+$} $name]} {
+            lappend scan_hold $name
+          }
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  puts "ECO: [llength $scan_hold] hold cells between scan inputs and chain heads taken out"
+  if {[llength $scan_hold]} {
+    remove_buffers {*}$scan_hold
+  }
+}
 unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 set held [get_cells -quiet {port_buffer_* trunk_*}]
 if {[llength $held]} {
@@ -64,7 +110,11 @@ if {[llength $held]} {
   unset_dont_touch $held
 }
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+if {$partition_eco} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
 report_corners "after the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 2
