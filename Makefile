@@ -52,6 +52,7 @@ $(STAMPS)/%.md5: FORCE
 	@md5sum $* > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
 include tools/tools.mk
+include tools/hooks.mk
 include flow/flow.mk
 include flow/backend.mk
 include model/model.mk

@@ -23,13 +23,13 @@ $(PNR_ROOT)/%/cts.odb: $(PNR_ROOT)/%/placed.odb $(call content,flow/cts.tcl flow
 	$(PNR_ENV) CTS_ARGS="$(CTS_ARGS)" $(PNR) flow/cts.tcl 2>&1 | tee $(@D)/cts.log; test $${PIPESTATUS[0]} -eq 0
 
 # A route hook, where one is set, takes the partitions' detailed routes.
-$(PNR_ROOT)/%/routed.odb: $(PNR_ROOT)/%/cts.odb $(call content,flow/route.tcl flow/corners.tcl $(ROUTE_HOOK))
+$(PNR_ROOT)/%/routed.odb: $(PNR_ROOT)/%/cts.odb $(call content,flow/route.tcl flow/corners.tcl $(ROUTE_HOOK) $(REPAIR_HOOK))
 	$(PNR_ENV) ROUTE_HOOK=$(if $(filter $*,$(PARTITIONS)),$(ROUTE_HOOK)) $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log; test $${PIPESTATUS[0]} -eq 0
 
 # The ECO repairs the last timing misses on the routed database, and the
 # hold stage then repairs hold at the fast corner alone, on the sign-off
 # command's parasitics of the ECO's layout.
-$(PNR_ROOT)/%/eco.odb $(PNR_ROOT)/%/eco.def: $(PNR_ROOT)/%/routed.odb $(call content,flow/eco.tcl flow/corners.tcl)
+$(PNR_ROOT)/%/eco.odb $(PNR_ROOT)/%/eco.def: $(PNR_ROOT)/%/routed.odb $(call content,flow/eco.tcl flow/corners.tcl $(REPAIR_HOOK))
 	$(PNR_ENV) $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log; test $${PIPESTATUS[0]} -eq 0
 
 $(PNR_ROOT)/%/final.odb $(PNR_ROOT)/%/final.def: $(PNR_ROOT)/%/eco.odb $(call content,flow/hold.tcl flow/corners.tcl)

@@ -86,6 +86,11 @@ if {$partition_eco} {
     remove_buffers {*}$scan_hold
   }
 }
+# A repair hook (REPAIR_HOOK) may set the router's own repair settings for
+# the band plan's partitions, as on their global routes.
+if {$partition_eco && [info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+  source $::env(REPAIR_HOOK)
+}
 unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 set held [get_cells -quiet {port_buffer_* trunk_*}]
 if {[llength $held]} {

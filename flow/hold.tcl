@@ -38,6 +38,27 @@ set held [get_cells -quiet {port_buffer_* trunk_*}]
 if {[llength $held]} {
   set_dont_touch $held
 }
+# Under the band plan the partitions' cells that drive an output pin keep
+# their size. The repair once swapped the BUFx2 before three scan outputs
+# of the collector for HB1xp67, whose slew at the pins then read 0.099 ns
+# at SS against the limit of 0.05 (run 1003). Buffers go in before them.
+set drivers {}
+if {$band_plan && $level ne "smem_top"} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend drivers $inst
+      }
+    }
+  }
+  puts "hold: [llength $drivers] drivers of output pins held"
+}
 set crossing {}
 foreach net [[ord::get_db_block] getNets] {
   set terms [$net getITerms]
@@ -96,5 +117,8 @@ if {[llength $held]} {
 }
 foreach net $crossing {
   $net setDoNotTouch 0
+}
+foreach inst $drivers {
+  $inst setDoNotTouch 0
 }
 save_stage final

@@ -27,9 +27,9 @@ if {$route_hook ne ""} {
   write_guides $out_dir/route.guide
 }
 
-# No repair on the global routes: with setup missed by over a tenth of the
-# period it has ended the detailed route early, so the routes are only
-# timed here.
+# No repair on the global routes in release 1.x: with setup missed by over
+# a tenth of the period it ended the detailed route early, so the routes
+# are only timed here (the band plan repairs them below).
 estimate_parasitics -global_routing
 report_corners "global route"
 
@@ -40,6 +40,48 @@ if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
   report_checks -path_delay max -group_path_count 5
   save_stage global
   exit
+}
+
+# Under the band plan the partitions' setup is repaired on the global
+# routes. At +30.8% the bank group left the tree at -53.9 ps on wires
+# estimated from the placement and read -209.9 ps on its global routes,
+# where the store inputs' nets, which feed the feedthrough and the write
+# crossbars of both halves, run long in the north band; the routed ECO then
+# only resized (-153.8 ps, run 1003). The crossbars' AND-OR gates keep the
+# placement's free site on either side.
+if {$band_plan} {
+  if {$level eq "smem_bank_group"} {
+    set padded {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[regexp {^(AO|OA|AOI|OAI)[0-9]+x} [$master getName]]} {
+          lappend padded [$master getName]
+        }
+      }
+    }
+    set_placement_padding -masters $padded -left 1 -right 1
+  }
+  # A repair hook (REPAIR_HOOK) may set the router's own repair settings.
+  if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+    source $::env(REPAIR_HOOK)
+  }
+  # As after the tree, port buffers may be sized but not removed.
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 10 -skip_buffer_removal
+  detailed_placement
+  check_placement
+  global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+  if {$route_hook ne ""} {
+    write_guides $out_dir/route.guide
+  }
+  estimate_parasitics -global_routing
+  report_corners "global route, repaired"
+  if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "repaired"} {
+    report_checks -path_delay max -group_path_count 5
+    save_stage repaired
+    exit
+  }
 }
 
 # antennas

@@ -17,8 +17,9 @@ ROUTE_TIME_LIMIT ?= 5400
 
 HEIGHT_STEPS ?= 0
 ROUTE_HOOK ?=
+REPAIR_HOOK ?=
 BAND_PLAN ?= 0
-export HEIGHT_STEPS ROUTE_HOOK ROUTE_TIME_LIMIT BAND_PLAN
+export HEIGHT_STEPS ROUTE_HOOK REPAIR_HOOK ROUTE_TIME_LIMIT BAND_PLAN
 
 .PHONY: study $(addprefix study-point-,$(STUDY_POINTS)) $(foreach level,$(PARTITIONS),$(addprefix study-$(level)-,$(STUDY_POINTS)))
 study: $(addprefix study-point-,$(STUDY_POINTS))
@@ -157,7 +158,7 @@ $(addprefix band-figures-,$(BAND_POINTS)): band-figures-%:
 SMEM_T_STEPS ?= 18
 SMEM_T_BUILD := build/smem_t
 SMEM_T_MAKE = $(MAKE) BUILD=$(SMEM_T_BUILD) HEIGHT_STEPS=$(SMEM_T_STEPS) DERIVATIVE=smem_t BAND_PLAN=1 \
-	ROUTE_HOOK=$(FULL_ROUTE_HOOK) PICTURES=$(PICTURES)/smem_t
+	ROUTE_HOOK=$(FULL_ROUTE_HOOK) REPAIR_HOOK=$(BAND_REPAIR_HOOK) PICTURES=$(PICTURES)/smem_t
 
 .PHONY: smem-t-configs smem-t-layouts smem-t-signoff
 smem-t-configs:
@@ -168,6 +169,11 @@ smem-t-layouts: smem-t-configs
 
 smem-t-signoff: smem-t-configs
 	$(SMEM_T_MAKE) signoff
+
+# both partitions to their views in one make, side by side under -j
+.PHONY: smem-t-partitions
+smem-t-partitions: smem-t-configs
+	$(SMEM_T_MAKE) $(addprefix final-,$(PARTITIONS))
 
 smem-t-%: smem-t-configs
 	$(SMEM_T_MAKE) $*
