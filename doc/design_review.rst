@@ -586,3 +586,62 @@ was run to the changed plan (run 1001).
        the sign-off command's slack and electrical checks at 0 ps or better
        on both partitions.
      - not reached: no point of run 1001 routed both partitions
+   * - 41
+     - Holding the store and return pins at the release's heights keeps
+       lines on M6 over the macros in both partitions: about 420 lines per
+       edge cross there, and at +20.6% the collector's 74 of 94 markers lay
+       on M6 over its SRAM columns.
+     - serious
+     - The store and return pins of both partitions stand above the macro
+       band, none beside it (the band plan). The plan's compact band at the
+       release's fill of 76% put three quarters of its tracks under
+       edge-to-edge lines, so the pins take every free site above the
+       macros.
+     - run 1003: cut figures at +10.3% to +30.8% (collector at +20.6%: worst
+       window 71.1% against 96.6% with the compact band, SRAM band 51.1%
+       against 60.2% in run 1001); floorplan check, 0 of 4,160 pins beside
+       the macros
+   * - 42
+     - A gate of no short gcell edge would refuse the only clean route on
+       record: the collector at +30.8% routed with none of its markers left
+       and 29 short edges.
+     - serious
+     - The gate is each cut's worst 8.64 um window at or under about 70% of
+       free tracks; short edges are recorded.
+     - run 1003: windowed cuts, short edges and markers at every point; the
+       bank group's north band misses the gate at every height (76.1% at
+       +30.8%), and its detailed route there was run outside the gate and
+       ended with no marker
+   * - 43
+     - Banks mirrored about their x axis at the release's row put their M4
+       pins half a track off grid.
+     - serious
+     - A flipped row stands at y 35.64 um; its pin access is confirmed by
+       the detailed route; orientation and row are held by the floorplan
+       check.
+     - run 1003: both detailed routes of the flipped bank row at +30.8%
+       found access to every pin; floorplan check (macro orientation
+       R180/MX, bank row at 35.64 um)
+   * - 44
+     - No measure reaches the collector's timing, so the height cannot be
+       confirmed by markers alone.
+     - serious
+     - Each height is judged by both partitions' repaired slack as well as
+       markers; a height that routes but misses is fixed at its cause and
+       taken one step up, ending at +30.8% with a named cause.
+     - run 1003: ``signoff run --only slack,electrical`` on both partitions
+       at +30.8% after the full flow; both route with no marker there and
+       miss setup (collector -66.0 ps on its scan chain heads, a window of
+       the release's ``scan_in`` budget; bank group on its store feedthrough
+       and crossbar inputs), so the study stopped at +30.8% with those causes
+       named
+   * - 45
+     - The outline point on the derivative's floorplan is not a release 1.x
+       figure.
+     - serious
+     - The outline point is recorded as the derivative's point 0 only.
+     - run 1003 records the outline as the derivative's point 0 (224,697
+       and 250,296 markers) and no release 1.x figure; with the band plan
+       off, both partitions' DEFs through the hold stage equal those of the
+       flow before it byte for byte, and the 1.x pending rows keep their
+       meaning, with run 1003's cause added to the two routing rows

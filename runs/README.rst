@@ -54,6 +54,8 @@ first top              placement          -1018     -1198     n/r       0.098   
 902   top, 1.1         release ECO, parts -29.8     -0.04     +0.11 FF  34 incr. GR     0 DRT       4,237
 1001  group, +30.8%    height study       -848.8 GR n/r       n/r       56 edges GR     884 DRT     n/r
 1001  coll., +30.8%    height study       -335.6 GR n/r       n/r       29 edges GR     0 DRT       n/r
+1003  group, +30.8%    band plan, routed  -71.5     -16.8     +9.8 FF   0 edges GR      0 DRT       n/r
+1003  coll., +30.8%    band plan, routed  -66.0     -0.73     +7.3 FF   0 edges GR      0 DRT       n/r
 ===== ================ ================== ========= ========= ========= =============== =========== =========
 
 "GR" marks a figure read at global route and "FF" one at the fast corner;
@@ -65,6 +67,15 @@ Run 1001 routes the partitions with the router's full means, at the
 requirements' outline and grown by +5.1 to +30.8% of the die's height at
 the same width. Its rows are the tallest point. No point routes both
 partitions, and its record tabulates every point.
+
+Run 1003 takes the derivative's partitions to a band plan (banks facing
+their logic, the bank group's cones on their sides of the bank row, the
+store and return pins above the macros), judges it at global route, and
+takes both partitions at +30.8% through the full flow to the sign-off
+command's slack and electrical checks. Both route with no marker there and
+pass electrical; both miss setup, first on their scan chain heads under the
+release's ``scan_in`` budget, so the study stops at +30.8%. Its rows are the
+final builds; its record tabulates every trial and build, and point 0.
 
 Run 1002 is ``make signoff`` again on the flow of run 1001, from a clean
 clone. It rebuilt both releases byte for byte and read the same figures,

@@ -35,24 +35,44 @@ DRC inside the partitions and the levels check, so the run ends `MAKE
 SIGNOFF OPEN` (`runs/902_release_1_1_signoff.rst`).
 The section below is release 1.0's; the table after it gives 1.1's figures.
 
-**No taller outline routes both partitions either.** Run 1001 gave the
-router every means it has (all its rounds, off-track spreading, further
-calls with new seeds, its marker-mending command; the route hook in
-`tools/`), first on release 1.0's partitions and then on the same
-partitions grown north of their macro rows by +5.1, +10.3, +20.6 and
-+30.8% of the die's height, at the same width and with the same flow. At
-the requirements' outline 88,444 and 151,243 markers remain, so there is no
-release 1.2. The collector routes with no marker at +30.8%, and then
-misses setup at SS by 101 ps after the flow's repair and hold stages (the
-sign-off command's slack check). The bank group
-keeps 209 markers at +20.6% and 884 at +30.8%, on M5 and M3 where the
-upright nets enter its bank row: height relieves the horizontal layers,
-but it adds no upright track across the bank row, which is what binds
-(`runs/1001_height_study.rst`, flow and hook of commit 0bc084d). The taller derivative SMEM-T, which was to
-be signed off at the least height where both partitions route, was
-therefore not built. Its make targets and configurations stand
-(`make smem-t-signoff`, `scripts/smem_t_configs.py`), and have run to GDS
-only for the collector at +30.8%.
+**No height up to +30.8% signs off the partitions (SMEM-T not built).**
+Run 1001 gave the router every means it has (all its rounds, off-track
+spreading, further calls with new seeds, its marker-mending command; the
+route hook in `tools/`) on release 1.0's partitions and on the same
+partitions grown north of their macro rows by +5.1 to +30.8% of the die's
+height: at the requirements' outline 88,444 and 151,243 markers remain, so
+there is no release 1.2, and no bank group routed up to +30.8%. Run 1003
+then changed the derivative's floorplan to a band plan (`BAND_PLAN = 1`:
+banks mirrored to face their logic, each cone of the bank group on its side
+of the bank row, the store and return pins above the macros, the crossbars'
+AND-OR gates padded) and judged it at global route. The bank row's upright
+cut fell from 80-88% to 47-55% of free tracks, and at +30.8% **both
+partitions route with no marker**, the first height on record at which they
+do. They then miss setup at the slow corner, each for a named cause
+(`runs/1003_band_plan.rst`):
+- the collector, after the repair on its global routes, passes the sign-off
+  command's electrical check and every timing path but its twelve scan
+  chain heads (-66.0 ps at SS): in the functional mode the release's port
+  budget gives `scan_in` 850 ps and a minimum of 0, and with the derates'
+  spread between the mean clock arrival and the heads that window is
+  narrower than a hold cell that meets the fast corner costs at the slow
+  one. The fix lies in the budgets, which the derivative keeps as release
+  1.x's;
+- the bank group, routed first without a repair on its global routes,
+  missed by 133.8 ps on the store inputs into the write crossbars and the
+  store feedthrough. With that repair (at the router's default price; a
+  lower price crowded the north band past routing) it routes clean again,
+  passes electrical, and misses setup by 71.5 ps at SS, on the same scan
+  chain heads, the pass into the banks' write data (-63.9 ps) and the
+  return outputs (-50.6 ps).
+These figures come from the partitions' builds with `make smem-t-partitions`
+on the flow of commits 737b753 and 77cb16b and from `signoff run --only
+slack,electrical` on each. So the study stops at +30.8%: SMEM-T is not
+built at the top or signed off, and its whole-block target and
+configurations stand unrun (`make smem-t-signoff`). At the
+requirements' outline the band plan leaves more markers than the release
+floorplan (224,697 and 250,296), as it moves the bank group's crossbars into
+the north band above the bank row, which is then the cut that is short.
 
 ![Release 1.1 change in the routed top](runs/pictures/smem_top_eco_change.png)
 
@@ -238,9 +258,14 @@ patch), `make eco-bench-frozen-rtl-16` and `-32` (the patch's new runs on
 the frozen RTL, where each must fail), `make model` (protocol models,
 outside CI), `make study-point-N` and `make study-figures-N` (the height
 study's point N, both partitions N steps of 2.16 um taller, routed with the
-route hook, and its figures and pictures), and `make smem-t-signoff` (the
-taller derivative at `SMEM_T_STEPS`, built and signed off in
-`build/smem_t`; not run to its end, see above).
+route hook, and its figures and pictures), `make band-global-LEVEL-N`,
+`make band-route-LEVEL-N`, `make band-figures-N` and `make band-count`
+(the band plan's trials at point N, to global route or routed, their cut
+figures and pictures, and the netlist's count of the nets that must cross
+each cut), `make smem-t-partitions` (both partitions of the derivative to
+their views in `build/smem_t`), and `make smem-t-signoff` (the taller
+derivative at `SMEM_T_STEPS`, built and signed off in `build/smem_t`; not
+run to its end, see above).
 
 Required tools: the sign-off command `signoff`, and the synthesis, router,
 simulator and equivalence tools named in `tools/` (`tools/README.rst` gives
@@ -317,11 +342,23 @@ Open (run 802 unless named):
   parasitics on one open net (design review row 20). The router's full
   means leave 88,444 and 151,243 markers (run 1001). A taller outline at
   the same width routes the collector at +30.8% of the die's height but no
-  bank group up to +30.8% (884 markers), because the upright tracks across
-  the bank row, which height does not add, are then short. Closing the bank
-  group needs fewer nets through its bank row or more upright tracks there,
-  not only fewer horizontal crossing bits (run 1001, which corrects design
-  review row 20).
+  bank group up to +30.8% (884 markers) on the release floorplan, because
+  the upright tracks across the bank row, which height does not add, are
+  then short (run 1001, which corrects design review row 20). The band
+  plan cuts what crosses the bank row (47-55% of its free tracks at every
+  height), after which the east-west lines of the north band above it bind:
+  3,476 of them against 2,797 free tracks at the outline, where both
+  partitions keep more markers than on the release floorplan, and 5,045 at
+  +30.8%, the measured height at which both partitions route with no
+  marker (run 1003).
+- The derivative SMEM-T (run 1003): at +30.8% under the band plan both
+  partitions route with no marker, but neither passes the sign-off
+  command's slack check (collector -66.0 ps at SS on its scan chain heads,
+  a window of the release's `scan_in` budget; bank group -71.5 ps on its
+  scan chain heads, the pass into the banks and the return outputs), so the study stopped there
+  and SMEM-T was neither built to GDS at the top nor signed off. It is not
+  the requirements' outline, and none of its figures is a release 1.x
+  figure.
 - Setup at the top, -30.8 ps at SS in func mode on two endpoints:
   `fill_valid` into the fill queue's clock-gate enables, whose clock
   arrives 207 ps before the mean that the port budget counts from. The
