@@ -406,10 +406,13 @@ to 33 ps more delay for hold (the hold stage's reading on the command's
 parasitics before its repair). The heads are clocked 41 ps before the mean
 in the slow check (late derate on the reference, early on the head) and
 after it in the fast one, and a delay cell that gives 33 ps at FF gives
-about two and a half times that at SS (HB4xp67: 105 ps). No cell and no
-placement of the head meets both ends of that window; moving the head's
-clock by a buffer moves both by about the same share of the tree's delay.
-The cause lies in the budget of a port that only scan uses, which the
+about two and a half times that at SS (HB4xp67: 105 ps). With delay cells
+no padding meets both ends of that window. Moving the head's clock does
+not either: the tree's delay at SS is about 1.8 times that at FF, so a
+head clocked 33 ps (FF) earlier needs no hold cell and then misses setup
+by about 20 ps, and a later one needs more padding than it gains. Only a
+delay whose SS to FF ratio is near 1.2 or less, such as wire, would close
+the window, by a few ps; none was tried. The cause lies in the budget of a port that only scan uses, which the
 derivative keeps as release 1.x: ``scan_en`` is held at 0 in the
 functional mode, so these paths carry no functional data, and the shift
 mode times them with 2,500 ps. Changing that budget, or the chains' heads
@@ -466,7 +469,9 @@ named causes:
 No height above +30.8% belongs to the study, so it stops here, and SMEM-T
 is neither built to GDS at the top nor signed off: its whole-block build,
 sign-off, release run and tag were not made. The release's routing rows
-on the pending list keep their meaning and gain this run's cause.
+on the pending list keep their meaning and gain this run's cause, and the
+derivative's two slack misses stand there as ``smem_t_bank_group:slack``
+and ``smem_t_collector:slack``.
 Pictures (``runs/pictures/band/``, drawn by ``make band-figures-N`` or by
 the same scripts on the derivative's build): ``hN_LEVEL_congestion.png``
 and ``hN_LEVEL_layout.png`` at 6, 12 and 15 steps are trial F in the band

@@ -356,7 +356,8 @@ Open (run 802 unless named):
   command's slack check (collector -66.0 ps at SS on its scan chain heads,
   a window of the release's `scan_in` budget; bank group -71.5 ps on its
   scan chain heads, the pass into the banks and the return outputs), so the study stopped there
-  and SMEM-T was neither built to GDS at the top nor signed off. It is not
+  and SMEM-T was neither built to GDS at the top nor signed off (pending
+  rows `smem_t_bank_group:slack` and `smem_t_collector:slack`). It is not
   the requirements' outline, and none of its figures is a release 1.x
   figure.
 - Setup at the top, -30.8 ps at SS in func mode on two endpoints:
