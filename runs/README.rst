@@ -77,6 +77,10 @@ pass electrical; both miss setup, first on their scan chain heads under the
 release's ``scan_in`` budget, so the study stops at +30.8%. Its rows are the
 final builds; its record tabulates every trial and build, and point 0.
 
+Run 1004 is ``make signoff`` again from a clean clone of commit 6d3ebdd,
+on the band plan's flow: the same final DEFs and figures as run 1002, and
+both ``tool:`` items fail again at version 1.6d, so it has no row.
+
 Run 1002 is ``make signoff`` again on the flow of run 1001, from a clean
 clone. It rebuilt both releases byte for byte and read the same figures,
 so it has no row.

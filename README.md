@@ -390,7 +390,7 @@ Open (run 802 unless named):
   that part run again after the partitions in run 902. Run 1002, a whole
   `make signoff` from a clean clone of commit 8088bd4 with the changed
   schedule, gave the same figures and rebuilt the final DEFs of both
-  releases byte for byte (`runs/1002_release_rebuild.rst`). The sign-off command draws a partition's supply current at
+  releases byte for byte (`runs/1002_release_rebuild.rst`); run 1004 did the same on the band plan's flow (commit 6d3ebdd), where the top's LVS stopped again at the memory cap (`runs/1004_release_rebuild.rst`). The sign-off command draws a partition's supply current at
   the middle of each pin shape, so the top's IR figure rests on the
   abstracts' strap pieces (run 703); the router's own extraction reads
   about 12% more capacitance than the command's, whose cause was not found
