@@ -176,19 +176,29 @@ offset name        bits   access meaning
                                  it scratchpad.
 0x004  SWIZZLE     [1:0]  RW     bank swizzle mode, reset 0
 0x008  STATUS      [0]    RO     CFG_BUSY: the core has not yet applied the registers
-                   [1]    RO     CORE_IDLE: queues, lane-group and pass registers
-                                 empty and no load holding a fragment slot; 1
-                                 during a core reset
+                   [1]    RO     CORE_IDLE: request and fill queues, lane-group and
+                                 pass registers empty and no load holding a
+                                 fragment slot. Store beats that wait for their
+                                 request do not count.
+                   [1:0]  RO     In a core reset, 0x3 from the later of the fifth
+                                 rising ``HCLK`` edge after ``core_rst_n`` falls
+                                 and the fifth after ``HRESETn`` rises, until
+                                 ``req_ready`` and ``fill_ready`` have both risen
+                                 after the reset. A read is timed by the edge that
+                                 samples its address phase.
 0x00C  FILL_DROPS  [15:0] RO     fills dropped on the scratchpad side, modulo 2^16
-0x010  LANE_ERRORS [15:0] RO     requests with at least one lane not performed,
-                                 modulo 2^16
+0x010  LANE_ERRORS [15:0] RO     requests with at least one lane in error
+                                 (``stat_error`` not zero), modulo 2^16
 ====== =========== ====== ====== =======================================================
 
 Unlisted bits read zero. CFG_BUSY is set from the cycle after a write to
-CARVE or SWIZZLE, and while the core is in reset or has asked for the
-configuration again, until the core has applied the values. The counters
-count in the core domain and are cleared by a core reset; a read returns a
-value that is at most a few cycles old.
+CARVE or SWIZZLE, and through a core reset as given for STATUS, until the
+core has applied the values. The counters count in the core domain and are
+cleared by a core reset. A read returns a count at most four fabric cycles
+old, counted from the pass status. A read whose address phase is sampled
+four or more fabric cycles after the pass status of a request counts that
+request in LANE_ERRORS, and every dropped fill accepted before that request
+in FILL_DROPS.
 
 Ordering
 --------
@@ -272,15 +282,18 @@ Where the outcome is marked free, the model accepts either result.
      - ``+test=config``: "fill behind a configuration change".
    * - writes of CARVE and SWIZZLE close together, also during an earlier
        write's transfer
-     - The last values written are applied, and no request sees a
-       half-changed state.
+     - The last values written are applied, and no request sees a torn
+       copy. Free whether the two are applied together or one after the
+       other.
      - ``+test=config``: "writes N fabric cycles apart: ... not applied",
        "back-to-back writes not applied", model.
    * - a core reset in mid-traffic
      - Accepted work is discarded and no transfer is taken in reset. Banks
        and registers keep their values, and the counters clear. Whether work
        in flight at the reset reached the banks is free, and a store cut by
-       the reset may have written any of its own bytes but no other byte.
+       the reset may have written any of its own bytes but no other byte. A
+       store whose pass status has been sent has been written, and so has
+       every fill accepted before it.
      - ``+test=core_reset``: "ready high at core edge N of a core reset",
        "st_ready ... expected to rise at edge 3", "store cut N cycles after
        acceptance", model on the whole memory and the counters.
@@ -306,7 +319,8 @@ Where the outcome is marked free, the model accepts either result.
      - ``+test=fabric_reset``: CARVE read back, "AHB read of 0x000:
        expected ..., seen ...".
    * - a counter read under traffic
-     - Free within a few cycles, since a read may be a few cycles old.
+     - Free for a read sampled less than four fabric cycles after the pass
+       status (Registers).
      - Every run on an idle core: "FILL_DROPS: expected",
        "LANE_ERRORS: expected".
 
@@ -323,15 +337,14 @@ release 1.1).
 Meanwhile the fabric side reads the registers as at any other time. CARVE
 and SWIZZLE read back the last value written at once, through the core
 reset and the hand-over after it. A core reset does not change them, and a
-fabric reset returns them to their reset values. STATUS reads 0x3
-(CFG_BUSY and CORE_IDLE set) from the fifth rising edge of ``HCLK`` after
-``core_rst_n`` falls until ``req_ready`` and ``fill_ready`` have both risen
-after the reset. CFG_BUSY clears a few fabric cycles after that, and every
-request accepted after it reads 0 uses the register values. For example,
-after a core reset with a write in its last fabric cycle, the ports open 27
-or 28 core cycles (about 14 fabric cycles) after the release, and a STATUS
-read first finds CFG_BUSY clear 22 or 23 fabric cycles after it
-(Configuration after reset: bench).
+fabric reset returns them to their reset values. STATUS reads 0x3 through
+the core reset and the hand-over (Registers). CFG_BUSY clears a few fabric
+cycles after the ports open, and every request accepted after it reads 0
+uses the register values. Under the conditions of the port figure in the
+BANBURY-SMEM specification (Configuration after reset, release 1.1), and
+with no write that ends after the release, the first STATUS read that
+returns CFG_BUSY clear ends its data phase at the 21st or 22nd rising edge
+of ``HCLK`` after ``core_rst_n`` rises.
 
 ``make eco-bench-16`` and ``make eco-bench-32`` apply the change to a copy
 of the frozen RTL and testbench and run every testbench run on it, the

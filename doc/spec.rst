@@ -169,18 +169,26 @@ back the written value at once. The core uses an *applied* copy, which
 changes only when no request or fill is in flight between acceptance and its
 pass. A new configuration reaches the core through a request and acknowledge
 handshake from a transfer copy that changes only while no transfer is
-outstanding. Back-to-back writes are therefore never sampled half-changed:
-the last value written is always applied.
+outstanding. A copy is therefore never torn, and the last value written is
+always applied. Two writes are applied one after the other when a transfer
+starts between them. For example, CARVE and SWIZZLE written on consecutive
+``HCLK`` edges with the crossing idle reach the core first as the new CARVE
+with the old SWIZZLE. In release 1.1 only writes that both end before a core
+reset is released are sure to be applied together (Configuration after
+reset).
 
 Once the core has captured a configuration that differs from the applied
 one, ``req_ready`` and ``fill_ready`` fall, accepted work drains through the
 resolver, the new values are applied, and the ready signals rise again. A
 request accepted before ``req_ready`` falls uses the old configuration in all
 its lane groups, and every request accepted afterwards uses the new one.
-Under sustained traffic a new configuration is therefore applied within
-about 40 core cycles of the AHB write, plus the drain of any work that was
-waiting. On an idle core the ready signals are low for at most
-four cycles for each configuration applied.
+For a write that changes the values, with no other write or transfer in the
+three fabric cycles before it ends, the ready signals fall at the fifth or
+sixth rising edge of ``core_clk`` after the ``HCLK`` edge that ends the
+write's data phase. They rise again two cycles after the last pass of the
+work accepted before they fell, which is the cycle after the pass status
+when that work ends with a request. On an idle core the ready signals are
+low for at most four cycles for each configuration applied.
 
 STATUS.CFG_BUSY reads 1 from any write to CARVE or SWIZZLE, equal values
 included, until the core has applied the register values. Each write starts a
@@ -193,7 +201,9 @@ Each domain can be reset alone. Ready and valid outputs fall, ``HREADYOUT``
 rises and ``HRESP`` shows OKAY as soon as the reset input is asserted, before
 any clock edge, so no transfer is taken at the first edge of a reset. The
 domain's registers clear at the following clock edges, and the domain leaves
-reset at the second clock edge after the reset input is released. While a domain is in reset, no port of that
+reset at the second clock edge after the reset input is released. A transfer
+whose address phase is sampled at the first or second ``HCLK`` edge after
+``HRESETn`` rises is ignored. While a domain is in reset, no port of that
 domain accepts a transfer: ``req_ready``, ``st_ready`` and ``fill_ready`` are
 low and ``wb_valid`` and ``stat_valid`` are low during a core reset, and
 during a fabric reset ``HREADYOUT`` is high and ``HRESP`` is OKAY, and
@@ -250,8 +260,13 @@ register        module             reset meaning
 ``reload``, ``waiting`` and ``busy`` keep their names. ``reload`` now stays
 set through the dropped copy, because no apply clears it, so ``req_ready``
 and ``fill_ready`` stay low and ``busy`` stays set. The hand-over takes two
-transfers instead of one, and the ports open 27 to 29 core cycles after
-the release instead of 7 (Configuration after reset: bench).
+transfers instead of one. At any phase of the two clocks, ``req_ready`` and
+``fill_ready`` are both high after the 30th rising edge of ``core_clk`` that
+follows the rise of ``core_rst_n``, or earlier. This holds when no transfer
+is outstanding in the three fabric cycles before the reset starts,
+``core_rst_n`` is low at five or more rising edges of ``core_clk``,
+``HRESETn`` stays high and the ``HCLK`` period lies between 1,990 and
+2,010 ps. A shorter reset, or one that cuts a transfer, may take longer.
 
 The edges of the rule work out as follows. What the fabric side reads back
 meanwhile, STATUS included, is in the BANBURY-SMEM interface description
@@ -454,8 +469,12 @@ The ``BANKS`` parameter
 ``BANKS`` is 32 at the design point. With 16, each bank group holds four
 banks, the block holds 16 KB, ``bank = a[3:0] XOR S(row)`` with the low four
 bits of the same ``S``, ``row = a[11:4]``, and word addresses of 4,096 and
-above are out of range on both sides. A lane group then takes at least two
-passes and peak bandwidth falls to 64 bytes per cycle. A fill still takes one
+above are out of range on both sides. A 4-byte load whose 32 lanes read 32
+distinct words then takes two or more passes and the hand-over cycle
+(Pipeline), so a stream of such loads with ``wb_ready`` high sustains at most
+42.7 bytes per cycle (one 128-byte beat every three cycles) against the 64
+required. Conflict-free loads of at most 16 lanes reach 64 bytes per cycle.
+A fill still takes one
 pass, its eight words lying in eight banks of two groups, and a fill at word
 address 4,096 or above is dropped and counted. CARVE resets to half the
 memory at either value (BANBURY-SMEM interface, Registers). ``BANKS`` = 16

@@ -146,7 +146,7 @@ also come from CI.
 | antennas | clean | not applicable: the kit has no antenna rules | run 802 |
 | coverage | 90% of lines and branches | 100% and 100% at every level | CI, run 802 |
 | mutants | 26 of 30, 14 of 20 control | 28, 30 and 27 of 30; 19, 20 and 19 of 20 (bank group, collector, top); survivors listed below | CI, run 802 |
-| testbench at `BANKS` = 16 | passes | twelve runs pass; peak load bandwidth 42.9 B/cycle against 64 | `make bench-16`, CI |
+| testbench at `BANKS` = 16 | passes | twelve runs pass. Full-warp 4-byte loads on distinct words sustain at most 42.7 B/cycle (one beat every three cycles) against the 64 required. The bench's own figure, 42.9, is read over a 400-cycle window that holds 134 beats | `make bench-16`, CI |
 | cells at BANKS = 32 (synthesis) | about 126,000 | 134,955 | synthesis in run 802 |
 
 A check that did not run to its end in run 802 counts as failed here: the
@@ -373,8 +373,9 @@ Open (run 802 unless named):
   return registers, which run 701 moved away from `ret_out`, and a hold
   reading at `scan_out[10]`.
 - `BANKS` = 16: the twelve testbench runs pass at 16 (`make bench-16`, in
-  CI), but peak load bandwidth there is 42.9 bytes per cycle against the
-  specification's 64.
+  CI), but full-warp 4-byte loads on distinct words sustain at most 42.7
+  bytes per cycle there (one beat every three cycles) against the 64
+  required.
 - In release 1.0's RTL, a configuration written during a core reset is
   applied only after the core has taken requests with the old values
   (`+test=reset_config`, a listed miss of `make bench-16` and `bench-32`,
