@@ -24,11 +24,10 @@ if {$mode eq "func"} {
   # Functional mode: scan shift is off, so the scan muxes and clock-gate test
   # enables hold their functional value.
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  # Shift mode: every scan flop takes its scan input and every clock gate is
-  # open.
-  set_case_analysis 1 [get_ports scan_en]
 }
+# Shift mode leaves scan_en free, as the tester switches it at the shift
+# clock: the scan muxes and the clock gates' test enables are timed on both
+# of their inputs.
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

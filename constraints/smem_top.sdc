@@ -29,11 +29,10 @@ if {$mode eq "func"} {
   # use, so scan muxes, clock-gate test enables and reset bypasses hold their
   # functional value.
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-} elseif {$mode eq "shift"} {
-  # Shift mode: every scan flop takes its scan input, every clock gate is
-  # open and the resets bypass their synchronizers.
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
+# Shift mode leaves scan_en and test_mode free, as the tester switches both
+# at the shift clock: the scan muxes, the clock gates' test enables and the
+# reset bypasses are timed on both of their inputs.
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -90,6 +89,10 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -min 0 $core_outputs
   set_output_delay {*}$fabric -max 2000 $fabric_outputs
   set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+  # scan_en and test_mode reach registers of both clocks.
+  set_input_delay {*}$fabric -max 2000 -add_delay [get_ports {scan_en test_mode}]
+  set_input_delay {*}$fabric -min 0 -add_delay [get_ports {scan_en test_mode}]
 } else {
   # resets
   # Asserted at any time and released through the two-stage reset
@@ -158,11 +161,11 @@ if {$mode eq "shift"} {
   set_input_delay {*}$fabric -max 500 -add_delay [get_ports {scan_en test_mode}]
   set_input_delay {*}$fabric -min 0 -add_delay [get_ports {scan_en test_mode}]
   if {$mode eq "flow"} {
-    # The tester switches scan_en and test_mode only at the shift clock, and
-    # both sign-off modes hold them by case analysis. The flow leaves them free
-    # for hold repair on the shift paths, and gives their paths the shift
-    # period, not the core clock's. The bound also takes the place of the
-    # crossings' one for these two ports.
+    # The tester switches scan_en and test_mode only at the shift clock, where
+    # shift mode times them. The flow leaves them free for hold repair on the
+    # shift paths, and gives their paths the shift period, not the core
+    # clock's. The bound also takes the place of the crossings' one for these
+    # two ports.
     set_max_delay $shift_period -from [get_ports {scan_en test_mode}]
   }
 }

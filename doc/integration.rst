@@ -187,7 +187,10 @@ Every flip-flop but the four of the reset synchronizers is on a scan chain.
 The 37 chains have their ports on the west edge and shift at 100 MHz with
 ``scan_en`` and ``test_mode`` high. ``scan_en`` opens every clock gate and
 ``test_mode`` bypasses the reset synchronizers. In functional mode both
-must be held low, and the block's functional constraints hold them so.
+must be held low, and the block's functional constraints hold them so. In
+shift mode both are timed as they switch, on each clock, against the
+2,000 ps of every port there. This covers the ``scan_en`` tree to every
+scan flop and clock gate and ``test_mode`` into the reset bypasses.
 
 =========== =============== ============ ===========================================
 chains      clock           flops        where
@@ -237,7 +240,9 @@ AHB-Lite inputs                                 in     1,000       hclk
 An input budget is the latest arrival at the pin. An output budget is the
 output delay, the time that the SM keeps after the pin, so the block
 presents ``wb_data`` at its pin by 1000 - 450 - 30 = 520 ps. In shift mode
-every port has 2,000 ps on the 10 ns shift clock. Every output comes from a register,
+every port has 2,000 ps on the 10 ns shift clock. ``scan_en`` and
+``test_mode`` keep their 500 ps in the functional SDC, but it holds them low,
+so only shift mode times them (Scan). Every output comes from a register,
 gated only by the synchronized reset, and every input enters a register.
 
 Pin orders
@@ -320,7 +325,8 @@ What the views rest on
 ----------------------
 
 The kit's SRAM timing views are typical only, and the constraints derate
-them by 10% at every corner. Every figure on a path into or out of a bank
+them by 10% at every corner, in the partitions' own SDCs and in the SDC
+that flat timing reads beside the top's. Every figure on a path into or out of a bank
 or fragment SRAM, in the partitions' timing models and in the top's, is
 therefore an estimate.
 

@@ -77,7 +77,7 @@ xcheck: $(RTL) $(SIM_MODELS) tests/smem_xcheck_tb.sv
 # estimated from placement.
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
-FLAT_SDC ?= constraints/smem_top.sdc
+FLAT_SDC ?= constraints/smem_top.sdc constraints/smem_flat.sdc
 FLAT_FINAL := $(if $(filter $(words $(LEVELS)),$(words $(wildcard \
 	$(foreach level,$(LEVELS),$(SIGNOFF_DIR)/$(level)/layout/final.v)))),yes)
 
@@ -105,7 +105,7 @@ define flat_rule
 $(FLAT_DIR)/$(1)_$(2).rows: $(foreach level,$(LEVELS),$(call flat_netlist,$(level)) $(call flat_spef,$(level),$(2))) \
 		$(FLAT_SDC) scripts/flat_timing.tcl scripts/timing_libraries.tcl
 	@mkdir -p $$(@D)
-	SIGNOFF_MODE=$(1) CORNER=$(2) CLOCKS=$(FLAT_CLOCKS) SDC=$(FLAT_SDC) PLATFORM_DIR=$$(PLATFORM_DIR) \
+	SIGNOFF_MODE=$(1) CORNER=$(2) CLOCKS=$(FLAT_CLOCKS) SDC="$(FLAT_SDC)" PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  NETLISTS="$(foreach level,$(LEVELS),$(call flat_netlist,$(level)))" \
 	  SPEFS="$(foreach level,$(LEVELS),$(level) $(call flat_spef,$(level),$(2)))" \
 	  ROWS=$$@.part PATHS=$(FLAT_DIR)/$(1)_$(2).paths $$(PNR) scripts/flat_timing.tcl \
@@ -114,8 +114,16 @@ $(FLAT_DIR)/$(1)_$(2).rows: $(foreach level,$(LEVELS),$(call flat_netlist,$(leve
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,$(mode),$(corner)))))
 
-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rows))
-	$(PYTHON) scripts/flat_report.py --out $(FLAT_DIR)/REPORT.txt --source "$(FLAT_SOURCE)" $^
+flat-timing: check-flat-derates $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rows))
+	$(PYTHON) scripts/flat_report.py --out $(FLAT_DIR)/REPORT.txt --source "$(FLAT_SOURCE)" $(filter %.rows,$^)
+
+# Flat timing reads the top's SDC, which cannot name the partitions' SRAMs,
+# so their derates come from an SDC of its own. This holds that file to the
+# partitions' SDCs.
+.PHONY: check-flat-derates
+check-flat-derates: scripts/check_flat_derates.py
+	$(PYTHON) scripts/check_flat_derates.py --flat $(FLAT_SDC) \
+	  --partition $(foreach partition,$(PARTITIONS),$(SDC_DIR)/$(partition).sdc)
 
 # hold at the top: the sign-off command against a session
 # The hold stage repairs in a session with the fast corner alone on the
@@ -202,6 +210,15 @@ check-budgets: $(foreach partition,$(PARTITIONS),$(foreach mode,$(SIGNOFF_MODES)
 		scripts/check_budgets.py scripts/sdc_ports.py
 	$(PYTHON) scripts/check_budgets.py $(BUDGET_DOC) $(call budget_args,smem_bank_group,Bank group ports) \
 	  $(call budget_args,smem_collector,Collector ports) $(BUDGET_PAIRS)
+
+# test controls
+# scan_en and test_mode are held low in func mode and switch in shift mode,
+# where every level times them on each of its clocks.
+.PHONY: check-test-controls
+check-test-controls: $(foreach level,$(LEVELS),$(foreach mode,$(SIGNOFF_MODES),$(RESOLVED_SDC_DIR)/$(level)_$(mode).sdc)) \
+		scripts/check_test_controls.py scripts/sdc_ports.py
+	$(PYTHON) scripts/check_test_controls.py $(foreach level,$(LEVELS),\
+	  --level $(level) $(RESOLVED_SDC_DIR)/$(level)_func.sdc $(RESOLVED_SDC_DIR)/$(level)_shift.sdc)
 
 # ports of the top at partition pins
 # The sign-off command's electrical check sees a partition as a cell and

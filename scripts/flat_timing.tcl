@@ -42,7 +42,9 @@ puts "partitions: [read_parasitics]"
 if {$propagated} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(SDC)
+foreach sdc $::env(SDC) {
+  read_sdc $sdc
+}
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
