@@ -4,10 +4,12 @@
 # make place        every level through global and detailed placement
 # make views        every level to GDS, and the hand-off views in build/views
 # make signoff      every level to GDS, then the sign-off command and own checks,
-#                   then the release 1.1 change on the routed top and its sign-off
+#                   then the release 1.1 change on the routed top and its sign-off,
+#                   then the release 1.2 change on that and its sign-off
 # make model        protocol models (outside CI)
 # make bench-16     the testbench's twelve runs at BANKS = 16 (bench-32 at 32)
 # make eco-bench-16 the same with the release 1.1 patch and its own runs
+# make status-bench-16 the same with the release 1.2 patches and their own runs
 # make eco-views    the release 1.1 top's hand-off views in build/eco/views (after make signoff)
 # make ci           what CI runs
 
@@ -61,6 +63,8 @@ include scripts/checks.mk
 include flow/handoff.mk
 include tools/eco.mk
 include eco/eco.mk
+include tools/status.mk
+include eco/status.mk
 include flow/smem_t.mk
 
 clean:
@@ -91,8 +95,8 @@ early-smem_collector early-smem_top: early-%: $(SYNTH_DIR)/%/synth.v
 
 # CI
 .PHONY: ci ci-function ci-flow ci-early
-ci: ci-function ci-flow ci-early check-budgets
-ci-function: $(addprefix function-,$(LEVELS)) bench-16 eco-bench-16
+ci: ci-function ci-flow ci-early check-budgets check-test-controls check-flat-derates
+ci-function: $(addprefix function-,$(LEVELS)) bench-16 eco-bench-16 status-bench-16 status-bench-unmended-16
 ci-flow: place-smem_bank_group check-placed-smem_bank_group check-floorplan-smem_bank_group equiv-smem_bank_group \
 	scan-sim-smem_bank_group xcheck
 ci-early: $(addprefix early-,$(LEVELS))
@@ -117,7 +121,7 @@ views: layouts
 # the machine's size. Each part keeps its output in a log, and the summary
 # prints every verdict line and own check.
 SIGNOFF_LEVELS := smem_bank_group smem_collector smem_top
-OWN_CHECKS := scan-sim xcheck flat-timing ir-total check-routed check-budgets check-port-buffers
+OWN_CHECKS := scan-sim xcheck flat-timing ir-total check-routed check-budgets check-port-buffers check-test-controls
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 TOP_PARTS := checks drc levels lvs
@@ -135,6 +139,8 @@ signoff: layouts
 	$(MAKE) ABSTRACT_SOURCE=final signoff-runs
 	$(if $(DERIVATIVE),,$(MAKE) ABSTRACT_SOURCE=final eco-picture)
 	$(if $(DERIVATIVE),,$(MAKE) ABSTRACT_SOURCE=final eco-signoff)
+	$(if $(DERIVATIVE),,$(MAKE) ABSTRACT_SOURCE=final status-picture)
+	$(if $(DERIVATIVE),,$(MAKE) ABSTRACT_SOURCE=final status-signoff)
 
 # The top's checks follow the partitions' runs, whose power their power and
 # IR checks read: run beside them, they found no such run and counted the

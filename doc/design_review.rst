@@ -428,14 +428,13 @@ fabric's ``u_sync`` (acknowledge, reload and busy) and the slave's
        that STATUS reads 0x3 from the fifth edge after ``core_rst_n`` falls
        until the ports open.
      - minor
-     - The interface description should count the 0x3 reading from the later of
-       the fifth edge after ``core_rst_n`` falls and the fifth edge after
-       ``HRESETn`` rises, and say in the register map that CORE_IDLE reads 0
-       for two fabric cycles after a fabric reset. Resetting ``u_idle_sync`` to
-       1 instead would show an idle core after a fabric reset under traffic, so
-       the text should change, not the RTL.
-     - none. ``+test=reset_config_fabric_reset`` reads STATUS ten fabric
-       cycles after the fabric reset.
+     - Release 1.2 takes ``u_idle_sync`` and the counters' synchronizers out
+       of the fabric reset, so that they follow the core through it (a reset
+       value of 1 would show a busy core as idle). The first transfer after a
+       fabric reset then reads the core's values.
+     - ``+test=fabric_reset_reads`` (release 1.2), which fails on release
+       1.1 and passes on 1.2 (``make status-bench-unmended-16`` and
+       ``status-bench-16``).
    * - 31
      - STATUS is read in the first few fabric cycles of a core reset that
        starts on an idle crossing under traffic. It can return CFG_BUSY 0
@@ -645,3 +644,35 @@ was run to the changed plan (run 1001).
        off, both partitions' DEFs through the hold stage equal those of the
        flow before it byte for byte, and the 1.x pending rows keep their
        meaning, with run 1003's cause added to the two routing rows
+   * - 46
+     - A core reset clears a counter's ``count`` and ``gray`` at one edge, so
+       several Gray bits fall at once. Each reaches the fabric side's
+       synchronizer over its own path within the crossing's 1,000 ps bound,
+       and an ``HCLK`` edge inside that spread can take a code that decodes
+       to a count never reached (5, Gray 0111, read as 7). The crossing's
+       waiver says one bit changes per core cycle at most.
+     - serious
+     - Release 1.2 keeps the Gray register through the reset and clears it
+       one bit an edge after it, while a ``clearing`` level that crosses
+       beside it holds the fabric side's reads at 0 and keeps the ports
+       closed (specification, Status copies at resets).
+     - The assertion ``one_bit_per_edge`` and ``+test=core_reset_counts``
+       (release 1.2). The assertion fails the release 1.1 RTL at its first
+       core reset after a count of 2 or more.
+   * - 47
+     - Flat timing reads the top's SDC alone, which derates the SRAMs by 5%
+       like every cell, where the partitions' SDCs derate them by 10%.
+     - moderate
+     - Flat timing reads a second SDC with the partitions' SRAM derates, and
+       ``make check-flat-derates`` holds it to the partitions' SDCs.
+     - ``make check-flat-derates`` fails with the top's SDC alone and passes
+       with both; flat timing of run 1101.
+   * - 48
+     - Both sign-off modes hold ``scan_en`` and ``test_mode`` by case
+       analysis, so no sign-off report times the ``scan_en`` tree to the scan
+       flops' enables or ``test_mode`` into the reset bypasses.
+     - moderate
+     - Shift mode leaves both free, on every clock of each level, with the
+       2,000 ps budget of every port there (2,500 ps at a partition).
+     - ``make check-test-controls`` fails on the former SDCs and passes on
+       the new ones; the shift-mode slack of every level in run 1101.

@@ -180,12 +180,12 @@ offset name        bits   access meaning
                                  pass registers empty and no load holding a
                                  fragment slot. Store beats that wait for their
                                  request do not count.
-                   [1:0]  RO     In a core reset, 0x3 from the later of the fifth
-                                 rising ``HCLK`` edge after ``core_rst_n`` falls
-                                 and the fifth after ``HRESETn`` rises, until
+                   [1:0]  RO     In a core reset, 0x3 from the fifth rising
+                                 ``HCLK`` edge after ``core_rst_n`` falls until
                                  ``req_ready`` and ``fill_ready`` have both risen
-                                 after the reset. A read is timed by the edge that
-                                 samples its address phase.
+                                 after the reset, also across a fabric reset. A
+                                 read is timed by the edge that samples its
+                                 address phase.
 0x00C  FILL_DROPS  [15:0] RO     fills dropped on the scratchpad side, modulo 2^16
 0x010  LANE_ERRORS [15:0] RO     requests with at least one lane in error
                                  (``stat_error`` not zero), modulo 2^16
@@ -195,7 +195,11 @@ Unlisted bits read zero. CFG_BUSY is set from the cycle after a write to
 CARVE or SWIZZLE, and through a core reset as given for STATUS, until the
 core has applied the values. The counters count in the core domain and are
 cleared by a core reset. A read returns a count at most four fabric cycles
-old, counted from the pass status. A read whose address phase is sampled
+old, counted from the pass status. Across a core reset it returns the count
+from before the reset or 0, and 0 once it has returned 0, until new work
+is counted. A fabric reset changes none of STATUS.CORE_IDLE, FILL_DROPS and
+LANE_ERRORS, and the first transfer taken after it reads their current
+values. A read whose address phase is sampled
 four or more fabric cycles after the pass status of a request counts that
 request in LANE_ERRORS, and every dropped fill accepted before that request
 in FILL_DROPS.

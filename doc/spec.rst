@@ -173,7 +173,7 @@ outstanding. A copy is therefore never torn, and the last value written is
 always applied. Two writes are applied one after the other when a transfer
 starts between them. For example, CARVE and SWIZZLE written on consecutive
 ``HCLK`` edges with the crossing idle reach the core first as the new CARVE
-with the old SWIZZLE. In release 1.1 only writes that both end before a core
+with the old SWIZZLE. From release 1.1 on, only writes that both end before a core
 reset is released are sure to be applied together (Configuration after
 reset).
 
@@ -300,6 +300,50 @@ For example, with CARVE at 12 and SWIZZLE at 1, a core reset in which
 CARVE is written to 20 at the last fabric edge before the release gives
 CARVE 20 and SWIZZLE 1 to the first request after it. Release 1.0 gave it
 CARVE 12, the value from before the reset.
+
+Status copies at resets (release 1.2)
+-------------------------------------
+
+The fabric side reads CORE_IDLE, FILL_DROPS and LANE_ERRORS from copies of
+core state, each behind a two-stage synchronizer. In releases 1.0 and 1.1
+those synchronizers clear on a fabric reset, so the first reads after one
+return 0 for the counters and for CORE_IDLE, and a core reset clears each
+counter's Gray register in one step, so a read in the next fabric cycles can
+return a count that was never reached. Release 1.2 mends both.
+
+The copies of core state have no reset. They follow the core through a
+fabric reset, and the first transfer taken after it reads the core's
+values. The counters' Gray registers have no reset either. A core reset
+clears the binary count at once and starts a clear sequence, which clears
+the Gray register one bit an edge, from the top bit down, starting at the
+fifth ``core_clk`` edge after the release. A ``clearing`` level, set from
+the first edge of the reset until four edges after the last bit has
+fallen, crosses beside the Gray code through a synchronizer of the same
+depth, and the fabric side reads 0 while it sees the level. The level rises
+at least four core cycles before the first Gray bit falls and falls four
+after the last, which covers the crossing's 1,000 ps bound and one fabric
+cycle at each end, so the fabric side sees the level before any changed bit
+and after the last one. ``req_ready`` and ``fill_ready`` stay low while
+either counter is clearing, so no count moves during the sequence, which
+ends at the 24th ``core_clk`` edge after the release. The ports therefore
+open later than in release 1.1 only where its hand-over (Configuration after
+reset) would open them before that edge. In the testbench's core reset runs
+they open 29 cycles after the release in both releases.
+
+================ ======================== ===== ==========================================
+register         module                   reset meaning
+================ ======================== ===== ==========================================
+``clear_step``   smem_counter_crossing    0     edges of the clear sequence, 5 bits
+``clearing``     smem_counter_crossing    1     the Gray register is being cleared
+================ ======================== ===== ==========================================
+
+``gray`` and the synchronizers of ``core_idle`` and of each counter (now 17
+bits wide, with ``clearing``) keep their names and lose their reset. A read
+of FILL_DROPS or LANE_ERRORS therefore returns the count held before a core
+reset until the fabric side sees the reset, 0 from then until new work is
+counted after the ports open, and never another value. The assertion
+``one_bit_per_edge`` in smem_counter_crossing fails any testbench run in
+which the Gray register changes in more than one bit at one edge.
 
 Performance
 -----------
@@ -448,7 +492,8 @@ Only these signals cross between them: the configuration request (fabric to
 core) and acknowledge and reload request (core to fabric), each through a
 two-stage synchronizer; the transfer copy of CARVE and SWIZZLE, captured
 under the synchronized request while it is held stable; the FILL_DROPS and
-LANE_ERRORS counters, Gray coded, one synchronizer per bit; and the core's
+LANE_ERRORS counters, Gray coded, one synchronizer per bit, with the level
+that holds their reads at 0 while a core reset clears them; and the core's
 idle and busy levels. Each reset has its own synchronizer with asynchronous
 assertion and release after two edges of its clock. In scan modes
 ``test_mode`` passes the raw resets through, and both clocks run at 100 MHz.

@@ -74,10 +74,8 @@ scheme = "synchroniser"
 from = ["u_admission.core_idle*"]
 reason = "idle level for STATUS.CORE_IDLE"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_fill_drops.gray*", "u_lane_errors.gray*"]
-reason = "FILL_DROPS and LANE_ERRORS counted in the core and sent as Gray codes, one bit changing per core cycle at most"
+# The error counters' Gray registers are entered by each release, as
+# releases 1.0 and 1.1 clear them in one step at a core reset.
 
 # resets
 [[crossing]]

@@ -30,3 +30,8 @@ plusargs = [
   "+test=reset_config_first_request +seed=1",
 ]
 
+# error counters, core_clk to HCLK
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fill_drops.gray*", "u_lane_errors.gray*"]
+reason = "FILL_DROPS and LANE_ERRORS counted in the core and sent as Gray codes, one bit changing per core cycle while counting; a core reset clears every bit at one edge, so a read in the next fabric cycles can return a count never reached, a fault that release 1.2 mends"
