@@ -29,10 +29,14 @@ if {$mode eq "func"} {
   # use, so scan muxes, clock-gate test enables and reset bypasses hold their
   # functional value.
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$mode eq "shift"} {
+  # Shift mode: the resets bypass their synchronizers. test_mode stays high
+  # through a test, and left free it would put the bypass between the
+  # synchronizers' stages, which the crossing rules refuse. scan_en is left
+  # free, as the tester switches it at the shift clock, so the scan muxes
+  # and the clock gates' test enables are timed on both of their inputs.
+  set_case_analysis 1 [get_ports test_mode]
 }
-# Shift mode leaves scan_en and test_mode free, as the tester switches both
-# at the shift clock: the scan muxes, the clock gates' test enables and the
-# reset bypasses are timed on both of their inputs.
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -57,13 +61,22 @@ set_max_transition 150 [all_outputs]
 # two-stage synchronizer, and the held transfer copy that the core samples
 # only after that request. One core period bounds each path, so the copy
 # settles before the request has passed its synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+#
+# In shift mode the bounds start at the registers, as scan_en is timed from
+# both clocks into the registers of both.
+set hclk_launch [get_clocks hclk]
+set core_launch [get_clocks core_clk]
+if {$mode eq "shift"} {
+  set hclk_launch [all_registers -clock hclk]
+  set core_launch [all_registers -clock core_clk]
+}
+set_max_delay 1000 -ignore_clock_latency -from $hclk_launch -to [get_clocks core_clk]
 # No hold check between unrelated clocks, as every path ends in a synchronizer or a held copy.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # Core to fabric: acknowledge, reload request, busy and idle levels and the
 # Gray-coded error counters, each into a two-stage synchronizer. One core
 # period keeps a Gray count to one changing bit at the far side.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay 1000 -ignore_clock_latency -from $core_launch -to [get_clocks hclk]
 # No hold check between unrelated clocks, as every path ends in a synchronizer.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
@@ -90,9 +103,9 @@ if {$mode eq "shift"} {
   set_output_delay {*}$fabric -max 2000 $fabric_outputs
   set_output_delay {*}$fabric -min 0 $fabric_outputs
 
-  # scan_en and test_mode reach registers of both clocks.
-  set_input_delay {*}$fabric -max 2000 -add_delay [get_ports {scan_en test_mode}]
-  set_input_delay {*}$fabric -min 0 -add_delay [get_ports {scan_en test_mode}]
+  # scan_en reaches registers of both clocks.
+  set_input_delay {*}$fabric -max 2000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 } else {
   # resets
   # Asserted at any time and released through the two-stage reset
@@ -162,7 +175,7 @@ if {$mode eq "shift"} {
   set_input_delay {*}$fabric -min 0 -add_delay [get_ports {scan_en test_mode}]
   if {$mode eq "flow"} {
     # The tester switches scan_en and test_mode only at the shift clock, where
-    # shift mode times them. The flow leaves them free for hold repair on the
+    # shift mode times scan_en. The flow leaves them free for hold repair on the
     # shift paths, and gives their paths the shift period, not the core
     # clock's. The bound also takes the place of the crossings' one for these
     # two ports.

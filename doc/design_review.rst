@@ -672,7 +672,11 @@ was run to the changed plan (run 1001).
        analysis, so no sign-off report times the ``scan_en`` tree to the scan
        flops' enables or ``test_mode`` into the reset bypasses.
      - moderate
-     - Shift mode leaves both free, on every clock of each level, with the
-       2,000 ps budget of every port there (2,500 ps at a partition).
+     - Shift mode leaves ``scan_en`` free, on every clock of each level,
+       with the 2,000 ps budget of every port there (2,500 ps at a
+       partition), and the top's crossing bounds start at registers there.
+       ``test_mode`` stays held: left free, it puts the reset bypass between
+       the synchronizers' stages, which the sign-off command's crossing
+       check refuses (run 1101), so its timing is a listed miss.
      - ``make check-test-controls`` fails on the former SDCs and passes on
        the new ones; the shift-mode slack of every level in run 1101.

@@ -188,9 +188,11 @@ The 37 chains have their ports on the west edge and shift at 100 MHz with
 ``scan_en`` and ``test_mode`` high. ``scan_en`` opens every clock gate and
 ``test_mode`` bypasses the reset synchronizers. In functional mode both
 must be held low, and the block's functional constraints hold them so. In
-shift mode both are timed as they switch, on each clock, against the
-2,000 ps of every port there. This covers the ``scan_en`` tree to every
-scan flop and clock gate and ``test_mode`` into the reset bypasses.
+shift mode ``scan_en`` is timed as it switches, on each clock, against the
+2,000 ps of every port there, which covers its tree to every scan flop and
+clock gate. ``test_mode`` must stay high through a test. No sign-off mode
+times it as it switches, so its paths into the reset bypasses are not
+checked (a listed miss).
 
 =========== =============== ============ ===========================================
 chains      clock           flops        where
@@ -242,7 +244,7 @@ output delay, the time that the SM keeps after the pin, so the block
 presents ``wb_data`` at its pin by 1000 - 450 - 30 = 520 ps. In shift mode
 every port has 2,000 ps on the 10 ns shift clock. ``scan_en`` and
 ``test_mode`` keep their 500 ps in the functional SDC, but it holds them low,
-so only shift mode times them (Scan). Every output comes from a register,
+so only shift mode times ``scan_en``, and no mode times ``test_mode`` (Scan). Every output comes from a register,
 gated only by the synchronized reset, and every input enters a register.
 
 Pin orders

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Test controls in the resolved SDCs: held low in func, timed in shift."""
+"""scan_en in the resolved SDCs: held low in func, timed in shift on every clock."""
 
 import argparse
 import os
@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import sdc_ports  # noqa: E402
 
-CONTROLS = ("scan_en", "test_mode")
+CONTROLS = ("scan_en",)
 
 
 def check(level, func_path, shift_path):
@@ -31,6 +31,8 @@ def check(level, func_path, shift_path):
                 problems.append(f"{level}: {name} has no input delay on {clock} in shift mode")
         if not clocks:
             problems.append(f"{level}: no clock in shift mode")
+    if "test_mode" in shift:
+        print(f"{level}: test_mode held at {shift['test_mode'].case} in shift mode, not timed")
     return controls, clocks, problems
 
 
