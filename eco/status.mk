@@ -60,13 +60,17 @@ STATUS_ENV = LEVEL=smem_top PNR_OUT=$(STATUS_PNR) PNR_ROOT=$(PNR_ROOT) PLATFORM_
 .PHONY: status-layout status-signoff
 status-layout: $(STATUS_PNR)/final.gds
 
-# Release 1.1's routed netlist, and its sign-off run's slowest paths.
+# Release 1.1's routed netlist, and its sign-off run's slowest paths. The
+# change reads the counters through a new term at two register addresses,
+# which random values hardly ever select, so cones and cuts are also told
+# apart by what they depend on.
 $(eval $(call netlist_rule,$(STATUS_DIR)/released.v,$(ECO_PNR)/final.odb,$(STATUS_DIR)/released.log))
 STATUS_CRITICAL := $(ECO_SIGNOFF_OUT)/checks/timing/func/SS/setup.rpt
 
 $(STATUS_DIR)/cones.tcl: $(ECO_SYNTH) $(STATUS_SYNTH) $(STATUS_DIR)/released.v $(STATUS_CRITICAL) \
 		$(call content,scripts/eco_cones.py eco/status.mk)
-	$(PYTHON) scripts/eco_cones.py --top smem_top --old $(ECO_SYNTH) --new $(STATUS_SYNTH) $(addprefix --prefix ,$(ECO_PREFIXES)) \
+	$(PYTHON) scripts/eco_cones.py --top smem_top --old $(ECO_SYNTH) --new $(STATUS_SYNTH) $(addprefix --prefix ,$(ECO_PREFIXES)) --support \
+	  --cell-prefix status_cell_ \
 	  --released $(STATUS_DIR)/released.v --critical $(STATUS_CRITICAL) --liberty $(ECO_LIBERTY) --tcl $@.part \
 	  --summary $(STATUS_DIR)/cones.json
 	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
@@ -79,7 +83,7 @@ $(STATUS_DIR)/keepout.tcl: $(ECO_PNR)/final.def $(call content,scripts/eco_keepo
 $(STATUS_PNR)/eco.odb $(STATUS_PNR)/eco.def: $(ECO_PNR)/final.odb $(STATUS_DIR)/cones.tcl $(STATUS_DIR)/keepout.tcl \
 		$(call content,flow/eco_change.tcl flow/corners.tcl)
 	@mkdir -p $(STATUS_PNR)
-	$(STATUS_ENV) RELEASED_ODB=$< ECO_EDITS=$(STATUS_DIR)/cones.tcl ECO_KEEPOUT=$(STATUS_DIR)/keepout.tcl \
+	$(STATUS_ENV) ECO_NAME=status RELEASED_ODB=$< ECO_EDITS=$(STATUS_DIR)/cones.tcl ECO_KEEPOUT=$(STATUS_DIR)/keepout.tcl \
 	  $(PNR) flow/eco_change.tcl 2>&1 | tee $(STATUS_PNR)/change.log; test $${PIPESTATUS[0]} -eq 0
 
 $(STATUS_PNR)/eco_parasitics/parasitics/FF.spef: $(STATUS_PNR)/eco.def $(call content,signoff/smem_top_status.toml)

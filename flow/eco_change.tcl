@@ -13,14 +13,20 @@ set block [ord::get_db_block]
 set top_layer [level_setting $level max_layer]
 
 # edits
+# New cells and nets take the change's own prefix, so that a second change
+# on a changed layout names none like the first's.
+set eco_name eco
+if {[info exists ::env(ECO_NAME)]} {
+  set eco_name $::env(ECO_NAME)
+}
 set new_cells {}
 set old_nets {}
 array set eco_net {}
 
 proc eco_new_net {key} {
-  global eco_net block
+  global eco_net block eco_name
   if {![info exists eco_net($key)]} {
-    set eco_net($key) [odb::dbNet_create $block "eco_net_$key"]
+    set eco_net($key) [odb::dbNet_create $block "${eco_name}_net_$key"]
   }
   return $eco_net($key)
 }
@@ -121,7 +127,7 @@ proc eco_connect_existing {name pin net} {
   }
   set key [$net getName]
   if {![info exists ::eco_tap($key)]} {
-    eco_cell BUFx2_ASAP7_75t_R "eco_tap_$::eco_taps"
+    eco_cell BUFx2_ASAP7_75t_R "${::eco_name}_tap_$::eco_taps"
     set tap [lindex $::new_cells end]
     [eco_term $tap A] connect $net
     set ::eco_tap($key) [eco_new_net "tap_$::eco_taps"]

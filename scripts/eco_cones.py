@@ -163,6 +163,14 @@ class Design:
     def is_output(master, pin):
         return pin in OUTPUTS or not CELL.search(master)
 
+    def rename(self, renames):
+        """Registers renamed, with the nets they drive."""
+        for before, after in renames.items():
+            self.cells[after] = self.cells.pop(before)
+        for net, (name, pin) in list(self.driver.items()):
+            if name in renames:
+                self.driver[net] = (renames[name], pin)
+
     def registers(self, prefixes):
         return sorted(name for name, (master, _) in self.cells.items()
                       if SEQUENTIAL.match(master) and name.startswith(tuple(prefixes)))
@@ -189,6 +197,25 @@ class Design:
                           if not self.is_output(master, p)}
                 result = evaluate(functions[(master, pin)], inputs, width)
         self.memo[net] = result
+        return result
+
+    def support(self, net):
+        """Registers, macros and ports that a net depends on."""
+        key = ("support", net)
+        if key in self.memo:
+            return self.memo[key]
+        if net.startswith("CONST:"):
+            result = frozenset()
+        elif net in self.ports and self.ports[net] == "input" or net not in self.driver:
+            result = frozenset([f"PORT:{net}"])
+        else:
+            name, pin = self.driver[net]
+            master, pins = self.cells[name]
+            if SEQUENTIAL.match(master) or not CELL.search(master):
+                result = frozenset([f"{name}:{pin}"])
+            else:
+                result = frozenset().union(*[self.support(n) for p, n in pins.items() if not self.is_output(master, p)])
+        self.memo[key] = result
         return result
 
     def cone(self, net, found):
@@ -307,6 +334,9 @@ def main():
     parser.add_argument("--critical-slack", type=float, default=0.06, help="ns")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--patterns", type=int, default=4096)
+    parser.add_argument("--cell-prefix", default="eco_cell_", help="name of the new gates, before their number")
+    parser.add_argument("--support", action="store_true",
+                        help="also tell cones and cuts apart by the registers and ports they depend on")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -315,6 +345,26 @@ def main():
     new = Design(args.new, args.top)
     old_registers = set(old.registers(args.prefix))
     new_registers = new.registers(args.prefix)
+
+    # Synthesis names a register after its kind ($_SDFF_PP0_ with a
+    # synchronous reset, $_DFF_P_ without), so a register that loses or
+    # gains its reset comes out under another name. It keeps the released
+    # one, which the database holds.
+    def base(name):
+        return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+
+    gone = {}
+    for name in old_registers - set(new_registers):
+        gone.setdefault(base(name), []).append(name)
+    renames = {}
+    for name in sorted(set(new_registers) - old_registers):
+        candidates = gone.get(base(name), [])
+        if len(candidates) == 1:
+            renames[name] = candidates[0]
+    if renames:
+        new.rename(renames)
+        new_registers = new.registers(args.prefix)
+        print(f"ECO CONES: {len(renames)} registers keep their released names under a new kind")
     removed = sorted(old_registers - set(new_registers))
     if removed:
         print(f"ECO CONES FAIL: registers removed by the change are not handled: {removed}")
@@ -333,7 +383,12 @@ def main():
             continue
         before = [old.value(old_pins[pin], functions, args.patterns) for pin in data_pins(old_master, old_pins)]
         after = [new.value(pins[pin], functions, args.patterns) for pin in data_pins(master, pins)]
-        if before != after:
+        # A new input that random values seldom select (a register read at
+        # one address, say) changes the cone's support, if not its values.
+        if args.support:
+            support_before = [old.support(old_pins[pin]) for pin in data_pins(old_master, old_pins)]
+            support_after = [new.support(pins[pin]) for pin in data_pins(master, pins)]
+        if before != after or (args.support and support_before != support_after):
             changed.append(name)
     if not changed and not added:
         print("ECO CONES FAIL: the change touches no register under the prefixes")
@@ -342,8 +397,9 @@ def main():
     # The new cones are cut wherever a net of the new netlist carries the
     # same function as a net of the released layout's own netlist: that net
     # is used as it is, and only the cells in front of such cuts are built.
-    # The layout's nets are found by their values over the random patterns,
-    # and never by the synthesized netlist's names, which the layout's
+    # The layout's nets are found by their values over the random patterns
+    # and the registers and ports they depend on, and never by the
+    # synthesized netlist's names, which the layout's
     # repairs may have given to other functions. Several with one value are
     # all offered, and the edits take the first that the database has.
     # Nets of the released layout's critical paths take no new load: the
@@ -375,7 +431,9 @@ def main():
                 continue
             if released.is_output(master, pin) and isinstance(net, str):
                 try:
-                    old_index.setdefault(released.value(net, functions, args.patterns), []).append((name, pin))
+                    key = (released.value(net, functions, args.patterns),
+                           released.support(net) if args.support else None)
+                    old_index.setdefault(key, []).append((name, pin))
                 except ValueError:
                     pass  # a net that the cone reader cannot evaluate is offered to no cut
 
@@ -389,7 +447,7 @@ def main():
         master, pins = new.cells[name]
         if SEQUENTIAL.match(master) or not CELL.search(master) or name in found:
             return
-        value = new.value(net, functions, args.patterns)
+        value = (new.value(net, functions, args.patterns), new.support(net) if args.support else None)
         if value in old_index:
             reuse[net] = old_index[value][:8]
             return
@@ -464,7 +522,7 @@ def main():
     lines.append(f"# added registers: {' '.join(added)}")
     for index, name in enumerate(gates + added):
         master, pins = new.cells[name]
-        instance = name if name in added else f"eco_cell_{index}"
+        instance = name if name in added else f"{args.cell_prefix}{index}"
         lines.append(f"eco_cell {master} {{{instance}}}")
         lines.append(f"eco_anchor {{{instance}}} {{{anchor[name]}}}")
         for pin, net in sorted(pins.items()):
