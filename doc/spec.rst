@@ -345,6 +345,10 @@ counted after the ports open, and never another value. The assertion
 ``one_bit_per_edge`` in smem_counter_crossing fails any testbench run in
 which the Gray register changes in more than one bit at one edge.
 
+Release 1.2's RTL passes the testbench, equivalence and the crossing rules.
+Its layout, built by the ECO stage into release 1.1's routed top, is not
+finished, so releases 1.0 and 1.1 remain the builds to use.
+
 Performance
 -----------
 

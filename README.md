@@ -15,6 +15,25 @@ to the north and the L1 tag and miss unit to the south.
 
 ## Status
 
+**Release 1.2 is not built.** It is release 1.1 with a second functional
+change, the status copies change (two patches in `eco/` on release 1.1's
+copy; BANBURY-SMEM specification, Status copies at resets): the fabric
+side's copies of CORE_IDLE, FILL_DROPS and LANE_ERRORS follow the core
+through a fabric reset, and a core reset clears each counter's Gray
+register one bit an edge while reads give 0. Its RTL passes the sign-off
+command's bench, gate-level runs, coverage, mutants, equivalence and
+crossings, and its two new runs fail on release 1.1 and pass on 1.2 (`make
+status-bench-unmended-16`, `make status-bench-16`, both in CI). The ECO
+stage built it into release 1.1's routed top in run 1101
+(`runs/1101_release_1_2.rst`), but that layout is unfinished: 30 nets have
+no parasitics, setup misses by 75.2 ps at SS and hold by 3.4 ps at FF, and
+1,741 nets were routed again against a bound of 1,300. Each stands on the
+pending list (`smem_top_status:*`); releases 1.0 and 1.1 remain the ones to
+use, and the counter faults that 1.2 mends are theirs. In the same run shift
+mode came to time `scan_en` at every level (`test_mode` stays held, a listed
+miss) and flat timing to read the partitions' 10% SRAM derates, which left
+its 22 misses and -310.3 ps as they were.
+
 **Release 1.1 is not signed off either.** It is release 1.0 with one functional ECO: a CARVE or SWIZZLE
 write made during a core reset now takes effect before the core accepts
 its first request (the configuration-after-reset change, a patch in `eco/`
@@ -41,7 +60,7 @@ spreading, further calls with new seeds, its marker-mending command; the
 route hook in `tools/`) on release 1.0's partitions and on the same
 partitions grown north of their macro rows by +5.1 to +30.8% of the die's
 height: at the requirements' outline 88,444 and 151,243 markers remain, so
-there is no release 1.2, and no bank group routed up to +30.8%. Run 1003
+so the partitions stay unrouted at the outline, and no bank group routed up to +30.8%. Run 1003
 then changed the derivative's floorplan to a band plan (`BAND_PLAN = 1`:
 banks mirrored to face their logic, each cone of the bank group on its side
 of the bank row, the store and return pins above the macros, the crossbars'
@@ -216,12 +235,16 @@ collector (run 602).
 The test command is `make ci` (`.ci/run` calls it). It runs the sign-off
 command's function checks (lock, design, bench, mutants, coverage) on every
 level, the testbench's runs at `BANKS` = 16 in the simulator
-(`make bench-16`) and the same with the release 1.1 patch
-(`make eco-bench-16`), the bank group's flow through placement with the placed-stage check,
-the floorplan and scan check and the equivalence proof of its placed
-netlist, the scan shift simulation, the four-state reset check, the early
-sign-off checks of every level, and the partition budgets against their
-SDCs.
+(`make bench-16`), the same with the release 1.1 patch
+(`make eco-bench-16`) and with both release 1.2 patches (`make
+status-bench-16`), the release 1.2 runs on release 1.1 with the checks
+patch alone, where each must fail (`make status-bench-unmended-16`), the
+bank group's flow through placement with the placed-stage check, the
+floorplan and scan check and the equivalence proof of its placed netlist,
+the scan shift simulation, the four-state reset check, the early sign-off
+checks of every level, the partition budgets against their SDCs, the test
+controls in every level's SDCs (`make check-test-controls`) and the SRAM
+derates of flat timing (`make check-flat-derates`).
 
 `make signoff` builds every level to GDS, partitions first, draws the
 routed pictures, and runs the sign-off command: each partition whole in its
@@ -233,11 +256,13 @@ their power), its levels check, and its LVS last, alone, on one
 thread and under a memory cap 4 GB below the machine's size. Between them
 run the project's own checks (scan shift simulation, four-state reset
 check, flat timing, IR sum, floorplan targets on the routed layouts,
-budgets, ports at partition pins). It ends by printing each run's and
+budgets, ports at partition pins, test controls). It ends by printing each run's and
 part's verdict line and each own check's result, and exits 0 only when
 every failure stands on the pending list. It then builds the release 1.1
 change into the routed top (`make eco-layout`), draws its picture and runs
-the changed top's sign-off in the same four parts (`make eco-signoff`).
+the changed top's sign-off in the same four parts (`make eco-signoff`),
+and then the same for the release 1.2 change on release 1.1's top (`make
+status-layout`, `make status-signoff`).
 The release runs, run 802 for 1.0 and run 902 for both, were
 `make -j 2 THREADS=6 RECORD=--record signoff`, which writes the runs'
 figures into `runs/signoff.csv`.
@@ -252,6 +277,8 @@ command. Other targets: `make synth`, `make place`, `make layouts`,
 `make hold-compare` (the top's hold in a session against the command),
 `make flat-timing`, `make eco-views` (the release 1.1 top's hand-off views
 in `build/eco/views`, after `make signoff`; run on run 902's build),
+`make status-views` (the same for release 1.2, in `build/status/views`),
+`make status-bench-32` and `make status-bench-unmended-32`,
 `make bench-32` (the testbench's runs at the design
 point in the simulator), `make eco-bench-32` (the same with the release 1.1
 patch), `make eco-bench-frozen-rtl-16` and `-32` (the patch's new runs on
@@ -384,6 +411,21 @@ Open (run 802 unless named):
 - Release 1.1's changed top (run 902): setup -29.8 ps at SS on release
   1.0's path, the port-buffer item and LVS (`tool:` rows), DRC inside the
   partitions of 1.0, and the levels check, which waits for them.
+- Release 1.2 (run 1101): the layout of the change is unfinished (30 nets
+  without parasitics, two of them clock leaf nets of the new registers),
+  misses setup (-75.2 ps, the port hold into `fill_open`) and hold
+  (-3.4 ps), routes 1,741 nets again, draws spacing markers in the top's
+  own wiring, and its LVS stops at the memory cap; its frozen check's
+  except list has been mended and not run again. Its 16 new registers,
+  like release 1.1's `stale_copy`, are not on a scan chain.
+- `test_mode` is held in both sign-off modes, so no sign-off report times
+  it into the reset bypasses (`timing:test_mode`).
+- Testbench weaknesses of the release 1.2 runs: a transfer sampled at the
+  second `HCLK` edge after `HRESETn` rises is checked as a normal one, and
+  no run offers one; `core_reset_counts` includes core resets of one and
+  two cycles, shorter than the three that the interface description asks
+  for; zero-delay simulation cannot show a mixed Gray code, which only the
+  assertion `one_bit_per_edge` catches.
 - Weaknesses: until commit 2102c05, `make signoff` ran the top's checks
   beside the partitions' runs, so its power and IR checks counted the
   partitions as drawing nothing (7.9 mW and 0.32% in runs 802 and 902,
