@@ -114,7 +114,7 @@ $(ECO_PNR)/eco.odb $(ECO_PNR)/eco.def: $(PNR_ROOT)/smem_top/final.odb $(ECO_DIR)
 
 $(ECO_PNR)/eco_parasitics/parasitics/FF.spef: $(ECO_PNR)/eco.def $(call content,signoff/smem_top_eco.toml)
 	signoff run signoff/smem_top_eco.toml --only parasitics -D layout=eco -j $(THREADS) --out $(ECO_PNR)/eco_parasitics \
-	  > $(ECO_PNR)/eco_parasitics.log 2>&1 || { tail -n 20 $(ECO_PNR)/eco_parasitics.log; exit 1; }
+	  > $(ECO_PNR)/eco_parasitics.log 2>&1 || { tail -n 20 $(ECO_PNR)/eco_parasitics.log; rm -f $@; exit 1; }
 	test -s $@
 
 $(ECO_PNR)/final.odb $(ECO_PNR)/final.def: $(ECO_PNR)/eco.odb $(ECO_PNR)/eco_parasitics/parasitics/FF.spef \

@@ -40,7 +40,7 @@ $(PNR_ROOT)/%/final.odb $(PNR_ROOT)/%/final.def: $(PNR_ROOT)/%/eco.odb $(call co
 # names its stage by a variable. Only the parasitics are taken from the run.
 $(PNR_ROOT)/smem_top/eco_parasitics/parasitics/FF.spef: $(PNR_ROOT)/smem_top/eco.def $(call content,$(call config_of,smem_top))
 	signoff run $(call config_of,smem_top) --only parasitics -D layout=eco -j $(THREADS) --out $(PNR_ROOT)/smem_top/eco_parasitics \
-	  > $(PNR_ROOT)/smem_top/eco_parasitics.log 2>&1 || { tail -n 20 $(PNR_ROOT)/smem_top/eco_parasitics.log; exit 1; }
+	  > $(PNR_ROOT)/smem_top/eco_parasitics.log 2>&1 || { tail -n 20 $(PNR_ROOT)/smem_top/eco_parasitics.log; rm -f $@; exit 1; }
 	test -s $@
 $(PNR_ROOT)/smem_top/final.odb: $(PNR_ROOT)/smem_top/eco_parasitics/parasitics/FF.spef
 
@@ -50,7 +50,7 @@ ifeq ($(BAND_PLAN),1)
 define eco_spef_rule
 $(PNR_ROOT)/$(1)/eco_parasitics/parasitics/FF.spef: $(PNR_ROOT)/$(1)/eco.def $(call content,$(call config_of,$(1)))
 	signoff run $(call config_of,$(1)) --only parasitics -D layout=eco -j $(THREADS) --out $(PNR_ROOT)/$(1)/eco_parasitics \
-	  > $(PNR_ROOT)/$(1)/eco_parasitics.log 2>&1 || { tail -n 20 $(PNR_ROOT)/$(1)/eco_parasitics.log; exit 1; }
+	  > $(PNR_ROOT)/$(1)/eco_parasitics.log 2>&1 || { tail -n 20 $(PNR_ROOT)/$(1)/eco_parasitics.log; rm -f $$@; exit 1; }
 	test -s $$@
 $(PNR_ROOT)/$(1)/final.odb: $(PNR_ROOT)/$(1)/eco_parasitics/parasitics/FF.spef
 endef
