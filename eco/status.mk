@@ -75,20 +75,20 @@ $(STATUS_DIR)/cones.tcl: $(ECO_SYNTH) $(STATUS_SYNTH) $(STATUS_DIR)/released.v $
 	  --summary $(STATUS_DIR)/cones.json
 	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
 
-$(STATUS_DIR)/keepout.tcl: $(ECO_PNR)/final.def $(call content,scripts/eco_keepout.py)
+$(STATUS_DIR)/keepout.tcl: $(ECO_PNR)/final.def $(call content,scripts/eco_keepout.py eco/status.mk)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/eco_keepout.py --def $< --tcl $@.part --summary $(STATUS_DIR)/keepout.json
+	$(PYTHON) scripts/eco_keepout.py --def $< --tcl $@.part --summary $(STATUS_DIR)/keepout.json --layers M4,M5,M6,M7
 	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
 
 $(STATUS_PNR)/eco.odb $(STATUS_PNR)/eco.def: $(ECO_PNR)/final.odb $(STATUS_DIR)/cones.tcl $(STATUS_DIR)/keepout.tcl \
 		$(call content,flow/eco_change.tcl flow/corners.tcl)
 	@mkdir -p $(STATUS_PNR)
-	$(STATUS_ENV) ECO_NAME=status RELEASED_ODB=$< ECO_EDITS=$(STATUS_DIR)/cones.tcl ECO_KEEPOUT=$(STATUS_DIR)/keepout.tcl \
+	$(STATUS_ENV) ECO_NAME=status ECO_CUT_COPIES=nearest ECO_START=centroid ECO_TRUNK_HELD=1 RELEASED_ODB=$< ECO_EDITS=$(STATUS_DIR)/cones.tcl ECO_KEEPOUT=$(STATUS_DIR)/keepout.tcl \
 	  $(PNR) flow/eco_change.tcl 2>&1 | tee $(STATUS_PNR)/change.log; test $${PIPESTATUS[0]} -eq 0
 
 $(STATUS_PNR)/eco_parasitics/parasitics/FF.spef: $(STATUS_PNR)/eco.def $(call content,signoff/smem_top_status.toml)
 	signoff run signoff/smem_top_status.toml --only parasitics -D layout=eco -j $(THREADS) --out $(STATUS_PNR)/eco_parasitics \
-	  > $(STATUS_PNR)/eco_parasitics.log 2>&1 || { tail -n 20 $(STATUS_PNR)/eco_parasitics.log; exit 1; }
+	  > $(STATUS_PNR)/eco_parasitics.log 2>&1 || { tail -n 20 $(STATUS_PNR)/eco_parasitics.log; rm -f $@; exit 1; }
 	test -s $@
 
 $(STATUS_PNR)/final.odb $(STATUS_PNR)/final.def: $(STATUS_PNR)/eco.odb $(STATUS_PNR)/eco_parasitics/parasitics/FF.spef \

@@ -31,11 +31,22 @@ proc eco_new_net {key} {
   return $eco_net($key)
 }
 
+# A new register keeps its name from the netlist, with its brackets escaped
+# as the database holds those of the cells that it read from the layout: a
+# name stored bare is written so to the DEF and then matches nothing in the
+# parasitics, whose names come escaped.
+proc eco_db_name {name} {
+  if {[string first "\\\[" $name] < 0} {
+    set name [string map {[ \\[ ] \\]} $name]
+  }
+  return $name
+}
+
 # Each new cell starts beside the changed register that eco_cones.py
 # names for it.
 array set eco_anchor_of {}
 proc eco_anchor {name register} {
-  set ::eco_anchor_of($name) $register
+  set ::eco_anchor_of([eco_db_name $name]) $register
 }
 
 proc eco_instance {name} {
@@ -59,7 +70,7 @@ proc eco_cell {master name} {
   if {$found eq "NULL"} {
     error "no cell $master"
   }
-  lappend ::new_cells [odb::dbInst_create $::block $found $name]
+  lappend ::new_cells [odb::dbInst_create $::block $found [eco_db_name $name]]
 }
 
 proc eco_pin_net {name pin} {
@@ -112,22 +123,143 @@ proc eco_connect {name pin key} {
 # directly.
 array set eco_tap {}
 set eco_taps 0
+
+# A released net may reach the new cells' corner of the core only through a
+# chain of repeaters. With ECO_CUT_COPIES=nearest, a new cell's input takes
+# the copy of the signal, among the nets of that repeater tree, whose driver
+# stands nearest to the register that the cell is anchored at, so that the
+# change does not draw a second long wire beside the first. Without it (as
+# release 1.1 was built) the cut net itself is taken.
+set eco_cut_copies exact
+if {[info exists ::env(ECO_CUT_COPIES)]} {
+  set eco_cut_copies $::env(ECO_CUT_COPIES)
+}
+if {$eco_cut_copies ni {exact nearest}} {
+  error "ECO_CUT_COPIES is $eco_cut_copies, not exact or nearest"
+}
+set eco_copies_taken 0
+
+proc eco_net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return NULL
+}
+
+# A repeater: a one-input, non-inverting buffer that the flow may have put
+# anywhere on the net, and not a port buffer or a clock trunk cell.
+proc eco_is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[regexp {^(BUF|HB)} $master] && ![regexp {^(port_buffer|trunk_)} [$inst getName]]}]
+}
+
+proc eco_is_inverter {inst} {
+  return [regexp {^INV} [[$inst getMaster] getName]]
+}
+
+# Ranks compare element by element, as numbers.
+proc eco_rank_less {a b} {
+  foreach x $a y $b {
+    if {$x < $y} {
+      return 1
+    }
+    if {$x > $y} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# The signal's tree: up from the cut net through the repeaters and
+# inverters that drive it, and down from there through those that it
+# drives, each net with its polarity against the cut net. A net of the
+# other polarity is taken through a new inverter. The nearest driver wins;
+# another net than the cut net counts 10 um farther, and one of the other
+# polarity 20 um more, so that a copy is taken only where it saves wire.
+proc eco_nearest_copy {net name} {
+  if {$::eco_cut_copies ne "nearest" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+    return [list $net 0]
+  }
+  set root $net
+  set root_inverted 0
+  for {set guard 0} {$guard < 100} {incr guard} {
+    set driver [eco_net_driver $root]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![eco_is_repeater $inst] && ![eco_is_inverter $inst]} {
+      break
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [llength [[$input getNet] getBTerms]]
+        || [[$input getNet] getSigType] eq "CLOCK"} {
+      break
+    }
+    set root [$input getNet]
+    set root_inverted [expr {$root_inverted ^ [eco_is_inverter $inst]}]
+  }
+  set anchor [[eco_instance $::eco_anchor_of([eco_db_name $name])] getLocation]
+  set best [list $net 0]
+  set best_rank ""
+  set queue [list [list $root $root_inverted]]
+  set seen {}
+  while {[llength $queue] && [dict size $seen] < 200} {
+    lassign [lindex $queue 0] candidate inverted
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$candidate getName]]} {
+      continue
+    }
+    dict set seen [$candidate getName] 1
+    set driver [eco_net_driver $candidate]
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
+      set rank [list [expr {$distance + 20000 * $inverted + 10000 * ($candidate ne $net)}] $inverted [expr {$candidate ne $net}]]
+      if {$best_rank eq "" || [eco_rank_less $rank $best_rank]} {
+        set best [list $candidate $inverted]
+        set best_rank $rank
+      }
+    }
+    foreach term [$candidate getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || (![eco_is_repeater $inst] && ![eco_is_inverter $inst])} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && ![llength [[$output getNet] getBTerms]]} {
+        lappend queue [list [$output getNet] [expr {$inverted ^ [eco_is_inverter $inst]}]]
+      }
+    }
+  }
+  if {[lindex $best 0] ne $net} {
+    incr ::eco_copies_taken
+  }
+  return $best
+}
+
 proc eco_connect_existing {name pin net} {
   set term [eco_term [eco_instance $name] $pin]
+  set inverted 0
+  if {$pin ne "CLK"} {
+    lassign [eco_nearest_copy $net $name] net inverted
+  }
   set driver NULL
   foreach other [$net getITerms] {
     if {[$other isOutputSignal]} {
       set driver [$other getInst]
     }
   }
-  if {$pin eq "CLK" || $driver eq "NULL" || [[$driver getMaster] isBlock] || [llength [$net getBTerms]]
-      || [regexp {^(DFF|SDF|ICG)} [[$driver getMaster] getName]]} {
+  if {!$inverted && ($pin eq "CLK" || $driver eq "NULL" || [[$driver getMaster] isBlock] || [llength [$net getBTerms]]
+      || [regexp {^(DFF|SDF|ICG)} [[$driver getMaster] getName]])} {
     $term connect $net
     return
   }
-  set key [$net getName]
+  set key [expr {$inverted ? "!" : ""}][$net getName]
   if {![info exists ::eco_tap($key)]} {
-    eco_cell BUFx2_ASAP7_75t_R "${::eco_name}_tap_$::eco_taps"
+    eco_cell [expr {$inverted ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}] "${::eco_name}_tap_$::eco_taps"
     set tap [lindex $::new_cells end]
     [eco_term $tap A] connect $net
     set ::eco_tap($key) [eco_new_net "tap_$::eco_taps"]
@@ -197,6 +329,9 @@ while {[llength $queue]} {
   odb::dbNet_destroy $net
 }
 puts "ECO: [llength $new_cells] cells added, [llength $removed] removed"
+if {$eco_cut_copies eq "nearest"} {
+  puts "ECO: $eco_copies_taken inputs joined to a nearer copy of their cut net"
+}
 set stream [open $out_dir/eco_cells.txt w]
 foreach inst $new_cells {
   puts $stream "added [$inst getName] [[$inst getMaster] getName]"
@@ -223,6 +358,85 @@ foreach inst $new_cells {
   }
   $inst setLocation {*}[[eco_instance $eco_anchor_of($name)] getLocation]
   $inst setPlacementStatus PLACED
+}
+
+# With ECO_START=centroid, each new cell but the taps then moves to the mean
+# of the places of the cells that its nets join, a round at a time for all
+# cells at once, so that a cone spreads along the paths between its inputs
+# and its register rather than piling up at the register, where the
+# legalizer would push most of it far off into the next free rows. A net
+# of over 30 pins counts by its driver alone. Taps stay at their drivers.
+set eco_start anchor
+if {[info exists ::env(ECO_START)]} {
+  set eco_start $::env(ECO_START)
+}
+if {$eco_start ni {anchor centroid}} {
+  error "ECO_START is $eco_start, not anchor or centroid"
+}
+if {$eco_start eq "centroid"} {
+  set spot {}
+  set movable {}
+  foreach inst $new_cells {
+    if {[string match "${eco_name}_tap_*" [$inst getName]]} {
+      continue
+    }
+    lappend movable $inst
+    dict set spot [$inst getName] [$inst getLocation]
+  }
+  set core [$block getCoreArea]
+  for {set round 0} {$round < 30} {incr round} {
+    set next {}
+    foreach inst $movable {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+          continue
+        }
+        set others {}
+        foreach other [$net getITerms] {
+          if {[$other getInst] ne $inst} {
+            lappend others $other
+          }
+        }
+        if {[llength $others] > 30} {
+          set driver [eco_net_driver $net]
+          set others [expr {$driver eq "NULL" || [$driver getInst] eq $inst ? {} : [list $driver]}]
+        }
+        if {![llength $others]} {
+          continue
+        }
+        set net_x 0.0
+        set net_y 0.0
+        foreach other $others {
+          set other_inst [$other getInst]
+          set name [$other_inst getName]
+          if {[dict exists $spot $name]} {
+            lassign [dict get $spot $name] x y
+          } else {
+            lassign [$other_inst getLocation] x y
+          }
+          set net_x [expr {$net_x + $x}]
+          set net_y [expr {$net_y + $y}]
+        }
+        set sum_x [expr {$sum_x + $net_x / [llength $others]}]
+        set sum_y [expr {$sum_y + $net_y / [llength $others]}]
+        incr count
+      }
+      if {$count} {
+        set x [expr {min(max(round($sum_x / $count), [$core xMin]), [$core xMax])}]
+        set y [expr {min(max(round($sum_y / $count), [$core yMin]), [$core yMax])}]
+        dict set next [$inst getName] [list $x $y]
+      }
+    }
+    set spot [dict merge $spot $next]
+  }
+  foreach inst $movable {
+    $inst setLocation {*}[dict get $spot [$inst getName]]
+  }
+  puts "ECO: [llength $movable] new cells started at the mean of their nets' cells"
 }
 global_connect
 detailed_placement
@@ -311,9 +525,36 @@ foreach rect $eco_keepout {
     [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}] [expr {round($x2 * $scale)}] [expr {round($y2 * $scale)}]]
 }
 puts "ECO: [llength $keepout] obstructions beside the clock trunk"
+# With ECO_TRUNK_HELD=1 the clock trunk's nets are marked special while the
+# change is routed, so that the router takes their wires as fixed and routes
+# round them, and plain again after; a rule check of the whole layout then
+# has to find no violation, the trunk's wires among the others.
+set held_trunk {}
+if {[info exists ::env(ECO_TRUNK_HELD)] && $::env(ECO_TRUNK_HELD)} {
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      lappend held_trunk $net
+      $net setSpecial
+    }
+  }
+  if {![llength $held_trunk]} {
+    error "ECO_TRUNK_HELD is set, but no net has the clock_trunk rule"
+  }
+  puts "ECO: [llength $held_trunk] clock trunk nets held while the change is routed"
+}
 detailed_route -output_drc $out_dir/change_drc.rpt -verbose 1 -droute_end_iter 24
+foreach net $held_trunk {
+  $net clearSpecial
+}
 foreach obstruction $keepout {
   odb::dbObstruction_destroy $obstruction
+}
+if {[llength $held_trunk]} {
+  drt::check_drc -output_file $out_dir/change_check_drc.rpt -fixed_pairs off
+  if {[file size $out_dir/change_check_drc.rpt] > 0} {
+    error "rule violations beside the held clock trunk: $out_dir/change_check_drc.rpt"
+  }
 }
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

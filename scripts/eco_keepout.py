@@ -3,12 +3,13 @@
 
 Reads the released top's routed DEF and writes a Tcl list of thin routing
 obstructions on the free tracks next to every wire of the clock trunk
-(nets with the clock_trunk rule) on M4 to M7. A track piece that a released
+(nets with the clock_trunk rule) on the layers given (M4 and M5 unless
+--layers names others of M4 to M7). A track piece that a released
 wire, via or strap already holds is left out, so the obstructions touch no
 released shape and only keep new or rerouted wires from running beside the
 trunk, where their coupling would move the partitions' clock arrivals.
 
-Usage: eco_keepout.py --def FINAL.def --tcl OUT.tcl [--summary OUT.json]
+Usage: eco_keepout.py --def FINAL.def --tcl OUT.tcl [--summary OUT.json] [--layers M4,M5,M6,M7]
 """
 
 import argparse
@@ -18,8 +19,10 @@ import re
 import sys
 
 # preferred direction and track pitch in DEF units (1000 per um), from the
-# kit's technology LEF
-LAYERS = {"M4": ("H", 48), "M5": ("V", 48)}
+# kit's technology LEF; --layers picks those that are kept clear (release
+# 1.1's change kept M4 and M5 alone)
+PITCHES = {"M4": ("H", 48), "M5": ("V", 48), "M6": ("H", 64), "M7": ("V", 64)}
+LAYERS = {}
 # obstruction width across the track, from the track's centre line away from
 # the trunk, so that it keeps the spacing of the trunk's wide rule; and the
 # gap kept to a released shape along the track (the end-of-line rule's 40 nm
@@ -131,7 +134,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary")
+    parser.add_argument("--layers", default="M4,M5", help="layers kept clear beside the trunk, of M4 to M7")
     args = parser.parse_args()
+    for layer in args.layers.split(","):
+        if layer not in PITCHES:
+            sys.exit(f"eco_keepout: no track pitch for {layer}")
+        LAYERS[layer] = PITCHES[layer]
 
     nets = read_nets(args.def_file, "NETS")
     specials = read_nets(args.def_file, "SPECIALNETS")
