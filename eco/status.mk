@@ -83,7 +83,7 @@ $(STATUS_DIR)/keepout.tcl: $(ECO_PNR)/final.def $(call content,scripts/eco_keepo
 $(STATUS_PNR)/eco.odb $(STATUS_PNR)/eco.def: $(ECO_PNR)/final.odb $(STATUS_DIR)/cones.tcl $(STATUS_DIR)/keepout.tcl \
 		$(call content,flow/eco_change.tcl flow/corners.tcl)
 	@mkdir -p $(STATUS_PNR)
-	$(STATUS_ENV) ECO_NAME=status ECO_CUT_COPIES=nearest ECO_START=centroid ECO_TRUNK_HELD=1 RELEASED_ODB=$< ECO_EDITS=$(STATUS_DIR)/cones.tcl ECO_KEEPOUT=$(STATUS_DIR)/keepout.tcl \
+	$(STATUS_ENV) ECO_NAME=status ECO_CUT_COPIES=nearest ECO_START=centroid ECO_TRUNK_HELD=1 ECO_ROUTED_REPAIR=1 RELEASED_ODB=$< ECO_EDITS=$(STATUS_DIR)/cones.tcl ECO_KEEPOUT=$(STATUS_DIR)/keepout.tcl \
 	  $(PNR) flow/eco_change.tcl 2>&1 | tee $(STATUS_PNR)/change.log; test $${PIPESTATUS[0]} -eq 0
 
 $(STATUS_PNR)/eco_parasitics/parasitics/FF.spef: $(STATUS_PNR)/eco.def $(call content,signoff/smem_top_status.toml)

@@ -365,7 +365,10 @@ foreach inst $new_cells {
 # cells at once, so that a cone spreads along the paths between its inputs
 # and its register rather than piling up at the register, where the
 # legalizer would push most of it far off into the next free rows. A net
-# of over 30 pins counts by its driver alone. Taps stay at their drivers.
+# of over 30 pins counts by its driver alone. Taps stay at their drivers,
+# and new registers start at the leaf buffer of the clock net that they
+# joined: moved with the rest, or left at a register of the other clock,
+# two synchronizer stages drew 333 and 561 ps of clock slew at SS.
 set eco_start anchor
 if {[info exists ::env(ECO_START)]} {
   set eco_start $::env(ECO_START)
@@ -378,6 +381,13 @@ if {$eco_start eq "centroid"} {
   set movable {}
   foreach inst $new_cells {
     if {[string match "${eco_name}_tap_*" [$inst getName]]} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [eco_net_driver [$clock getNet]] ne "NULL"} {
+        $inst setLocation {*}[[[eco_net_driver [$clock getNet]] getInst] getLocation]
+      }
       continue
     }
     lappend movable $inst
@@ -471,7 +481,8 @@ puts "ECO: [array size touched] nets touched by the change, [llength $held_nets]
 estimate_parasitics -placement
 report_corners "after the change, placed"
 repair_design
-repair_timing -setup -setup_margin 5
+set setup_margin 5
+repair_timing -setup -setup_margin $setup_margin
 report_corners "after the change's repairs"
 detailed_placement
 check_placement
@@ -506,57 +517,155 @@ close $stream
 global_route -end_incremental
 
 # fill and route
-filler_placement {
-  DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL
-  FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
-}
-global_connect
-check_placement
-# The clock trunk's free neighbour tracks are closed to the change's routes:
-# a new wire beside the trunk adds coupling to it and moves the partitions'
-# clock arrivals, where the store beat into group 1 held hold by 0.1 ps in
-# release 1.0. The obstructions touch no released shape and go after routing.
-source $::env(ECO_KEEPOUT)
-set scale [expr {[$block getDbUnitsPerMicron] / 1000.0}]
-set keepout {}
-foreach rect $eco_keepout {
-  lassign $rect layer x1 y1 x2 y2
-  lappend keepout [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}] [expr {round($x2 * $scale)}] [expr {round($y2 * $scale)}]]
-}
-puts "ECO: [llength $keepout] obstructions beside the clock trunk"
-# With ECO_TRUNK_HELD=1 the clock trunk's nets are marked special while the
-# change is routed, so that the router takes their wires as fixed and routes
-# round them, and plain again after; a rule check of the whole layout then
-# has to find no violation, the trunk's wires among the others.
-set held_trunk {}
-if {[info exists ::env(ECO_TRUNK_HELD)] && $::env(ECO_TRUNK_HELD)} {
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-      lappend held_trunk $net
-      $net setSpecial
+# The route of the change's nets, as a procedure, since a repair on the
+# routed change routes again.
+proc eco_route {name} {
+  global eco_keepout
+  filler_placement {
+    DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL
+    FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
+  }
+  global_connect
+  check_placement
+  # The clock trunk's free neighbour tracks are closed to the change's routes:
+  # a new wire beside the trunk adds coupling to it and moves the partitions'
+  # clock arrivals, where the store beat into group 1 held hold by 0.1 ps in
+  # release 1.0. The obstructions touch no released shape and go after routing.
+  source $::env(ECO_KEEPOUT)
+  set scale [expr {[$::block getDbUnitsPerMicron] / 1000.0}]
+  set keepout {}
+  foreach rect $eco_keepout {
+    lassign $rect layer x1 y1 x2 y2
+    lappend keepout [odb::dbObstruction_create $::block [[ord::get_db_tech] findLayer $layer] \
+      [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}] [expr {round($x2 * $scale)}] [expr {round($y2 * $scale)}]]
+  }
+  puts "ECO: [llength $keepout] obstructions beside the clock trunk"
+  # With ECO_TRUNK_HELD=1 the clock trunk's nets are marked special while the
+  # change is routed, so that the router takes their wires as fixed and routes
+  # round them, and plain again after; a rule check of the whole layout then
+  # has to find no violation, the trunk's wires among the others.
+  set held_trunk {}
+  if {[info exists ::env(ECO_TRUNK_HELD)] && $::env(ECO_TRUNK_HELD)} {
+    foreach net [$::block getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        lappend held_trunk $net
+        $net setSpecial
+      }
+    }
+    if {![llength $held_trunk]} {
+      error "ECO_TRUNK_HELD is set, but no net has the clock_trunk rule"
+    }
+    puts "ECO: [llength $held_trunk] clock trunk nets held while the change is routed"
+  }
+  detailed_route -output_drc $::out_dir/${name}_drc.rpt -verbose 1 -droute_end_iter 24
+  foreach net $held_trunk {
+    $net clearSpecial
+  }
+  foreach obstruction $keepout {
+    odb::dbObstruction_destroy $obstruction
+  }
+  if {[llength $held_trunk]} {
+    drt::check_drc -output_file $::out_dir/${name}_check_drc.rpt -fixed_pairs off
+    if {[file size $::out_dir/${name}_check_drc.rpt] > 0} {
+      error "rule violations beside the held clock trunk: $::out_dir/${name}_check_drc.rpt"
     }
   }
-  if {![llength $held_trunk]} {
-    error "ECO_TRUNK_HELD is set, but no net has the clock_trunk rule"
-  }
-  puts "ECO: [llength $held_trunk] clock trunk nets held while the change is routed"
 }
-detailed_route -output_drc $out_dir/change_drc.rpt -verbose 1 -droute_end_iter 24
-foreach net $held_trunk {
-  $net clearSpecial
-}
-foreach obstruction $keepout {
-  odb::dbObstruction_destroy $obstruction
-}
-if {[llength $held_trunk]} {
-  drt::check_drc -output_file $out_dir/change_check_drc.rpt -fixed_pairs off
-  if {[file size $out_dir/change_check_drc.rpt] > 0} {
-    error "rule violations beside the held clock trunk: $out_dir/change_check_drc.rpt"
-  }
-}
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+eco_route change
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_corners "after the change"
+
+# repair on the routed change
+# With ECO_ROUTED_REPAIR=1 setup is repaired once more on the routed change,
+# with the router's extraction, which reads more capacitance than the
+# sign-off command's: the placement's estimate read a path from the fabric
+# side through the port hold 81 ps inside its bound where the sign-off
+# parasitics put it 21 ps outside. Released cells and nets are held as
+# before, the cells that the repair sizes or adds are placed, and the
+# nets that they touch are routed again.
+if {[info exists ::env(ECO_ROUTED_REPAIR)] && $::env(ECO_ROUTED_REPAIR)} {
+  remove_fillers
+  global_route -start_incremental
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+    $inst setDoNotTouch 1
+  }
+  array unset touched
+  foreach inst $added {
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL"} {
+        set touched([[$term getNet] getName]) 1
+      }
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![info exists touched([$net getName])] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  # The repair goes by the worst end, and the worst ends of the changed top
+  # are released paths on which no cell may change (release 1.0's fill_valid
+  # path), so the repair stopped with the change's own path still short.
+  # Ends whose worst path holds none of the change's cells are taken out of
+  # this session's timing for the repair; no later step reads it, and the
+  # sign-off command times them as before.
+  array set is_added {}
+  foreach inst $added {
+    set is_added([$inst getName]) 1
+  }
+  set released_ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_margin] {
+    set ours 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_name [get_cells -quiet -of_objects $pin]} cell] || $cell eq ""} {
+        continue
+      }
+      if {[info exists is_added($cell)]} {
+        set ours 1
+        break
+      }
+    }
+    if {!$ours} {
+      lappend released_ends [get_property $path endpoint]
+    }
+  }
+  puts "ECO: [llength $released_ends] ends short of the margin on released paths alone left out of the repair"
+  if {[llength $released_ends]} {
+    set_false_path -to $released_ends
+  }
+  repair_timing -setup -setup_margin $setup_margin
+  report_corners "after the repair on the routed change"
+  detailed_placement
+  check_placement
+  foreach inst $locked {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  set added {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists released([$inst getName])]} {
+      lappend added $inst
+    }
+  }
+  puts "ECO: [llength $added] cells added after the repair on the routed change"
+  set stream [open $out_dir/eco_cells.txt w]
+  foreach inst $added {
+    puts $stream "added [$inst getName] [[$inst getMaster] getName]"
+  }
+  foreach name $removed {
+    puts $stream "removed $name"
+  }
+  close $stream
+  global_route -end_incremental
+  eco_route repair
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  report_corners "after the repair, routed"
+}
 save_stage eco

@@ -28,7 +28,8 @@ with open(cells) as stream:
     for line in stream:
         fields = line.split()
         if fields and fields[0] == "added":
-            added.add(fields[1])
+            # names as the layout's, without the escapes of their brackets
+            added.add(fields[1].replace("\\", ""))
 if not added:
     raise RuntimeError(f"no added cell in {cells}")
 
