@@ -73,9 +73,7 @@ except = [
   "max_length8216",
   "max_length8479",
   "max_length8500",
-  "max_length8555",
   "max_length8575",
-  "rebuffer2535",
   "rebuffer3330",
   "rebuffer3332",
   "rebuffer3334",
@@ -184,22 +182,23 @@ except = [
   "u_lane_errors.u_sync/_114_",
   "u_fill_drops.clear_step*",
   "u_fill_drops.clearing*",
-  "u_fill_drops.u_sync.stage_1?16?*",
-  "u_fill_drops.u_sync.stage_2?16?*",
+  "u_fill_drops.u_sync/stage_1*16*",
+  "u_fill_drops.u_sync/stage_2*16*",
   "u_lane_errors.clear_step*",
   "u_lane_errors.clearing*",
-  "u_lane_errors.u_sync.stage_1?16?*",
-  "u_lane_errors.u_sync.stage_2?16?*",
+  "u_lane_errors.u_sync/stage_1*16*",
+  "u_lane_errors.u_sync/stage_2*16*",
 ]
-reason = "the 171 cells listed by name fed only the old next-state logic of the changed registers and are removed with it; the patterns are the change's new registers, new sinks of the top core's clock tree"
+reason = "the 169 cells listed by name fed only the old next-state logic of the changed registers and are removed with it; the patterns are the change's new registers, new sinks of the top core's clock tree"
 
 # The change's bounds, set as those of a late fix: timing no worse than
 # release 1.1's (setup -29.838 ps at SS, hold met); no released cell moved
 # or resized; at most 536 cells added, twice the change's 268 structural
-# cells (220 gates, 16 registers and 32 taps, make status-layout); at most
-# 220 taken out, above the 171 cells of the changed registers' old cones
-# that only they used; at most 1,300 nets routed again, twice the 606 nets
-# that the change's cells touch.
+# cells when it was first built (220 gates, 16 registers and 32 taps, run
+# 1101); at most 220 taken out, above the 171 cells of the changed
+# registers' old cones that only they used then; at most 1,300 nets routed
+# again, twice the 606 nets that the change's cells touched then. The
+# bounds stay as they were set.
 [[goal]]
 figure = "setup_slack_ns"
 min = -0.029838
