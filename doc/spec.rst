@@ -346,8 +346,9 @@ counted after the ports open, and never another value. The assertion
 which the Gray register changes in more than one bit at one edge.
 
 Release 1.2's RTL passes the testbench, equivalence and the crossing rules.
-Its layout, built by the ECO stage into release 1.1's routed top, is not
-finished, so releases 1.0 and 1.1 remain the builds to use.
+Its layout is built by the ECO stage into release 1.1's routed top, and
+every path through the change's cells meets timing there; the changed top
+is not signed off, for the misses that the README lists.
 
 Performance
 -----------

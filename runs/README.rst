@@ -57,6 +57,7 @@ first top              placement          -1018     -1198     n/r       0.098   
 1003  group, +30.8%    band plan, routed  -71.5     -16.8     +9.8 FF   0 edges GR      0 DRT       n/r
 1003  coll., +30.8%    band plan, routed  -66.0     -0.73     +7.3 FF   0 edges GR      0 DRT       n/r
 1101  top, 1.2         ECO, parts         -75.2     -0.30     -3.4 FF   n/r             0 DRT       4,258
+1102  top, 1.2         ECO, parts         -29.9     -0.04     -0.45 FF  n/r             0 DRT       4,252
 ===== ================ ================== ========= ========= ========= =============== =========== =========
 
 "GR" marks a figure read at global route and "FF" one at the fast corner;
@@ -78,12 +79,21 @@ pass electrical; both miss setup, first on their scan chain heads under the
 release's ``scan_in`` budget, so the study stops at +30.8%. Its rows are the
 final builds; its record tabulates every trial and build, and point 0.
 
+Run 1102 builds release 1.2 into release 1.1's routed top again, with the
+ECO stage's fixes: escaped names for the new registers (run 1101's 30 nets
+without parasitics), the nearest copy of each cut net, the clock trunk held
+while the change is routed, and a repair on the routed change. Every check
+of function, frozen, parasitics, power and IR pass; setup misses by 0.013 ps
+past the change's bound on release 1.0's path, hold by 0.45 ps on a net
+between partition pins, and 1,502 nets were routed again against 1,300. Its
+row is the changed top, and ``signoff_smem_top_status.txt`` is its excerpt.
+
 Run 1101 signs every level off again after shift mode came to time
 ``scan_en`` and flat timing to read the SRAM derates, and builds release
 1.2, the status copies change, into release 1.1's routed top. The change's
 function and equivalence pass, but its layout has 30 nets without
-parasitics and misses its bounds, so release 1.2 is not built. Its row is
-the changed top, and ``signoff_smem_top_status.txt`` is its excerpt.
+parasitics and misses its bounds, so release 1.2 was not built. Its row is
+the changed top as it was then.
 
 Run 1004 is ``make signoff`` again from a clean clone of commit 6d3ebdd,
 on the band plan's flow: the same final DEFs and figures as run 1002, and

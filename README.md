@@ -15,24 +15,31 @@ to the north and the L1 tag and miss unit to the south.
 
 ## Status
 
-**Release 1.2 is not built.** It is release 1.1 with a second functional
-change, the status copies change (two patches in `eco/` on release 1.1's
-copy; BANBURY-SMEM specification, Status copies at resets): the fabric
-side's copies of CORE_IDLE, FILL_DROPS and LANE_ERRORS follow the core
-through a fabric reset, and a core reset clears each counter's Gray
-register one bit an edge while reads give 0. Its RTL passes the sign-off
-command's bench, gate-level runs, coverage, mutants, equivalence and
-crossings, and its two new runs fail on release 1.1 and pass on 1.2 (`make
+**Release 1.2 is built but not signed off.** It is release 1.1 with a
+second functional change, the status copies change (two patches in `eco/`
+on release 1.1's copy; BANBURY-SMEM specification, Status copies at
+resets): the fabric side's copies of CORE_IDLE, FILL_DROPS and LANE_ERRORS
+follow the core through a fabric reset, and a core reset clears each
+counter's Gray register one bit an edge while reads give 0. Its two new
+testbench runs fail on release 1.1 and pass on 1.2 (`make
 status-bench-unmended-16`, `make status-bench-16`, both in CI). The ECO
-stage built it into release 1.1's routed top in run 1101
-(`runs/1101_release_1_2.rst`), but that layout is unfinished: 30 nets have
-no parasitics, setup misses by 75.2 ps at SS and hold by 3.4 ps at FF, and
-1,741 nets were routed again against a bound of 1,300. Each stands on the
-pending list (`smem_top_status:*`); releases 1.0 and 1.1 remain the ones to
-use, and the counter faults that 1.2 mends are theirs. In the same run shift
-mode came to time `scan_en` at every level (`test_mode` stays held, a listed
-miss) and flat timing to read the partitions' 10% SRAM derates, which left
-its 22 misses and -310.3 ps as they were.
+stage builds it into release 1.1's routed top (`make status-layout`, run
+1102, `runs/1102_release_1_2_layout.rst`): 323 cells added and 169 removed,
+no released cell moved or resized, the clock trunk's wires as release
+1.1's. On that layout the sign-off command passes every check of function
+(bench, gate-level runs, coverage, mutants, equivalence, rtl, crossings)
+and frozen, parasitics, power, IR, electrical but the `tool:` item, and
+every path through the change's cells meets. What stays open, each on the
+pending list (`smem_top_status:*`): setup -29.851 ps on release 1.0's
+`fill_valid` path against the change's bound of release 1.1's -29.838 ps,
+hold -0.45 ps at FF on a net between two partitions' pins that no stage
+may buffer (+0.11 ps in release 1.1), 1,502 nets routed again against
+1,300, and what releases 1.0 and 1.1 leave open (DRC inside the
+partitions, levels, the `tool:` rows). Releases 1.0 and 1.1 keep the
+counter faults that 1.2 mends. Since run 1101 shift mode times `scan_en`
+at every level (`test_mode` stays held, a listed miss) and flat timing
+reads the partitions' 10% SRAM derates, which left its 22 misses and
+-310.3 ps as they were.
 
 **Release 1.1 is not signed off either.** It is release 1.0 with one functional ECO: a CARVE or SWIZZLE
 write made during a core reset now takes effect before the core accepts
@@ -187,6 +194,22 @@ in run 902):
 | nets routed again | at most 500 | 463 | run 902, frozen check |
 | pins, pin order, outline, clock tree | as release 1.0 | pass | run 902, frozen check |
 | DRC, LVS | clean | 9,822 DRC markers, all inside the partitions of 1.0; LVS stopped at the memory cap | run 902 |
+
+Release 1.2, the changed top (run 1102; the partitions and release 1.1's
+top are those of run 1101, release 1.1's rebuilt byte for byte):
+
+| target | required | measured | run |
+| --- | --- | --- | --- |
+| function | the patched RTL's bench passes | 16 bench runs and 24 gate-level runs pass in the sign-off command; `make status-bench-16` passes 20 runs | run 1102; `status-bench-16` in CI |
+| equivalence | changed netlist equals the patched RTL | pass (equiv and rtl, 6 of 6 each) | run 1102 |
+| setup at SS, func | no worse than release 1.1 (-29.838 ps) | -29.851 ps, on 1.0's path; the change's paths meet (+29.2 ps) | run 1102 |
+| hold, every corner and mode | no negative slack | -0.452 ps at FF, `st_in[98]` of group 1 | run 1102 |
+| cells added | at most 536 | 323 | run 1102, goals |
+| cells removed | at most 220 | 169 | run 1102, goals |
+| released cells moved or resized | none | none | run 1102, frozen check |
+| nets routed again | at most 1,300 | 1,502 | run 1102, goals |
+| pins, pin order, outline, clock tree | as release 1.1 | pass | run 1102, frozen check |
+| DRC, LVS | clean | 9,288 DRC markers, all inside the partitions of 1.0; LVS stopped at the memory cap (`tool:` row) | run 1102 |
 
 ## RTL freeze and outline
 
@@ -411,13 +434,15 @@ Open (run 802 unless named):
 - Release 1.1's changed top (run 902): setup -29.8 ps at SS on release
   1.0's path, the port-buffer item and LVS (`tool:` rows), DRC inside the
   partitions of 1.0, and the levels check, which waits for them.
-- Release 1.2 (run 1101): the layout of the change is unfinished (30 nets
-  without parasitics, two of them clock leaf nets of the new registers),
-  misses setup (-75.2 ps, the port hold into `fill_open`) and hold
-  (-3.4 ps), routes 1,741 nets again, draws spacing markers in the top's
-  own wiring, and its LVS stops at the memory cap; its frozen check's
-  except list has been mended and not run again. Its 16 new registers,
-  like release 1.1's `stale_copy`, are not on a scan chain.
+- Release 1.2's changed top (run 1102): setup -29.851 ps at SS on
+  release 1.0's `fill_valid` path, 0.013 ps past the change's bound; hold
+  -0.45 ps at FF from `u_collector/st_west[98]` into
+  `u_bank_group_1/st_in[98]`, moved from +0.11 ps by the coupling of the
+  new and rerouted wires near the clock trunk, whose own wires are held;
+  1,502 nets routed again against the bound of 1,300; the port-buffer item
+  and LVS (`tool:` rows), DRC inside the partitions of 1.0, and the levels
+  check. Its 16 new registers, like release 1.1's `stale_copy`, are not
+  on a scan chain.
 - `test_mode` is held in both sign-off modes, so no sign-off report times
   it into the reset bypasses (`timing:test_mode`).
 - Testbench weaknesses of the release 1.2 runs: a transfer sampled at the
