@@ -135,8 +135,10 @@ LVS ran again, alone at ``-j 1`` under the cap of 43.2 GB, at the
 command's version 1.6d: its own process reached 42.5 GB in 8 min 13 s and
 stopped with the same ``MemoryError``, while the other five items of the
 check (the database's wires and cells in the GDS, wells, devices, port
-labels) pass. It stays a ``tool:`` row; the top LVS of releases 1.0 and
-1.1, of the same size, was not run again.
+labels) pass. It stays a ``tool:`` row. The top LVS of releases 1.0 and
+1.1 ran again after it in the same way (``make signoff-top-lvs``, ``make
+eco-signoff-lvs``) and stopped with the same error at 42.5 GB, in 8 min
+53 s and 7 min 38 s.
 
 ``runs/signoff.csv`` holds the figures of the checks part, written with
 ``--record`` (power 290.387 mW). ``runs/signoff_smem_top_status.txt`` is
