@@ -443,6 +443,9 @@ Open (run 802 unless named):
   and LVS (`tool:` rows), DRC inside the partitions of 1.0, and the levels
   check. Its 16 new registers, like release 1.1's `stale_copy`, are not
   on a scan chain.
+- Runs 1101 and 1102 ran in parts, by make targets on a kept build folder,
+  and are not one `make signoff` from a clean clone; the last such run is
+  run 1004, before the constraint changes of run 1101 and release 1.2.
 - `test_mode` is held in both sign-off modes, so no sign-off report times
   it into the reset bypasses (`timing:test_mode`).
 - Testbench weaknesses of the release 1.2 runs: a transfer sampled at the
