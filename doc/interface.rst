@@ -195,11 +195,12 @@ Unlisted bits read zero. CFG_BUSY is set from the cycle after a write to
 CARVE or SWIZZLE, and through a core reset as given for STATUS, until the
 core has applied the values. The counters count in the core domain and are
 cleared by a core reset. A read returns a count at most four fabric cycles
-old, counted from the pass status. Across a core reset it returns the count
-from before the reset or 0, and 0 once it has returned 0, until new work
-is counted. A fabric reset changes none of STATUS.CORE_IDLE, FILL_DROPS and
-LANE_ERRORS, and the first transfer taken after it reads their current
-values. A read whose address phase is sampled
+old, counted from the pass status, and CORE_IDLE as it stood at most four
+fabric cycles before the edge that samples its address phase. Across a core
+reset a read returns the count from before the reset or 0, and 0 once it has
+returned 0, until new work is counted. A fabric reset changes none of
+STATUS.CORE_IDLE, FILL_DROPS and LANE_ERRORS, and the first transfer taken
+after it reads their current values. A read whose address phase is sampled
 four or more fabric cycles after the pass status of a request counts that
 request in LANE_ERRORS, and every dropped fill accepted before that request
 in FILL_DROPS.
@@ -347,8 +348,8 @@ cycles after the ports open, and every request accepted after it reads 0
 uses the register values. Under the conditions of the port figure in the
 BANBURY-SMEM specification (Configuration after reset, release 1.1), and
 with no write that ends after the release, the first STATUS read that
-returns CFG_BUSY clear ends its data phase at the 21st or 22nd rising edge
-of ``HCLK`` after ``core_rst_n`` rises.
+returns CFG_BUSY clear ends its data phase at the 20th, 21st or 22nd rising
+edge of ``HCLK`` after ``core_rst_n`` rises.
 
 ``make eco-bench-16`` and ``make eco-bench-32`` apply the change to a copy
 of the frozen RTL and testbench and run every testbench run on it, the

@@ -180,15 +180,16 @@ reset).
 Once the core has captured a configuration that differs from the applied
 one, ``req_ready`` and ``fill_ready`` fall, accepted work drains through the
 resolver, the new values are applied, and the ready signals rise again. A
-request accepted before ``req_ready`` falls uses the old configuration in all
-its lane groups, and every request accepted afterwards uses the new one.
+request accepted before ``req_ready`` falls uses the old configuration in
+all its lane groups, and every request accepted afterwards uses the new one.
 For a write that changes the values, with no other write or transfer in the
-three fabric cycles before it ends, the ready signals fall at the fifth or
-sixth rising edge of ``core_clk`` after the ``HCLK`` edge that ends the
-write's data phase. They rise again two cycles after the last pass of the
-work accepted before they fell, which is the cycle after the pass status
-when that work ends with a request. On an idle core the ready signals are
-low for at most four cycles for each configuration applied.
+three fabric cycles before it ends and the ``HCLK`` period between 1,990 and
+2,010 ps, the ready signals fall at the fourth, fifth or sixth rising edge
+of ``core_clk`` after the ``HCLK`` edge that ends the write's data phase.
+They rise again two cycles after the last pass of the work accepted before
+they fell, which is the cycle after the pass status when that work ends with
+a request. On an idle core the ready signals are low for at most four cycles
+for each configuration applied.
 
 STATUS.CFG_BUSY reads 1 from any write to CARVE or SWIZZLE, equal values
 included, until the core has applied the register values. Each write starts a
