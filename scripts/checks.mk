@@ -41,21 +41,27 @@ $(SCAN_DIR)/netlists/%.v: $(NETLIST_DIR)/%.v
 	@mkdir -p $(@D)
 	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $< > $@
 
-define scan_rule
-$(SCAN_DIR)/$(1)/chains.svh: $(call scan_netlists,$(1)) scripts/scan_chains.py
+# Every flip-flop but the reset synchronizers' four at the top must lie on a
+# chain of its own clock, of at most 800 flops.
+SCAN_MAX_LENGTH := 800
+scan_reset_sync = $(if $(filter smem_top,$(1)),--reset-sync '^u_(core|fabric)_reset/' 4)
+
+# scan_check: target, level, folder, netlists (the level's first)
+define scan_check
+$(3)/chains.svh: $(4) scripts/scan_chains.py
 	@mkdir -p $$(@D)
-	$(PYTHON) scripts/scan_chains.py --top $(1) --facts $$@ $(call scan_netlists,$(1)) \
+	$(PYTHON) scripts/scan_chains.py --top $(2) --facts $$@ $(call scan_reset_sync,$(2)) --max-length $(SCAN_MAX_LENGTH) $(4) \
 	  | tee $$(@D)/chains.txt; test $$$${PIPESTATUS[0]} -eq 0
 
-scan-sim-$(1): $(SCAN_DIR)/$(1)/chains.svh $(SCAN_CELL_MODELS) $(SIM_MODELS) scripts/scan_shift_tb.sv
-	printf '%s\n' $(SCAN_CELL_MODELS) $(SIM_MODELS) $(call scan_netlists,$(1)) scripts/scan_shift_tb.sv \
-	  > $(SCAN_DIR)/$(1)/files.f
-	$$(call check_sim,$(SCAN_DIR)/$(1)/files.f,scan_shift_tb,$(SCAN_DIR)/$(1),SCAN_LEVEL=$(1) \
-	  $(if $(filter smem_top,$(1)),SCAN_TOP)) > $(SCAN_DIR)/$(1)/sim.log 2>&1; status=$$$$?; \
-	  grep -E "wrong|SCAN|rror" $(SCAN_DIR)/$(1)/sim.log; \
-	  test $$$$status -eq 0 && grep -q "^SCAN PASS" $(SCAN_DIR)/$(1)/sim.log
+$(1): $(3)/chains.svh $(SCAN_CELL_MODELS) $(SIM_MODELS) scripts/scan_shift_tb.sv
+	printf '%s\n' $(SCAN_CELL_MODELS) $(SIM_MODELS) $(4) scripts/scan_shift_tb.sv \
+	  > $(3)/files.f
+	$$(call check_sim,$(3)/files.f,scan_shift_tb,$(3),SCAN_LEVEL=$(2) \
+	  $(if $(filter smem_top,$(2)),SCAN_TOP)) > $(3)/sim.log 2>&1; status=$$$$?; \
+	  grep -E "wrong|SCAN|rror" $(3)/sim.log; \
+	  test $$$$status -eq 0 && grep -q "^SCAN PASS" $(3)/sim.log
 endef
-$(foreach level,$(LEVELS),$(eval $(call scan_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call scan_check,scan-sim-$(level),$(level),$(SCAN_DIR)/$(level),$(call scan_netlists,$(level)))))
 
 # four-state reset check
 # The RTL builds its clock gates and reset bypass from kit cells, whose

@@ -1,5 +1,12 @@
 #!/usr/bin/env python3
-"""Scan chains of a gate-level netlist, traced from each scan input to its scan output."""
+"""Scan chains of a gate-level netlist, traced from each scan input to its scan output.
+
+Every flip-flop of every module must lie on a chain, but for the reset
+synchronizers' flops that --reset-sync names (a pattern of instance names
+and the number of flops it must match in the design), and every chain's own
+flops must share one clock port, traced back through buffers, inverters
+and clock gates. With --max-length no chain may hold more flops.
+"""
 
 import argparse
 import re
@@ -10,6 +17,8 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDFH")
+FLOP = re.compile(r"^(DFF|SDF)")
+CLOCK_GATE = re.compile(r"^ICG")
 
 
 class ChainError(Exception):
@@ -19,6 +28,8 @@ class ChainError(Exception):
 class Module:
     def __init__(self, name):
         self.name = name
+        self.inputs = []
+        self.drivers = None
         self.ranges = {}
         self.cells = {}
         self.pins = {}
@@ -102,6 +113,8 @@ def declaration(module, words):
         name = word[1:] if word.startswith("\\") else word
         if span:
             module.ranges[name] = span
+        if words[0] == "input":
+            module.inputs.extend(module.bits(name))
 
 
 def instance(module, words):
@@ -221,6 +234,30 @@ def reach(modules, module, net, inverted):
     return found
 
 
+def clock_root(module, net):
+    """The port at the root of a clock net, through buffers, inverters and clock gates."""
+    if module.drivers is None:
+        module.drivers = {}
+        for name, cell in module.cells.items():
+            kind = leaf(cell)
+            pins = module.pins.get(name, {})
+            if (BUFFER.match(kind) or INVERTER.match(kind)) and "Y" in pins and "A" in pins:
+                module.drivers[pins["Y"]] = pins["A"]
+            elif CLOCK_GATE.match(kind) and "GCLK" in pins and "CLK" in pins:
+                module.drivers[pins["GCLK"]] = pins["CLK"]
+        for source, targets in module.assigns.items():
+            for target in targets:
+                module.drivers.setdefault(target, source)
+    inputs = set(module.inputs)
+    seen = set()
+    while net not in inputs:
+        if net in seen or net not in module.drivers:
+            return f"unclocked ({net})"
+        seen.add(net)
+        net = module.drivers[net]
+    return net
+
+
 def trace(modules, module, start, known):
     """(end bit, flops, inverted, flops by instance, flops of this module) of the chain from start."""
     net, inverted, length = start, False, 0
@@ -261,28 +298,49 @@ def trace(modules, module, start, known):
                 raise ChainError(f"{module.name} {start}: {name}/{end} is not connected")
 
 
-def chains(modules, top, known, report):
+class Rules:
+    """What every module's flops must meet, and the reset synchronizers' flops found."""
+
+    def __init__(self, reset_sync, reset_count, max_length):
+        self.reset_sync = re.compile(reset_sync) if reset_sync else None
+        self.reset_count = reset_count
+        self.max_length = max_length
+        self.reset_flops = []
+
+
+def chains(modules, top, known, report, rules):
     module = modules[top]
     for cell in sorted({module.cells[name] for name in module.cells if module.cells[name] in modules}):
         if cell not in known:
-            chains(modules, cell, known, False)
+            chains(modules, cell, known, False, rules)
     found = {}
     chained = set()
     for start in sorted(module.bits("scan_in"), key=lambda bit: int(bit[8:-1])):
         end, length, inverted, parts, flops = trace(modules, module, start, known)
         if end != start.replace("scan_in", "scan_out"):
             raise ChainError(f"{module.name} {start}: the chain ends at {end}")
+        if rules.max_length is not None and length > rules.max_length:
+            raise ChainError(f"{module.name} {start}: {length} flops, more than {rules.max_length}")
+        roots = sorted({clock_root(module, module.pins[flop].get("CLK")) for flop in flops})
+        if len(roots) > 1:
+            raise ChainError(f"{module.name} {start}: the chain's flops have {len(roots)} clocks, {', '.join(roots)}")
         found[start] = (end, length, inverted)
         chained.update(flops)
         if report:
             inside = "".join(f", {count} in {name}" for name, count in parts)
-            print(f"chain {start[8:-1]}: {length} flops{inside}, {'inverting' if inverted else 'not inverting'}")
-    scan_flops = [name for name, cell in module.cells.items() if SCAN_FLOP.match(leaf(cell))]
-    unchained = sorted(set(scan_flops) - chained)
+            clock = f", clock {roots[0]}" if roots else ""
+            print(f"chain {start[8:-1]}: {length} flops{inside}, {'inverting' if inverted else 'not inverting'}{clock}")
+    all_flops = [name for name, cell in module.cells.items() if FLOP.match(leaf(cell))]
+    scan_flops = [name for name in all_flops if SCAN_FLOP.match(leaf(module.cells[name]))]
+    reset_flops = [name for name in all_flops if rules.reset_sync and rules.reset_sync.search(name)]
+    rules.reset_flops += [f"{module.name}/{name}" for name in reset_flops]
+    unchained = sorted(set(all_flops) - chained - set(reset_flops))
     if report:
-        print(f"{module.name}: {len(found)} chains, {len(chained)} of {len(scan_flops)} own scan flops on them")
+        print(f"{module.name}: {len(found)} chains, {len(chained)} of {len(scan_flops)} own scan flops on them; "
+              f"{len(all_flops)} own flip-flops, {len(reset_flops)} of them in reset synchronizers")
     if unchained:
-        raise ChainError(f"{module.name}: {len(unchained)} scan flops are on no chain, e.g. {unchained[0]}")
+        listed = ", ".join(unchained[:20]) + (f" and {len(unchained) - 20} more" if len(unchained) > 20 else "")
+        raise ChainError(f"{module.name}: {len(unchained)} flip-flops are on no chain: {listed}")
     known[top] = found
     return found
 
@@ -301,14 +359,22 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
     parser.add_argument("--facts", required=True, help="SystemVerilog include written with the chains' lengths")
+    parser.add_argument("--reset-sync", nargs=2, metavar=("PATTERN", "COUNT"),
+                        help="instance names of the reset synchronizers' flops, which stay off the chains, and their number")
+    parser.add_argument("--max-length", type=int, help="most flops a chain may hold")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
+    pattern, count = args.reset_sync if args.reset_sync else (None, "0")
+    rules = Rules(pattern, int(count), args.max_length)
     modules = parse(args.netlists)
     if args.top not in modules:
         sys.exit(f"FAIL: no module {args.top} in {' '.join(args.netlists)}")
     try:
         connect(modules)
-        found = chains(modules, args.top, {}, True)
+        found = chains(modules, args.top, {}, True, rules)
+        if len(rules.reset_flops) != rules.reset_count:
+            raise ChainError(f"{len(rules.reset_flops)} flops in reset synchronizers, "
+                             f"where {rules.reset_count} were named: {', '.join(rules.reset_flops) or 'none'}")
     except ChainError as error:
         sys.exit(f"FAIL: {error}")
     if not found:
