@@ -107,7 +107,7 @@ $(ECO_DIR)/keepout.tcl: $(PNR_ROOT)/smem_top/final.def $(call content,scripts/ec
 	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
 
 $(ECO_PNR)/eco.odb $(ECO_PNR)/eco.def: $(PNR_ROOT)/smem_top/final.odb $(ECO_DIR)/cones.tcl $(ECO_DIR)/keepout.tcl \
-		$(call content,flow/eco_change.tcl flow/corners.tcl)
+		$(call content,flow/eco_change.tcl flow/held_route.tcl flow/nets.tcl flow/corners.tcl)
 	@mkdir -p $(ECO_PNR)
 	$(ECO_ENV) RELEASED_ODB=$< ECO_EDITS=$(ECO_DIR)/cones.tcl ECO_KEEPOUT=$(ECO_DIR)/keepout.tcl \
 	  $(PNR) flow/eco_change.tcl 2>&1 | tee $(ECO_PNR)/change.log; test $${PIPESTATUS[0]} -eq 0

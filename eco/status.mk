@@ -54,6 +54,9 @@ status-bench-unmended-16 status-bench-unmended-32: status-bench-unmended-%: $(ST
 # The changed registers' cones go into release 1.1's routed top, as the
 # release 1.1 change went into release 1.0's.
 STATUS_PNR := $(STATUS_DIR)/pnr/smem_top
+# The clock trunk and the released nets beside it are held while the change
+# and its hold buffers are routed (flow/held_route.tcl).
+STATUS_HELD = ECO_KEEPOUT=$(STATUS_DIR)/keepout.tcl ECO_TRUNK_HELD=1 ECO_NEIGHBOURS_HELD=1
 STATUS_ENV = LEVEL=smem_top PNR_OUT=$(STATUS_PNR) PNR_ROOT=$(PNR_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	NETLIST=$(STATUS_SYNTH) SDC=$(SDC_DIR)/smem_top.sdc
 
@@ -75,15 +78,30 @@ $(STATUS_DIR)/cones.tcl: $(ECO_SYNTH) $(STATUS_SYNTH) $(STATUS_DIR)/released.v $
 	  --summary $(STATUS_DIR)/cones.json
 	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
 
+# The clock trunk's free neighbour tracks, closed to the change's routes, and
+# the nets within half a micron of its wires, which the change's routes
+# leave as released unless the change joins or cuts them.
+STATUS_NEIGHBOUR_REACH := 0.5
 $(STATUS_DIR)/keepout.tcl: $(ECO_PNR)/final.def $(call content,scripts/eco_keepout.py eco/status.mk)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/eco_keepout.py --def $< --tcl $@.part --summary $(STATUS_DIR)/keepout.json --layers M4,M5,M6,M7
+	$(PYTHON) scripts/eco_keepout.py --def $< --tcl $@.part --summary $(STATUS_DIR)/keepout.json --layers M4,M5,M6,M7 \
+	  --neighbours $(STATUS_NEIGHBOUR_REACH)
 	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
 
+# The worst path of the changed top, release 1.0's from fill_valid into the
+# fill queue's clock-gate enables, ends in _32619_ (AND2x2), whose late
+# input is on A. B is about 1 ps faster for a falling input at SS (22.2
+# against 23.2 ps at the library's middle point), and the signal on B has
+# 33 ps of setup slack. The port budget of fill_valid counts from the
+# register nearest the mean clock arrival, which the change's new clock
+# sinks move by about a picosecond.
+STATUS_PIN_SWAPS := _32619_
 $(STATUS_PNR)/eco.odb $(STATUS_PNR)/eco.def: $(ECO_PNR)/final.odb $(STATUS_DIR)/cones.tcl $(STATUS_DIR)/keepout.tcl \
-		$(call content,flow/eco_change.tcl flow/corners.tcl)
+		$(call content,flow/eco_change.tcl flow/held_route.tcl flow/nets.tcl flow/corners.tcl eco/status.mk)
 	@mkdir -p $(STATUS_PNR)
-	$(STATUS_ENV) ECO_NAME=status ECO_CUT_COPIES=nearest ECO_START=centroid ECO_TRUNK_HELD=1 ECO_ROUTED_REPAIR=1 RELEASED_ODB=$< ECO_EDITS=$(STATUS_DIR)/cones.tcl ECO_KEEPOUT=$(STATUS_DIR)/keepout.tcl \
+	$(STATUS_ENV) ECO_NAME=status $(STATUS_HELD) ECO_CUT_COPIES=nearest ECO_START=centroid ECO_ROUTED_REPAIR=1 ECO_SCAN=1 \
+	  ECO_PIN_SWAPS="$(STATUS_PIN_SWAPS)" \
+	  RELEASED_ODB=$< ECO_EDITS=$(STATUS_DIR)/cones.tcl \
 	  $(PNR) flow/eco_change.tcl 2>&1 | tee $(STATUS_PNR)/change.log; test $${PIPESTATUS[0]} -eq 0
 
 $(STATUS_PNR)/eco_parasitics/parasitics/FF.spef: $(STATUS_PNR)/eco.def $(call content,signoff/smem_top_status.toml)
@@ -91,9 +109,14 @@ $(STATUS_PNR)/eco_parasitics/parasitics/FF.spef: $(STATUS_PNR)/eco.def $(call co
 	  > $(STATUS_PNR)/eco_parasitics.log 2>&1 || { tail -n 20 $(STATUS_PNR)/eco_parasitics.log; rm -f $@; exit 1; }
 	test -s $@
 
+# Nets between partition pins with under 3 ps of hold slack at the fast
+# corner get a hairpin in their channel (flow/hold_detour.tcl); 0.2 ps a
+# micron of its height, as a trial on this layout measured 2.0 ps for
+# 8.45 um.
+STATUS_HOLD_DETOUR = HOLD_DETOUR_MARGIN=3 HOLD_DETOUR_PS_UM=0.2
 $(STATUS_PNR)/final.odb $(STATUS_PNR)/final.def: $(STATUS_PNR)/eco.odb $(STATUS_PNR)/eco_parasitics/parasitics/FF.spef \
-		$(call content,flow/hold.tcl flow/corners.tcl)
-	$(STATUS_ENV) HOLD_SPEF=$(STATUS_PNR)/eco_parasitics/parasitics/FF.spef $(PNR) flow/hold.tcl 2>&1 | tee $(STATUS_PNR)/hold.log; \
+		$(STATUS_DIR)/keepout.tcl $(call content,flow/hold.tcl flow/held_route.tcl flow/hold_detour.tcl flow/corners.tcl eco/status.mk)
+	$(STATUS_ENV) $(STATUS_HELD) $(STATUS_HOLD_DETOUR) HOLD_SPEF=$(STATUS_PNR)/eco_parasitics/parasitics/FF.spef $(PNR) flow/hold.tcl 2>&1 | tee $(STATUS_PNR)/hold.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 $(STATUS_PNR)/final.gds: $(STATUS_PNR)/final.def $(foreach partition,$(PARTITIONS),$(PNR_ROOT)/$(partition)/final.gds) \
@@ -156,6 +179,17 @@ $(STATUS_VIEWS_DIR)/smem_top_%.sdc:
 	  { tail -n 20 $(STATUS_PNR)/sdc_$*.log; exit 1; }
 	mv $@.part $@
 
+# scan shift through the changed top's chains, with the partitions' own
+# netlists, as make scan-sim-smem_top does for release 1.0; it fails if any
+# flip-flop of the top but the reset synchronizers' is off a chain
+STATUS_SCAN_DIR := $(STATUS_DIR)/scan
+STATUS_SCAN_NETLISTS := $(STATUS_SCAN_DIR)/netlists/smem_top.v $(foreach partition,$(PARTITIONS),$(SCAN_DIR)/netlists/$(partition).v)
+.PHONY: status-scan-sim
+$(STATUS_SCAN_DIR)/netlists/smem_top.v: $(STATUS_VIEWS_DIR)/smem_top.v
+	@mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $< > $@
+$(eval $(call scan_check,status-scan-sim,smem_top,$(STATUS_SCAN_DIR)/smem_top,$(STATUS_SCAN_NETLISTS)))
+
 # sign-off of the change, after release 1.1's
 # In parts, as release 1.1's, LVS last and alone under the memory cap.
 STATUS_SIGNOFF_OUT := $(STATUS_DIR)/signoff_runs
@@ -168,9 +202,10 @@ status-signoff: status-layout
 	rm -rf $(STATUS_SIGNOFF_LOGS) && mkdir -p $(STATUS_SIGNOFF_LOGS)
 	$(MAKE) -j 2 ABSTRACT_SOURCE=final status-signoff-checks status-signoff-drc
 	$(MAKE) ABSTRACT_SOURCE=final status-signoff-levels
+	$(MAKE) ABSTRACT_SOURCE=final status-own-scan-sim
 	$(MAKE) ABSTRACT_SOURCE=final status-signoff-lvs
 	$(PYTHON) scripts/signoff_summary.py --logs $(STATUS_SIGNOFF_LOGS) --pending signoff/pending \
-	  --runs $(addprefix status-signoff-,$(STATUS_PARTS)) --own
+	  --runs $(addprefix status-signoff-,$(STATUS_PARTS)) --own status-own-scan-sim
 
 status-signoff-checks:
 	$(STATUS_TIME_RUN) signoff run signoff/smem_top_status.toml --only $(TOP_CHECKS) $(RECORD) -j $(SIGNOFF_JOBS) \
@@ -179,6 +214,11 @@ status-signoff-checks:
 status-signoff-drc status-signoff-levels: status-signoff-%:
 	$(STATUS_TIME_RUN) signoff run signoff/smem_top_status.toml --only $* -j $(SIGNOFF_JOBS) --out $(STATUS_SIGNOFF_OUT)/$* \
 	  > $(STATUS_SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(STATUS_SIGNOFF_LOGS)/$@.status
+
+# the changed top's scan chains, the project's own check
+.PHONY: status-own-scan-sim
+status-own-scan-sim:
+	$(MAKE) ABSTRACT_SOURCE=final status-scan-sim > $(STATUS_SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(STATUS_SIGNOFF_LOGS)/$@.status
 
 status-signoff-lvs:
 	ulimit -v $(LVS_MEMORY_KB); $(STATUS_TIME_RUN) signoff run signoff/smem_top_status.toml --only lvs -j 1 \

@@ -6,10 +6,13 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] nets.tcl]
+source [file join [file dirname [info script]] held_route.tcl]
 read_db $::env(RELEASED_ODB)
 read_timing
 set_layers
 set block [ord::get_db_block]
+held_record
 set top_layer [level_setting $level max_layer]
 
 # edits
@@ -139,15 +142,6 @@ if {$eco_cut_copies ni {exact nearest}} {
 }
 set eco_copies_taken 0
 
-proc eco_net_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return $term
-    }
-  }
-  return NULL
-}
-
 # A repeater: a one-input, non-inverting buffer that the flow may have put
 # anywhere on the net, and not a port buffer or a clock trunk cell.
 proc eco_is_repeater {inst} {
@@ -185,7 +179,7 @@ proc eco_nearest_copy {net name} {
   set root $net
   set root_inverted 0
   for {set guard 0} {$guard < 100} {incr guard} {
-    set driver [eco_net_driver $root]
+    set driver [driver_of $root]
     if {$driver eq "NULL"} {
       break
     }
@@ -213,7 +207,7 @@ proc eco_nearest_copy {net name} {
       continue
     }
     dict set seen [$candidate getName] 1
-    set driver [eco_net_driver $candidate]
+    set driver [driver_of $candidate]
     if {$driver ne "NULL"} {
       lassign [[$driver getInst] getLocation] x y
       set distance [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
@@ -287,6 +281,29 @@ proc eco_reconnect_existing {name pin net} {
 remove_fillers
 global_route -start_incremental
 source $::env(ECO_EDITS)
+
+# pin swaps
+# ECO_PIN_SWAPS names released two-input gates of one function in both
+# inputs (AND2, OR2 and the like) whose inputs A and B trade nets, so that
+# a late signal takes the faster pin. The cell keeps its size and place;
+# its two input nets are routed again.
+if {[info exists ::env(ECO_PIN_SWAPS)]} {
+  foreach name $::env(ECO_PIN_SWAPS) {
+    set inst [eco_instance $name]
+    if {![regexp {^(AND|OR|NAND|NOR|XOR|XNOR)2x} [[$inst getMaster] getName]]} {
+      error "ECO_PIN_SWAPS: $name is a [[$inst getMaster] getName], not a gate of two like inputs"
+    }
+    set a [eco_term $inst A]
+    set b [eco_term $inst B]
+    set net_a [$a getNet]
+    set net_b [$b getNet]
+    $a disconnect
+    $b disconnect
+    $a connect $net_b
+    $b connect $net_a
+    puts "ECO: $name takes [$net_b getName] on A and [$net_a getName] on B"
+  }
+}
 
 # dead cells
 # A cell whose outputs no longer reach a load is removed, and so on back
@@ -385,8 +402,8 @@ if {$eco_start eq "centroid"} {
     }
     if {[[$inst getMaster] isSequential]} {
       set clock [$inst findITerm CLK]
-      if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [eco_net_driver [$clock getNet]] ne "NULL"} {
-        $inst setLocation {*}[[[eco_net_driver [$clock getNet]] getInst] getLocation]
+      if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [driver_of [$clock getNet]] ne "NULL"} {
+        $inst setLocation {*}[[[driver_of [$clock getNet]] getInst] getLocation]
       }
       continue
     }
@@ -412,7 +429,7 @@ if {$eco_start eq "centroid"} {
           }
         }
         if {[llength $others] > 30} {
-          set driver [eco_net_driver $net]
+          set driver [driver_of $net]
           set others [expr {$driver eq "NULL" || [$driver getInst] eq $inst ? {} : [list $driver]}]
         }
         if {![llength $others]} {
@@ -448,9 +465,126 @@ if {$eco_start eq "centroid"} {
   }
   puts "ECO: [llength $movable] new cells started at the mean of their nets' cells"
 }
+
+# scan
+# With ECO_SCAN=1 every plain flop of the top (the change's new registers,
+# and any that an earlier change added without scan) becomes the scan flop
+# of its size and flavour under its own name, as in the scan stage
+# (flow/scan.tcl), and joins a chain of its own clock domain once it is
+# placed. The reset synchronizers' flops have an asynchronous reset and no
+# scan twin, and stay as they are.
+set eco_scan [expr {[info exists ::env(ECO_SCAN)] && $::env(ECO_SCAN)}]
+set scan_flops {}
+if {$eco_scan} {
+  set converted {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive vt]} {
+      continue
+    }
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        dict set pins [[$iterm getMTerm] getName] $net
+      }
+    }
+    set index [lsearch -exact $new_cells $inst]
+    if {$index >= 0} {
+      set new_cells [lreplace $new_cells $index $index]
+    } else {
+      set index [lsearch -exact $locked $inst]
+      if {$index < 0} {
+        error "$name is neither new nor released"
+      }
+      set locked [lreplace $locked $index $index]
+      lappend converted $name
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    dict for {pin net} $pins {
+      [$flop findITerm $pin] connect $net
+    }
+    $flop setLocation {*}$location
+    $flop setPlacementStatus PLACED
+    lappend new_cells $flop
+    lappend scan_flops $flop
+  }
+  puts "ECO: [llength $scan_flops] plain flops made scan flops, [llength $converted] of them released ([join $converted {, }])"
+}
+
 global_connect
 detailed_placement
 check_placement
+
+# Each scan flop goes in front of the released scan flop of its clock
+# domain where the detour costs least: the distance from the new flop to
+# that flop and to the driver of its scan input, less the distance between
+# those two. It takes that flop's scan input net and its scan enable net,
+# and its own output then feeds that flop's scan input. A scan input that
+# a partition's scan output drives stays as it is.
+proc eco_distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+if {$eco_scan} {
+  set eco_scan_outputs 0
+  array set is_scan_new {}
+  foreach flop $scan_flops {
+    set is_scan_new([$flop getName]) 1
+  }
+  set released_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![info exists is_scan_new([$inst getName])]} {
+      lappend released_flops [list $inst [clock_root [[$inst findITerm CLK] getNet]]]
+    }
+  }
+  foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $scan_flops] {
+    set domain [clock_root [[$flop findITerm CLK] getNet]]
+    set here [$flop getLocation]
+    set best {}
+    foreach entry $released_flops {
+      lassign $entry next next_domain
+      if {$next_domain ne $domain} {
+        continue
+      }
+      set link [[$next findITerm SI] getNet]
+      if {$link eq "NULL"} {
+        continue
+      }
+      set driver [driver_of $link]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+        continue
+      }
+      set from [[$driver getInst] getLocation]
+      set to [$next getLocation]
+      set cost [expr {[eco_distance $here $to] + [eco_distance $here $from] - [eco_distance $from $to]}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $next $link]
+      }
+    }
+    if {![llength $best]} {
+      error "no chain of [$flop getName]'s clock domain $domain"
+    }
+    lassign $best cost next link
+    set output [[$flop findITerm QN] getNet]
+    if {$output eq "NULL"} {
+      set output [eco_new_net "scan_[incr eco_scan_outputs]"]
+      [$flop findITerm QN] connect $output
+    }
+    set enable [[$next findITerm SE] getNet]
+    if {$enable eq "NULL"} {
+      error "[$next getName] has no scan enable"
+    }
+    [$flop findITerm SE] connect $enable
+    [$next findITerm SI] disconnect
+    [$flop findITerm SI] connect $link
+    [$next findITerm SI] connect $output
+    puts "ECO: [$flop getName] on $domain's chain before [$next getName], [format %.1f [expr {double($cost) / [$block getDbUnitsPerMicron]}]] um of detour"
+  }
+}
 
 # repairs
 # The new cones reach registers and ports across the top core, so their
@@ -519,8 +653,7 @@ global_route -end_incremental
 # fill and route
 # The route of the change's nets, as a procedure, since a repair on the
 # routed change routes again.
-proc eco_route {name} {
-  global eco_keepout
+proc eco_route {name open_cells} {
   filler_placement {
     DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL
     FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
@@ -530,49 +663,14 @@ proc eco_route {name} {
   # The clock trunk's free neighbour tracks are closed to the change's routes:
   # a new wire beside the trunk adds coupling to it and moves the partitions'
   # clock arrivals, where the store beat into group 1 held hold by 0.1 ps in
-  # release 1.0. The obstructions touch no released shape and go after routing.
-  source $::env(ECO_KEEPOUT)
-  set scale [expr {[$::block getDbUnitsPerMicron] / 1000.0}]
-  set keepout {}
-  foreach rect $eco_keepout {
-    lassign $rect layer x1 y1 x2 y2
-    lappend keepout [odb::dbObstruction_create $::block [[ord::get_db_tech] findLayer $layer] \
-      [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}] [expr {round($x2 * $scale)}] [expr {round($y2 * $scale)}]]
-  }
-  puts "ECO: [llength $keepout] obstructions beside the clock trunk"
-  # With ECO_TRUNK_HELD=1 the clock trunk's nets are marked special while the
-  # change is routed, so that the router takes their wires as fixed and routes
-  # round them, and plain again after; a rule check of the whole layout then
-  # has to find no violation, the trunk's wires among the others.
-  set held_trunk {}
-  if {[info exists ::env(ECO_TRUNK_HELD)] && $::env(ECO_TRUNK_HELD)} {
-    foreach net [$::block getNets] {
-      set rule [$net getNonDefaultRule]
-      if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-        lappend held_trunk $net
-        $net setSpecial
-      }
-    }
-    if {![llength $held_trunk]} {
-      error "ECO_TRUNK_HELD is set, but no net has the clock_trunk rule"
-    }
-    puts "ECO: [llength $held_trunk] clock trunk nets held while the change is routed"
-  }
+  # release 1.0. The obstructions touch no released shape and go after
+  # routing. The trunk and its neighbours are held as flow/held_route.tcl
+  # says.
+  set held [held_begin $open_cells]
   detailed_route -output_drc $::out_dir/${name}_drc.rpt -verbose 1 -droute_end_iter 24
-  foreach net $held_trunk {
-    $net clearSpecial
-  }
-  foreach obstruction $keepout {
-    odb::dbObstruction_destroy $obstruction
-  }
-  if {[llength $held_trunk]} {
-    drt::check_drc -output_file $::out_dir/${name}_check_drc.rpt -fixed_pairs off
-    if {[file size $::out_dir/${name}_check_drc.rpt] > 0} {
-      error "rule violations beside the held clock trunk: $::out_dir/${name}_check_drc.rpt"
-    }
-  }
+  held_end $held $::out_dir/${name}_check_drc.rpt
 }
-eco_route change
+eco_route change $added
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_corners "after the change"
 
@@ -664,7 +762,7 @@ if {[info exists ::env(ECO_ROUTED_REPAIR)] && $::env(ECO_ROUTED_REPAIR)} {
   }
   close $stream
   global_route -end_incremental
-  eco_route repair
+  eco_route repair $added
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
   report_corners "after the repair, routed"
 }

@@ -27,7 +27,7 @@ $(foreach level,$(LEVELS),$(eval picture-$(level): $(PICTURES)/$(level)_placed.p
 # stages
 .PRECIOUS: $(PNR_ROOT)/%/floorplan.odb $(PNR_ROOT)/%/pins.odb $(PNR_ROOT)/%/pdn.odb $(PNR_ROOT)/%/scan.odb
 $(PNR_ROOT)/%/floorplan.odb: $(SYNTH_DIR)/%/synth.v \
-		$(call content,$(SDC_DIR)/%.sdc flow/settings.tcl flow/kit.tcl flow/floorplan.tcl flow/macros_%.tcl)
+		$(call content,$(SDC_DIR)/%.sdc flow/settings.tcl flow/kit.tcl flow/nets.tcl flow/floorplan.tcl flow/macros_%.tcl)
 	@mkdir -p $(@D)
 	$(PNR_ENV) $(PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -9,6 +9,15 @@ set ::env(CORNERS) fast
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 load_stage eco
+# On a change built into a released top (ECO_KEEPOUT set), the clock trunk
+# and its neighbours are held while the hold buffers are routed, as in the
+# ECO stage (flow/held_route.tcl).
+set hold_on_change [info exists ::env(ECO_KEEPOUT)]
+if {$hold_on_change} {
+  source [file join $flow_dir held_route.tcl]
+  set block [ord::get_db_block]
+  held_record
+}
 
 set hold_levels {smem_top}
 if {$band_plan} {
@@ -37,6 +46,28 @@ unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 set held [get_cells -quiet {port_buffer_* trunk_*}]
 if {[llength $held]} {
   set_dont_touch $held
+}
+# On a change, the released cells keep their size too: only the change's
+# own cells (eco_cells.txt of the ECO stage) may be resized, and buffers
+# added.
+set released_held {}
+if {$hold_on_change} {
+  array set change_cell {}
+  set stream [open $out_dir/eco_cells.txt]
+  while {[gets $stream line] >= 0} {
+    lassign [split $line " "] kind name
+    if {$kind eq "added"} {
+      set change_cell($name) 1
+    }
+  }
+  close $stream
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![info exists change_cell([$inst getName])] && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+      $inst setDoNotTouch 1
+      lappend released_held $inst
+    }
+  }
+  puts "hold: [llength $released_held] released cells held, [array size change_cell] of the change's free"
 }
 # Under the band plan the partitions' cells that drive an output pin keep
 # their size. The repair once swapped the BUFx2 before three scan outputs
@@ -102,6 +133,19 @@ check_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# the new and resized cells, before the fill
+set open_cells {}
+if {$hold_on_change} {
+  array set unchanged {}
+  foreach inst $locked {
+    set unchanged([$inst getName]) 1
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists unchanged([$inst getName])]} {
+      lappend open_cells $inst
+    }
+  }
+}
 global_route -end_incremental
 
 # fill and route
@@ -111,12 +155,31 @@ filler_placement {
 }
 global_connect
 check_placement
+if {$hold_on_change} {
+  set held_wiring [held_begin $open_cells]
+  # With HOLD_DETOUR_MARGIN, nets between partition pins under that hold
+  # slack are drawn again with a hairpin (flow/hold_detour.tcl), and held.
+  if {[info exists ::env(HOLD_DETOUR_MARGIN)]} {
+    source [file join $flow_dir hold_detour.tcl]
+    set detours [hold_detours $::env(HOLD_DETOUR_MARGIN) $::env(HOLD_DETOUR_PS_UM)]
+    foreach net $detours {
+      $net setSpecial
+    }
+    lset held_wiring 1 [concat [lindex $held_wiring 1] $detours]
+  }
+}
 detailed_route -output_drc $out_dir/hold_drc.rpt -verbose 1 -droute_end_iter 24
+if {$hold_on_change} {
+  held_end $held_wiring $out_dir/hold_check_drc.rpt
+}
 if {[llength $held]} {
   unset_dont_touch $held
 }
 foreach net $crossing {
   $net setDoNotTouch 0
+}
+foreach inst $released_held {
+  $inst setDoNotTouch 0
 }
 foreach inst $drivers {
   $inst setDoNotTouch 0

@@ -6,7 +6,8 @@
 # released cell stay. The change takes out the cells that fed only the old
 # next-state logic of the changed registers (make status-layout lists them
 # in build/status/pnr/smem_top/eco_cells.txt), and adds the registers of
-# the clear sequence and the synchronizer stages of the clear level.
+# the clear sequence and the synchronizer stages of the clear level. These
+# and release 1.1's stale_copy are scan flops on the chains of their clocks.
 [frozen]
 start = "build/eco/pnr/smem_top/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -188,8 +189,9 @@ except = [
   "u_lane_errors.clearing*",
   "u_lane_errors.u_sync/stage_1*16*",
   "u_lane_errors.u_sync/stage_2*16*",
+  "u_config_core.stale_copy*",
 ]
-reason = "the 169 cells listed by name fed only the old next-state logic of the changed registers and are removed with it; the patterns are the change's new registers, new sinks of the top core's clock tree"
+reason = "the 169 cells listed by name fed only the old next-state logic of the changed registers and are removed with it; the patterns are the change's new registers, new sinks of the top core's clock tree, and release 1.1's register stale_copy, which the ECO stage makes a scan flop like them, in its place, so that every flip-flop but the reset synchronizers' is on a scan chain"
 
 # The change's bounds, set as those of a late fix: timing no worse than
 # release 1.1's (setup -29.838 ps at SS, hold met); no released cell moved
