@@ -210,7 +210,15 @@ its ports. Some chains invert, because the kit's scan flop has only an
 inverting output. ``make scan-sim-smem_top`` writes the length and polarity
 of every chain to ``build/scan/smem_top/chains.txt``, and its simulation
 shifts through all 37 chains of the routed netlists (``SCAN PASS: 37
-chains``, run 802). No test patterns or fault coverage exist yet.
+chains``, run 802). The check fails on any flip-flop but the four of the
+reset synchronizers that is on no chain, on a chain with flops of two
+clocks and on one of over 800 flops.
+
+Release 1.2's changed top puts its 16 new registers and release 1.1's
+``stale_copy`` on chains of their clocks: chain 2 holds 461 flops, chain 4
+458 and chain 8 117, and chain 4 no longer inverts (``make
+status-scan-sim``, run 1103). Release 1.1's top keeps ``stale_copy`` off
+the chains. No test patterns or fault coverage exist yet.
 
 Timing at the boundary
 ----------------------

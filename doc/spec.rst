@@ -347,9 +347,11 @@ counted after the ports open, and never another value. The assertion
 which the Gray register changes in more than one bit at one edge.
 
 Release 1.2's RTL passes the testbench, equivalence and the crossing rules.
-Its layout is built by the ECO stage into release 1.1's routed top, and
-every path through the change's cells meets timing there; the changed top
-is not signed off, for the misses that the README lists.
+Its layout is built by the ECO stage into release 1.1's routed top. There
+its 16 new registers and release 1.1's ``stale_copy`` are scan flops on the
+chains of their clocks, hold meets at every corner, and every path through
+the change's cells meets timing; the changed top is not signed off, for
+the misses that the README lists.
 
 Performance
 -----------
@@ -512,7 +514,9 @@ every clock gate is transparent while ``scan_en`` is high. Chains are
 stitched by location within one clock domain and hold at most 800 flops:
 eight chains in the top core, one in the west end, four in each bank group
 and twelve in the collector. A partition chain that ends far from its top
-port gets a retiming scan flop beside the port.
+port gets a retiming scan flop beside the port. A flop that a change adds
+to the routed top is a scan flop too, and joins a chain of its own clock in
+front of the released scan flop where it adds least wire.
 
 The ``BANKS`` parameter
 -----------------------

@@ -58,6 +58,7 @@ first top              placement          -1018     -1198     n/r       0.098   
 1003  coll., +30.8%    band plan, routed  -66.0     -0.73     +7.3 FF   0 edges GR      0 DRT       n/r
 1101  top, 1.2         ECO, parts         -75.2     -0.30     -3.4 FF   n/r             0 DRT       4,258
 1102  top, 1.2         ECO, parts         -29.9     -0.04     -0.45 FF  n/r             0 DRT       4,252
+1103  top, 1.2         ECO, parts         -29.5     -0.04     +2.8 FF   n/r             0 DRT       4,254
 ===== ================ ================== ========= ========= ========= =============== =========== =========
 
 "GR" marks a figure read at global route and "FF" one at the fast corner;
@@ -79,6 +80,15 @@ pass electrical; both miss setup, first on their scan chain heads under the
 release's ``scan_in`` budget, so the study stops at +30.8%. Its rows are the
 final builds; its record tabulates every trial and build, and point 0.
 
+Run 1103 builds release 1.2 again with its 17 plain flops made scan flops
+on chains of their clocks, the nets beside the clock trunk held while the
+change is routed, hold detours on five nets between partition pins and a
+pin swap on release 1.0's ``fill_valid`` path: hold +2.8 ps at FF, setup
+-29.5 ps at SS inside the change's bound, every flip-flop but the reset
+synchronizers' on a chain. Its row is the changed top, and
+``signoff_smem_top_status.txt`` is its excerpt; run 1102's excerpt is in
+git history.
+
 Run 1102 builds release 1.2 into release 1.1's routed top again, with the
 ECO stage's fixes: escaped names for the new registers (run 1101's 30 nets
 without parasitics), the nearest copy of each cut net, the clock trunk held
@@ -86,7 +96,7 @@ while the change is routed, and a repair on the routed change. Every check
 of function, frozen, parasitics, power and IR pass; setup misses by 0.013 ps
 past the change's bound on release 1.0's path, hold by 0.45 ps on a net
 between partition pins, and 1,502 nets were routed again against 1,300. Its
-row is the changed top, and ``signoff_smem_top_status.txt`` is its excerpt.
+row is the changed top.
 
 Run 1101 signs every level off again after shift mode came to time
 ``scan_en`` and flat timing to read the SRAM derates, and builds release

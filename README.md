@@ -24,22 +24,24 @@ counter's Gray register one bit an edge while reads give 0. Its two new
 testbench runs fail on release 1.1 and pass on 1.2 (`make
 status-bench-unmended-16`, `make status-bench-16`, both in CI). The ECO
 stage builds it into release 1.1's routed top (`make status-layout`, run
-1102, `runs/1102_release_1_2_layout.rst`): 323 cells added and 169 removed,
-no released cell moved or resized, the clock trunk's wires as release
-1.1's. On that layout the sign-off command passes every check of function
-(bench, gate-level runs, coverage, mutants, equivalence, rtl, crossings)
-and frozen, parasitics, power, IR, electrical but the `tool:` item, and
-every path through the change's cells meets. What stays open, each on the
-pending list (`smem_top_status:*`): setup -29.851 ps on release 1.0's
-`fill_valid` path against the change's bound of release 1.1's -29.838 ps,
-hold -0.45 ps at FF on a net between two partitions' pins that no stage
-may buffer (+0.11 ps in release 1.1), 1,502 nets routed again against
-1,300, and what releases 1.0 and 1.1 leave open (DRC inside the
-partitions, levels, the `tool:` rows). Releases 1.0 and 1.1 keep the
-counter faults that 1.2 mends. Since run 1101 shift mode times `scan_en`
-at every level (`test_mode` stays held, a listed miss) and flat timing
-reads the partitions' 10% SRAM derates, which left its 22 misses and
--310.3 ps as they were.
+1103, `runs/1103_release_1_2_mends.rst`). Its 16 new registers and release
+1.1's `stale_copy` are scan flops on the chains of their clocks, the
+released nets beside the clock trunk keep their wires, five nets between
+partition pins take a hold detour in their channel, and one gate on
+release 1.0's `fill_valid` path has its inputs swapped. On that layout the
+sign-off command passes every check of function and frozen, parasitics,
+power, IR, electrical but the `tool:` item; hold meets at every corner
+(+2.8 ps at FF) and setup is -29.5 ps at SS on release 1.0's path, inside
+the change's bound of -29.838 ps; the scan check and shift simulation pass
+through all 37 chains (`make status-scan-sim`). What stays open, each on
+the pending list (`smem_top_status:*`): that setup miss, 1,396 nets routed
+again against the bound of 1,300, `stale_copy` counted as one released
+cell moved and resized (its scan twin is wider), and what releases 1.0 and
+1.1 leave open (DRC inside the partitions, levels, the `tool:` rows).
+Releases 1.0 and 1.1 keep the counter faults that 1.2 mends, and release
+1.1's `stale_copy` is on no scan chain. Shift mode times `scan_en` at
+every level (`test_mode` stays held, a listed miss) and flat timing reads
+the partitions' 10% SRAM derates, with 22 misses and -310.3 ps (run 1101).
 
 **Release 1.1 is not signed off either.** It is release 1.0 with one functional ECO: a CARVE or SWIZZLE
 write made during a core reset now takes effect before the core accepts
@@ -195,21 +197,30 @@ in run 902):
 | pins, pin order, outline, clock tree | as release 1.0 | pass | run 902, frozen check |
 | DRC, LVS | clean | 9,822 DRC markers, all inside the partitions of 1.0; LVS stopped at the memory cap | run 902 |
 
-Release 1.2, the changed top (run 1102; the partitions and release 1.1's
-top are those of run 1101, release 1.1's rebuilt byte for byte):
+Release 1.2, the changed top (run 1103, on commit 91b3a63; the partitions
+and the tops of releases 1.0 and 1.1 rebuilt byte for byte as in runs 1101
+and 1102):
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| function | the patched RTL's bench passes | 16 bench runs and 24 gate-level runs pass in the sign-off command; `make status-bench-16` passes 20 runs | run 1102; `status-bench-16` in CI |
-| equivalence | changed netlist equals the patched RTL | pass (equiv and rtl, 6 of 6 each) | run 1102 |
-| setup at SS, func | no worse than release 1.1 (-29.838 ps) | -29.851 ps, on 1.0's path; the change's paths meet (+29.2 ps) | run 1102 |
-| hold, every corner and mode | no negative slack | -0.452 ps at FF, `st_in[98]` of group 1 | run 1102 |
-| cells added | at most 536 | 323 | run 1102, goals |
-| cells removed | at most 220 | 169 | run 1102, goals |
-| released cells moved or resized | none | none | run 1102, frozen check |
-| nets routed again | at most 1,300 | 1,502 | run 1102, goals |
-| pins, pin order, outline, clock tree | as release 1.1 | pass | run 1102, frozen check |
-| DRC, LVS | clean | 9,288 DRC markers, all inside the partitions of 1.0; LVS stopped at the memory cap (`tool:` row) | run 1102 |
+| function | the patched RTL's bench passes | 16 bench runs and 24 gate-level runs pass in the sign-off command; `make status-bench-16` passes 20 runs | run 1103; `status-bench-16` in CI |
+| equivalence | changed netlist equals the patched RTL | pass (equiv and rtl, 6 of 6 each) | run 1103 |
+| setup at SS, func | no worse than release 1.1 (-29.838 ps) | -29.514 ps, on 1.0's path | run 1103 |
+| hold, every corner and mode | no negative slack | +2.849 ps at FF | run 1103 |
+| scan | every flip-flop but the reset synchronizers' on a chain of its clock, at most 800 flops | all; chains of 117 to 612 flops; shift passes through 37 chains | run 1103, `make status-scan-sim` |
+| cells added | at most 536 | 324 | run 1103, goals |
+| cells removed | at most 220 | 169 | run 1103, goals |
+| released cells moved or resized | none | one, `stale_copy`, made a scan flop | run 1103, goals |
+| nets routed again | at most 1,300 | 1,396 | run 1103, goals |
+| pins, pin order, outline, clock tree | as release 1.1 | pass | run 1103, frozen check |
+| DRC, LVS | clean | 9,288 DRC markers, all inside the partitions of 1.0; LVS not run again (stops at the memory cap, `tool:` row of run 1102) | run 1103 |
+
+Run 1103's checks part read 7.9 mW of power, the top's own, because the
+partitions' GDS had been written again and their runs no longer matched
+it; the power with the partitions is run 1102's 290.4 mW, and the IR
+figure of run 1103 leaves the partitions out. Run 1103 is not one `make
+signoff` from a clean clone, and its LVS and the checks part after the
+partitions' runs were not run (`runs/1103_release_1_2_mends.rst`).
 
 ## RTL freeze and outline
 
@@ -285,7 +296,8 @@ every failure stands on the pending list. It then builds the release 1.1
 change into the routed top (`make eco-layout`), draws its picture and runs
 the changed top's sign-off in the same four parts (`make eco-signoff`),
 and then the same for the release 1.2 change on release 1.1's top (`make
-status-layout`, `make status-signoff`).
+status-layout`, `make status-signoff`, which also runs the changed top's
+scan check and shift simulation, `make status-scan-sim`).
 The release runs, run 802 for 1.0 and run 902 for both, were
 `make -j 2 THREADS=6 RECORD=--record signoff`, which writes the runs'
 figures into `runs/signoff.csv`.
@@ -434,17 +446,14 @@ Open (run 802 unless named):
 - Release 1.1's changed top (run 902): setup -29.8 ps at SS on release
   1.0's path, the port-buffer item and LVS (`tool:` rows), DRC inside the
   partitions of 1.0, and the levels check, which waits for them.
-- Release 1.2's changed top (run 1102): setup -29.851 ps at SS on
-  release 1.0's `fill_valid` path, 0.013 ps past the change's bound; hold
-  -0.45 ps at FF from `u_collector/st_west[98]` into
-  `u_bank_group_1/st_in[98]`, moved from +0.11 ps by the coupling of the
-  new and rerouted wires near the clock trunk, whose own wires are held;
-  1,502 nets routed again against the bound of 1,300; the port-buffer item
-  and LVS (`tool:` rows), DRC inside the partitions of 1.0, and the levels
-  check. Its 16 new registers, like release 1.1's `stale_copy`, are not
-  on a scan chain.
-- Runs 1101 and 1102 ran in parts, by make targets on a kept build folder,
-  and are not one `make signoff` from a clean clone; the last such run is
+- Release 1.2's changed top (run 1103): setup -29.5 ps at SS on release
+  1.0's `fill_valid` path (inside the change's bound, a miss against zero
+  since release 1.0); 1,396 nets routed again against the bound of 1,300;
+  `stale_copy` moved and resized as it became a scan flop; the port-buffer
+  item and LVS (`tool:` rows), DRC inside the partitions of 1.0, and the
+  levels check. Release 1.1's `stale_copy` is on no scan chain.
+- Runs 1101, 1102 and 1103 ran in parts, by make targets on a kept build
+  folder, and are not one `make signoff` from a clean clone; the last such run is
   run 1004, before the constraint changes of run 1101 and release 1.2.
 - `test_mode` is held in both sign-off modes, so no sign-off report times
   it into the reset bypasses (`timing:test_mode`).
