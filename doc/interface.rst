@@ -345,11 +345,13 @@ reset and the hand-over after it. A core reset does not change them, and a
 fabric reset returns them to their reset values. STATUS reads 0x3 through
 the core reset and the hand-over (Registers). CFG_BUSY clears a few fabric
 cycles after the ports open, and every request accepted after it reads 0
-uses the register values. Under the conditions of the port figure in the
-BANBURY-SMEM specification (Configuration after reset, release 1.1), and
-with no write that ends after the release, the first STATUS read that
-returns CFG_BUSY clear ends its data phase at the 20th, 21st or 22nd rising
-edge of ``HCLK`` after ``core_rst_n`` rises.
+uses the register values. When a STATUS read returned CFG_BUSY clear
+before the reset, with no write and no other reset after it, under the other
+conditions of the port figure in the BANBURY-SMEM specification
+(Configuration after reset, release 1.1), and with no write that ends after
+the release, the first STATUS read that returns CFG_BUSY clear ends its data
+phase at the 20th, 21st or 22nd rising edge of ``HCLK`` after ``core_rst_n``
+rises.
 
 ``make eco-bench-16`` and ``make eco-bench-32`` apply the change to a copy
 of the frozen RTL and testbench and run every testbench run on it, the

@@ -168,24 +168,28 @@ The AHB-Lite registers CARVE and SWIZZLE accept writes at any time and read
 back the written value at once. The core uses an *applied* copy, which
 changes only when no request or fill is in flight between acceptance and its
 pass. A new configuration reaches the core through a request and acknowledge
-handshake from a transfer copy that changes only while no transfer is
-outstanding. A copy is therefore never torn, and the last value written is
-always applied. Two writes are applied one after the other when a transfer
-starts between them. For example, CARVE and SWIZZLE written on consecutive
-``HCLK`` edges with the crossing idle reach the core first as the new CARVE
-with the old SWIZZLE. From release 1.1 on, only writes that both end before a core
-reset is released are sure to be applied together (Configuration after
-reset).
+handshake from a transfer copy. Each round of the handshake, a
+*configuration transfer*, carries one copy, which changes only between
+rounds. A copy is therefore never torn, and the last value written is always
+applied. Two writes are applied one after the other when a configuration
+transfer starts between them. For example, CARVE and SWIZZLE written on
+consecutive ``HCLK`` edges with the crossing idle reach the core first as
+the new CARVE with the old SWIZZLE. From release 1.1 on, only writes that
+both end before a core reset is released are sure to be applied together
+(Configuration after reset).
 
 Once the core has captured a configuration that differs from the applied
 one, ``req_ready`` and ``fill_ready`` fall, accepted work drains through the
 resolver, the new values are applied, and the ready signals rise again. A
 request accepted before ``req_ready`` falls uses the old configuration in
 all its lane groups, and every request accepted afterwards uses the new one.
-For a write that changes the values, with no other write or transfer in the
-three fabric cycles before it ends and the ``HCLK`` period between 1,990 and
-2,010 ps, the ready signals fall at the fourth, fifth or sixth rising edge
-of ``core_clk`` after the ``HCLK`` edge that ends the write's data phase.
+For a write that changes the values, whose data phase ends two or more
+``HCLK`` edges after that of a STATUS read that returned CFG_BUSY clear, with
+no other write and no reset in between and the ``HCLK`` period between 1,990
+and 2,010 ps, the ready signals fall at the fourth, fifth or sixth rising
+edge of ``core_clk`` after the ``HCLK`` edge that ends the write's data phase.
+Without such a read the write may wait for a hand-over in flight, and the
+ready signals may fall later.
 They rise again two cycles after the last pass of the work accepted before
 they fell, which is the cycle after the pass status when that work ends with
 a request. On an idle core the ready signals are low for at most four cycles
@@ -193,7 +197,7 @@ for each configuration applied.
 
 STATUS.CFG_BUSY reads 1 from any write to CARVE or SWIZZLE, equal values
 included, until the core has applied the register values. Each write starts a
-transfer.
+new hand-over.
 
 Resets
 ------
@@ -247,9 +251,9 @@ A write that ends later is handled like any other write (Configuration).
 The core gets there with the existing hand-over. It acknowledges the first
 transfer copy after its reset and drops it, whatever it holds, and keeps its
 reload request up until the next copy has been applied. The fabric side
-starts that next transfer only once the first has been acknowledged, which
-is after the reset has ended, so it samples the registers late enough. One
-register is added to the core side:
+starts that next configuration transfer only once the first has been
+acknowledged, which is after the reset has ended, so it samples the
+registers late enough. One register is added to the core side:
 
 =============== ================== ===== ================================================
 register        module             reset meaning
@@ -261,13 +265,14 @@ register        module             reset meaning
 ``reload``, ``waiting`` and ``busy`` keep their names. ``reload`` now stays
 set through the dropped copy, because no apply clears it, so ``req_ready``
 and ``fill_ready`` stay low and ``busy`` stays set. The hand-over takes two
-transfers instead of one. At any phase of the two clocks, ``req_ready`` and
+copies instead of one. At any phase of the two clocks, ``req_ready`` and
 ``fill_ready`` are both high after the 30th rising edge of ``core_clk`` that
-follows the rise of ``core_rst_n``, or earlier. This holds when no transfer
-is outstanding in the three fabric cycles before the reset starts,
-``core_rst_n`` is low at five or more rising edges of ``core_clk``,
-``HRESETn`` stays high and the ``HCLK`` period lies between 1,990 and
-2,010 ps. A shorter reset, or one that cuts a transfer, may take longer.
+follows the rise of ``core_rst_n``, or earlier. This holds when a STATUS
+read has returned CFG_BUSY clear before the reset starts, with no write and
+no other reset after that read, ``core_rst_n`` is low at five or more rising
+edges of ``core_clk``, ``HRESETn`` stays high and the ``HCLK`` period lies
+between 1,990 and 2,010 ps. A shorter reset, or one without such a read, may
+take longer.
 
 The edges of the rule work out as follows. What the fabric side reads back
 meanwhile, STATUS included, is in the BANBURY-SMEM interface description
