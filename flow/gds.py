@@ -70,7 +70,11 @@ def main():
             else:
                 print(f"ERROR: no layout for {cell.name}")
                 errors += 1
-    result.write(argument("out"))
+    # Without dates in the library and structure headers, the same layout
+    # gives the same bytes, so that runs which read this GDS stay current.
+    save = pya.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    result.write(argument("out"), save)
     return errors
 
 
