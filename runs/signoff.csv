@@ -67,7 +67,7 @@ smem_top_status,exceptions,8
 smem_top_status,hold_slack_ns,0.002849
 smem_top_status,max_delays_ns,1
 smem_top_status,period_ns,1
-smem_top_status,power_mw,7.91567
+smem_top_status,power_mw,290.391
 smem_top_status,setup_slack_ns,-0.029514
 smem_top_status,synth_cells,19772
 smem_top_status,timed_endpoints,40397

@@ -24,20 +24,24 @@ counter's Gray register one bit an edge while reads give 0. Its two new
 testbench runs fail on release 1.1 and pass on 1.2 (`make
 status-bench-unmended-16`, `make status-bench-16`, both in CI). The ECO
 stage builds it into release 1.1's routed top (`make status-layout`, run
-1103, `runs/1103_release_1_2_mends.rst`). Its 16 new registers and release
+1103, `runs/1103_release_1_2_mends.rst`), and run 1201 signed that layout
+off again after the partitions' own runs (`runs/1201_release_1_2_resign.rst`). Its 16 new registers and release
 1.1's `stale_copy` are scan flops on the chains of their clocks, the
 released nets beside the clock trunk keep their wires, five nets between
 partition pins take a hold detour in their channel, and one gate on
 release 1.0's `fill_valid` path has its inputs swapped. On that layout the
 sign-off command passes every check of function and frozen, parasitics,
-power, IR, electrical but the `tool:` item; hold meets at every corner
+power (290.4 mW), IR (0.84% on VDD, 1.03% on VSS), electrical but the
+`tool:` item; hold meets at every corner
 (+2.8 ps at FF) and setup is -29.5 ps at SS on release 1.0's path, inside
 the change's bound of -29.838 ps; the scan check and shift simulation pass
 through all 37 chains (`make status-scan-sim`). What stays open, each on
 the pending list (`smem_top_status:*`): that setup miss, 1,396 nets routed
 again against the bound of 1,300, `stale_copy` counted as one released
 cell moved and resized (its scan twin is wider), and what releases 1.0 and
-1.1 leave open (DRC inside the partitions, levels, the `tool:` rows).
+1.1 leave open (DRC inside the partitions, levels, the `tool:` rows;
+run 1201 tried the port-buffer item and LVS again on the tops of all three
+releases, with the same results).
 Releases 1.0 and 1.1 keep the counter faults that 1.2 mends, and release
 1.1's `stale_copy` is on no scan chain. Shift mode times `scan_en` at
 every level (`test_mode` stays held, a listed miss) and flat timing reads
@@ -197,9 +201,11 @@ in run 902):
 | pins, pin order, outline, clock tree | as release 1.0 | pass | run 902, frozen check |
 | DRC, LVS | clean | 9,822 DRC markers, all inside the partitions of 1.0; LVS stopped at the memory cap | run 902 |
 
-Release 1.2, the changed top (run 1103, on commit 91b3a63; the partitions
+Release 1.2, the changed top (run 1103 on commit 91b3a63, the partitions
 and the tops of releases 1.0 and 1.1 rebuilt byte for byte as in runs 1101
-and 1102):
+and 1102; signed off again in run 1201 on commit 512aeaf, after the
+partitions' own runs on the same GDS, with the same figures but power and
+IR):
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
@@ -213,14 +219,15 @@ and 1102):
 | released cells moved or resized | none | one, `stale_copy`, made a scan flop | run 1103, goals |
 | nets routed again | at most 1,300 | 1,396 | run 1103, goals |
 | pins, pin order, outline, clock tree | as release 1.1 | pass | run 1103, frozen check |
-| DRC, LVS | clean | 9,288 DRC markers, all inside the partitions of 1.0; LVS not run again (stops at the memory cap, `tool:` row of run 1102) | run 1103 |
+| static IR drop | 2% per rail at the top | 0.84% VDD, 1.03% VSS, with the partitions' power (290.4 mW) | run 1201 |
+| DRC, LVS | clean | 9,288 DRC markers, all inside the partitions of 1.0; LVS stopped at the memory cap (42.4 GB in 8 min 06 s, `tool:` row) | runs 1103 and 1201 |
 
 Run 1103's checks part read 7.9 mW of power, the top's own, because the
-partitions' GDS had been written again and their runs no longer matched
-it; the power with the partitions is run 1102's 290.4 mW, and the IR
-figure of run 1103 leaves the partitions out. Run 1103 is not one `make
-signoff` from a clean clone, and its LVS and the checks part after the
-partitions' runs were not run (`runs/1103_release_1_2_mends.rst`).
+partitions' GDS had been written again with new dates and their runs no
+longer matched it. The GDS stream now writes no dates, and run 1201 made
+the partitions' runs again on their GDS before the top's checks, DRC,
+levels and LVS; it is not one `make signoff` from a clean clone either
+(`runs/1201_release_1_2_resign.rst`).
 
 ## RTL freeze and outline
 
@@ -446,13 +453,16 @@ Open (run 802 unless named):
 - Release 1.1's changed top (run 902): setup -29.8 ps at SS on release
   1.0's path, the port-buffer item and LVS (`tool:` rows), DRC inside the
   partitions of 1.0, and the levels check, which waits for them.
-- Release 1.2's changed top (run 1103): setup -29.5 ps at SS on release
+- Release 1.2's changed top (runs 1103 and 1201): setup -29.5 ps at SS on release
   1.0's `fill_valid` path (inside the change's bound, a miss against zero
   since release 1.0); 1,396 nets routed again against the bound of 1,300;
   `stale_copy` moved and resized as it became a scan flop; the port-buffer
   item and LVS (`tool:` rows), DRC inside the partitions of 1.0, and the
-  levels check. Release 1.1's `stale_copy` is on no scan chain.
-- Runs 1101, 1102 and 1103 ran in parts, by make targets on a kept build
+  levels check, which reads both partitions' runs as OPEN (run 1201).
+  Holding more released nets while the change is routed did not bring
+  the rerouted nets under 1,300 (1,380 and 1,401 in two trials, run 1201).
+  Release 1.1's `stale_copy` is on no scan chain.
+- Runs 1101, 1102, 1103 and 1201 ran in parts, by make targets on a kept build
   folder, and are not one `make signoff` from a clean clone; the last such run is
   run 1004, before the constraint changes of run 1101 and release 1.2.
 - `test_mode` is held in both sign-off modes, so no sign-off report times
