@@ -188,16 +188,16 @@ For a write that changes the values, whose data phase ends two or more
 no other write and no reset in between and the ``HCLK`` period between 1,990
 and 2,010 ps, the ready signals fall at the fourth, fifth or sixth rising
 edge of ``core_clk`` after the ``HCLK`` edge that ends the write's data phase.
-Without such a read the write may wait for a hand-over in flight, and the
-ready signals may fall later.
+Without such a read the write may wait for a configuration transfer in
+flight, and the ready signals may fall later.
 They rise again two cycles after the last pass of the work accepted before
 they fell, which is the cycle after the pass status when that work ends with
 a request. On an idle core the ready signals are low for at most four cycles
 for each configuration applied.
 
 STATUS.CFG_BUSY reads 1 from any write to CARVE or SWIZZLE, equal values
-included, until the core has applied the register values. Each write starts a
-new hand-over.
+included, until the core has applied the register values. Every write,
+one of equal values included, reaches the core by a configuration transfer.
 
 Resets
 ------
