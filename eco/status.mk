@@ -88,20 +88,16 @@ $(STATUS_DIR)/keepout.tcl: $(ECO_PNR)/final.def $(call content,scripts/eco_keepo
 	  --neighbours $(STATUS_NEIGHBOUR_REACH)
 	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
 
-# The worst path of the changed top, release 1.0's from fill_valid into the
-# fill queue's clock-gate enables, ends in _32619_ (AND2x2), whose late
-# input is on A. B is about 1 ps faster for a falling input at SS (22.2
-# against 23.2 ps at the library's middle point), and the signal on B has
-# 33 ps of setup slack. The port budget of fill_valid counts from the
-# register nearest the mean clock arrival, which the change's new clock
-# sinks move by about a picosecond.
-STATUS_PIN_SWAPS := _32619_
+# The worst path of the changed top, release 1.0's from fill_valid into
+# the fill queue's clock-gate enables, is mended by hand-written edits of
+# the enables' cones (eco/status_timing.tcl), sourced after the changed
+# cones, so that fill_valid meets each enable in one gate.
+STATUS_EDITS := $(STATUS_DIR)/cones.tcl eco/status_timing.tcl
 $(STATUS_PNR)/eco.odb $(STATUS_PNR)/eco.def: $(ECO_PNR)/final.odb $(STATUS_DIR)/cones.tcl $(STATUS_DIR)/keepout.tcl \
-		$(call content,flow/eco_change.tcl flow/held_route.tcl flow/nets.tcl flow/corners.tcl eco/status.mk)
+		$(call content,flow/eco_change.tcl flow/held_route.tcl flow/nets.tcl flow/corners.tcl eco/status.mk eco/status_timing.tcl)
 	@mkdir -p $(STATUS_PNR)
 	$(STATUS_ENV) ECO_NAME=status $(STATUS_HELD) ECO_CUT_COPIES=nearest ECO_START=centroid ECO_ROUTED_REPAIR=1 ECO_SCAN=1 \
-	  ECO_PIN_SWAPS="$(STATUS_PIN_SWAPS)" \
-	  RELEASED_ODB=$< ECO_EDITS=$(STATUS_DIR)/cones.tcl \
+	  RELEASED_ODB=$< ECO_EDITS="$(STATUS_EDITS)" \
 	  $(PNR) flow/eco_change.tcl 2>&1 | tee $(STATUS_PNR)/change.log; test $${PIPESTATUS[0]} -eq 0
 
 $(STATUS_PNR)/eco_parasitics/parasitics/FF.spef: $(STATUS_PNR)/eco.def $(call content,signoff/smem_top_status.toml)

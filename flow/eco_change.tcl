@@ -280,7 +280,11 @@ proc eco_reconnect_existing {name pin net} {
 
 remove_fillers
 global_route -start_incremental
-source $::env(ECO_EDITS)
+# ECO_EDITS lists the edit files in order: the changed cones that
+# scripts/eco_cones.py writes, then any written by hand.
+foreach edits $::env(ECO_EDITS) {
+  source $edits
+}
 
 # pin swaps
 # ECO_PIN_SWAPS names released two-input gates of one function in both

@@ -8,6 +8,8 @@
 # in build/status/pnr/smem_top/eco_cells.txt), and adds the registers of
 # the clear sequence and the synchronizer stages of the clear level. These
 # and release 1.1's stale_copy are scan flops on the chains of their clocks.
+# It also rewrites the cones of the fill queue's two clock-gate enables,
+# release 1.0's worst path.
 [frozen]
 start = "build/eco/pnr/smem_top/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -190,8 +192,12 @@ except = [
   "u_lane_errors.u_sync/stage_1*16*",
   "u_lane_errors.u_sync/stage_2*16*",
   "u_config_core.stale_copy*",
+  "_32606_",
+  "_32619_",
+  "rebuffer3822",
+  "rebuffer3823",
 ]
-reason = "the 169 cells listed by name fed only the old next-state logic of the changed registers and are removed with it; the patterns are the change's new registers, new sinks of the top core's clock tree, and release 1.1's register stale_copy, which the ECO stage makes a scan flop like them, in its place, so that every flip-flop but the reset synchronizers' is on a scan chain"
+reason = "the 169 cells listed by name fed only the old next-state logic of the changed registers and are removed with it; _32606_, _32619_, rebuffer3822 and rebuffer3823 drove only the fill queue's two clock-gate enables, whose cones the change rewrites so that fill_valid meets each enable in one gate (eco/status_timing.tcl), and are removed with them; the patterns are the change's new registers, new sinks of the top core's clock tree, and release 1.1's register stale_copy, which the ECO stage makes a scan flop like them, in its place, so that every flip-flop but the reset synchronizers' is on a scan chain"
 
 # The change's bounds, set as those of a late fix: timing no worse than
 # release 1.1's (setup -29.838 ps at SS, hold met); no released cell moved
