@@ -354,9 +354,11 @@ which the Gray register changes in more than one bit at one edge.
 Release 1.2's RTL passes the testbench, equivalence and the crossing rules.
 Its layout is built by the ECO stage into release 1.1's routed top. There
 its 16 new registers and release 1.1's ``stale_copy`` are scan flops on the
-chains of their clocks, hold meets at every corner, and every path through
-the change's cells meets timing; the changed top is not signed off, for
-the misses that the README lists.
+chains of their clocks, and the cones of the fill queue's two clock-gate
+enables are rewritten so that ``fill_valid`` meets each enable in one gate,
+which mends release 1.0's worst path. Setup and hold meet at every corner
+in both modes; the changed top is not signed off, for the misses that the
+README lists.
 
 Performance
 -----------

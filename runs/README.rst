@@ -60,6 +60,7 @@ first top              placement          -1018     -1198     n/r       0.098   
 1102  top, 1.2         ECO, parts         -29.9     -0.04     -0.45 FF  n/r             0 DRT       4,252
 1103  top, 1.2         ECO, parts         -29.5     -0.04     +2.8 FF   n/r             0 DRT       4,254
 1201  top, 1.2         sign-off, parts    -29.5     -0.04     +2.8 FF   n/r             0 DRT       4,254
+1202  top, 1.2         ECO, parts         +15.8     0         +3.1 FF   n/r             0 DRT       4,254
 ===== ================ ================== ========= ========= ========= =============== =========== =========
 
 "GR" marks a figure read at global route and "FF" one at the fast corner;
@@ -81,13 +82,20 @@ pass electrical; both miss setup, first on their scan chain heads under the
 release's ``scan_in`` budget, so the study stops at +30.8%. Its rows are the
 final builds; its record tabulates every trial and build, and point 0.
 
+Run 1202 rewrites the cones of the fill queue's two clock-gate enables on
+release 1.2's changed top, so that ``fill_valid`` meets each in one gate:
+setup +15.8 ps at SS and hold +3.1 ps at FF, the first routed top of this
+block whose slack check passes. Its row is the changed top, and
+``signoff_smem_top_status.txt`` is its excerpt. Beside it, ``make signoff``
+from a clean clone rebuilt the partitions and release 1.0's top byte for
+byte, with the recorded figures, before it was stopped.
+
 Run 1201 signs release 1.2's changed top of run 1103 off again after the
 partitions' own runs, once the GDS stream writes the same bytes for the
 same layout: the power and IR checks now count the partitions (290.4 mW,
 0.84% and 1.03% drop), the levels check reads both partitions' runs as
-OPEN, and the ``tool:`` rows were tried again. Its row is the changed top,
-and ``signoff_smem_top_status.txt`` is its excerpt; run 1103's is in git
-history.
+OPEN, and the ``tool:`` rows were tried again. Its row is the changed top;
+its excerpt is in git history.
 
 Run 1103 builds release 1.2 again with its 17 plain flops made scan flops
 on chains of their clocks, the nets beside the clock trunk held while the

@@ -59,16 +59,16 @@ smem_top_eco,timed_endpoints,40314
 smem_top_eco,wire_length_um,539273
 smem_top_status,bench_load_latency_cycles,11
 smem_top_status,bench_peak_load_bytes_per_cycle,128
-smem_top_status,cell_area_um2,4253.67
+smem_top_status,cell_area_um2,4254.27
 smem_top_status,core_area_um2,81755.3
 smem_top_status,die_area_um2,83767.7
 smem_top_status,excepted_endpoints,4039
 smem_top_status,exceptions,8
-smem_top_status,hold_slack_ns,0.002849
+smem_top_status,hold_slack_ns,0.003065
 smem_top_status,max_delays_ns,1
 smem_top_status,period_ns,1
 smem_top_status,power_mw,290.391
-smem_top_status,setup_slack_ns,-0.029514
+smem_top_status,setup_slack_ns,0.015818
 smem_top_status,synth_cells,19772
 smem_top_status,timed_endpoints,40397
-smem_top_status,wire_length_um,547163
+smem_top_status,wire_length_um,547220

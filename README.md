@@ -24,20 +24,20 @@ counter's Gray register one bit an edge while reads give 0. Its two new
 testbench runs fail on release 1.1 and pass on 1.2 (`make
 status-bench-unmended-16`, `make status-bench-16`, both in CI). The ECO
 stage builds it into release 1.1's routed top (`make status-layout`, run
-1103, `runs/1103_release_1_2_mends.rst`), and run 1201 signed that layout
-off again after the partitions' own runs (`runs/1201_release_1_2_resign.rst`). Its 16 new registers and release
+1103, `runs/1103_release_1_2_mends.rst`; run 1202,
+`runs/1202_release_1_2_timing.rst`). Its 16 new registers and release
 1.1's `stale_copy` are scan flops on the chains of their clocks, the
 released nets beside the clock trunk keep their wires, five nets between
-partition pins take a hold detour in their channel, and one gate on
-release 1.0's `fill_valid` path has its inputs swapped. On that layout the
-sign-off command passes every check of function and frozen, parasitics,
-power (290.4 mW), IR (0.84% on VDD, 1.03% on VSS), electrical but the
-`tool:` item; hold meets at every corner
-(+2.8 ps at FF) and setup is -29.5 ps at SS on release 1.0's path, inside
-the change's bound of -29.838 ps; the scan check and shift simulation pass
-through all 37 chains (`make status-scan-sim`). What stays open, each on
-the pending list (`smem_top_status:*`): that setup miss, 1,396 nets routed
-again against the bound of 1,300, `stale_copy` counted as one released
+partition pins take a hold detour in their channel, and the cones of the
+fill queue's two clock-gate enables are rewritten (`eco/status_timing.tcl`)
+so that `fill_valid` meets each in one gate, which mends release 1.0's
+worst path. On that layout (run 1202) the sign-off command passes every
+check of function and frozen, parasitics, **slack** (setup +15.8 ps at SS,
+hold +3.1 ps at FF, every corner and mode), power (290.4 mW), IR (0.84% on
+VDD, 1.03% on VSS), electrical but the `tool:` item; the scan check and
+shift simulation pass through all 37 chains (`make status-scan-sim`). What
+stays open, each on the pending list (`smem_top_status:*`): 1,433 nets
+routed again against the bound of 1,300, `stale_copy` counted as one released
 cell moved and resized (its scan twin is wider), and what releases 1.0 and
 1.1 leave open (DRC inside the partitions, levels, the `tool:` rows;
 run 1201 tried the port-buffer item and LVS again on the tops of all three
@@ -201,33 +201,35 @@ in run 902):
 | pins, pin order, outline, clock tree | as release 1.0 | pass | run 902, frozen check |
 | DRC, LVS | clean | 9,822 DRC markers, all inside the partitions of 1.0; LVS stopped at the memory cap | run 902 |
 
-Release 1.2, the changed top (run 1103 on commit 91b3a63, the partitions
-and the tops of releases 1.0 and 1.1 rebuilt byte for byte as in runs 1101
-and 1102; signed off again in run 1201 on commit 512aeaf, after the
-partitions' own runs on the same GDS, with the same figures but power and
-IR):
+Release 1.2, the changed top (run 1202 on commit 82e2fcc, in parts on a
+kept build after the partitions' own runs on the same GDS; the partitions
+and the top of release 1.0 rebuilt byte for byte and signed off again from
+a clean clone in the same run):
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| function | the patched RTL's bench passes | 16 bench runs and 24 gate-level runs pass in the sign-off command; `make status-bench-16` passes 20 runs | run 1103; `status-bench-16` in CI |
-| equivalence | changed netlist equals the patched RTL | pass (equiv and rtl, 6 of 6 each) | run 1103 |
-| setup at SS, func | no worse than release 1.1 (-29.838 ps) | -29.514 ps, on 1.0's path | run 1103 |
-| hold, every corner and mode | no negative slack | +2.849 ps at FF | run 1103 |
-| scan | every flip-flop but the reset synchronizers' on a chain of its clock, at most 800 flops | all; chains of 117 to 612 flops; shift passes through 37 chains | run 1103, `make status-scan-sim` |
-| cells added | at most 536 | 324 | run 1103, goals |
-| cells removed | at most 220 | 169 | run 1103, goals |
-| released cells moved or resized | none | one, `stale_copy`, made a scan flop | run 1103, goals |
-| nets routed again | at most 1,300 | 1,396 | run 1103, goals |
-| pins, pin order, outline, clock tree | as release 1.1 | pass | run 1103, frozen check |
-| static IR drop | 2% per rail at the top | 0.84% VDD, 1.03% VSS, with the partitions' power (290.4 mW) | run 1201 |
-| DRC, LVS | clean | 9,288 DRC markers, all inside the partitions of 1.0; LVS stopped at the memory cap (42.4 GB in 8 min 06 s, `tool:` row) | runs 1103 and 1201 |
+| function | the patched RTL's bench passes | 16 bench runs and 24 gate-level runs pass in the sign-off command; `make status-bench-16` passes 20 runs | run 1202; `status-bench-16` in CI |
+| equivalence | changed netlist equals the patched RTL | pass (equiv and rtl, 6 of 6 each) | run 1202 |
+| setup at SS, func | no worse than release 1.1 (-29.838 ps) | +15.818 ps (func; shift +22.9 ps) | run 1202 |
+| hold, every corner and mode | no negative slack | +3.065 ps at FF | run 1202 |
+| scan | every flip-flop but the reset synchronizers' on a chain of its clock, at most 800 flops | all; chains of 117 to 612 flops; shift passes through 37 chains | run 1202, `make status-scan-sim` |
+| cells added | at most 536 | 337 | run 1202, goals |
+| cells removed | at most 220 | 173 | run 1202, goals |
+| released cells moved or resized | none | one, `stale_copy`, made a scan flop | run 1202, goals |
+| nets routed again | at most 1,300 | 1,433 | run 1202, goals |
+| pins, pin order, outline, clock tree | as release 1.1 | pass | run 1202, frozen check |
+| static IR drop | 2% per rail at the top | 0.84% VDD, 1.03% VSS, with the partitions' power (290.4 mW) | run 1202 |
+| DRC, LVS | clean | 9,288 DRC markers, all inside the partitions of 1.0; LVS not run on this layout (it stopped at the memory cap on run 1201's, 42.4 GB in 8 min 06 s, `tool:` row) | runs 1202 and 1201 |
 
-Run 1103's checks part read 7.9 mW of power, the top's own, because the
-partitions' GDS had been written again with new dates and their runs no
-longer matched it. The GDS stream now writes no dates, and run 1201 made
-the partitions' runs again on their GDS before the top's checks, DRC,
-levels and LVS; it is not one `make signoff` from a clean clone either
-(`runs/1201_release_1_2_resign.rst`).
+Run 1202 signed the changed top off in parts on a kept build (checks,
+DRC, levels and the scan simulation; not LVS), while `make signoff` ran
+from a clean clone of the same commit: that run rebuilt the partitions and
+release 1.0's top byte for byte and its figures matched `runs/signoff.csv`
+to the last digit, but it was stopped in release 1.1's part when the
+session's time ran out, so it is not a whole `make signoff` either
+(`runs/1202_release_1_2_timing.rst`). Run 1103 read 7.9 mW of power
+because rewritten GDS carried new dates; the stream now writes none (run
+1201).
 
 ## RTL freeze and outline
 
@@ -433,7 +435,8 @@ Open (run 802 unless named):
   `fill_valid` into the fill queue's clock-gate enables, whose clock
   arrives 207 ps before the mean that the port budget counts from. The
   top's synthesis maps the path in seven stages, and the ECO stage's setup
-  repair stopped at -36 ps.
+  repair stopped at -36 ps. Releases 1.0 and 1.1 keep it; release 1.2's
+  top rewrites the two enables' cones and meets setup (run 1202).
 - The top's port-buffer item on the 2,101 ports at partition pins and its
   LVS, which stops at the machine's memory (both `tool:` rows), its levels
   check, which waits for the partitions, and its DRC, whose 10,069 markers
@@ -453,16 +456,15 @@ Open (run 802 unless named):
 - Release 1.1's changed top (run 902): setup -29.8 ps at SS on release
   1.0's path, the port-buffer item and LVS (`tool:` rows), DRC inside the
   partitions of 1.0, and the levels check, which waits for them.
-- Release 1.2's changed top (runs 1103 and 1201): setup -29.5 ps at SS on release
-  1.0's `fill_valid` path (inside the change's bound, a miss against zero
-  since release 1.0); 1,396 nets routed again against the bound of 1,300;
+- Release 1.2's changed top (run 1202): 1,433 nets routed again against
+  the bound of 1,300;
   `stale_copy` moved and resized as it became a scan flop; the port-buffer
   item and LVS (`tool:` rows), DRC inside the partitions of 1.0, and the
   levels check, which reads both partitions' runs as OPEN (run 1201).
   Holding more released nets while the change is routed did not bring
   the rerouted nets under 1,300 (1,380 and 1,401 in two trials, run 1201).
   Release 1.1's `stale_copy` is on no scan chain.
-- Runs 1101, 1102, 1103 and 1201 ran in parts, by make targets on a kept build
+- Runs 1101, 1102, 1103, 1201 and 1202 ran in parts, by make targets on a kept build
   folder, and are not one `make signoff` from a clean clone; the last such run is
   run 1004, before the constraint changes of run 1101 and release 1.2.
 - `test_mode` is held in both sign-off modes, so no sign-off report times
