@@ -94,17 +94,32 @@ enables' pins among them, and stay over the bound.
 The clean clone
 ---------------
 
-``make signoff`` from the clean clone rebuilt the layouts of the
-partitions and of release 1.0's top byte for byte (final DEFs
-5cbf8b0f8958, e64f38959580 and 492d2aa82777) and ran release 1.0's
-sign-off: both partitions SIGNOFF OPEN as before (24 min 51 s and 30 min
-25 s), the top's checks part SIGNOFF PARTIAL with setup and port_buffers
-open, DRC and levels open, and the own checks as before (flat timing fails
-as listed; scan, budgets, port buffers, test controls, IR sum and the
-four-state check pass). With ``--record``, its ``runs/signoff.csv`` came
-out equal to the committed one. Its LVS of release 1.0's top was killed at
-39.0 GB (exit 137) while run 1202's parts on the kept build used memory
-beside it, so it is no new reading of the ``tool:`` row.
+``make -j 2 THREADS=6 RECORD=--record signoff`` from the clean clone of
+commit 82e2fcc, started at 17:55:32, rebuilt the layouts of the partitions
+and of release 1.0's top byte for byte (final DEFs 5cbf8b0f8958,
+e64f38959580 and 492d2aa82777) and ran release 1.0's sign-off: both
+partitions SIGNOFF OPEN as before (24 min 51 s and 30 min 25 s), the top's
+checks part SIGNOFF PARTIAL with setup and port_buffers open, DRC and
+levels open, and the own checks as before (flat timing fails as listed;
+scan, budgets, port buffers, test controls, IR sum, the routed check and
+the four-state check pass). Its LVS of release 1.0's top was killed at
+37.2 GB (exit 137) while this run's parts on the kept build used memory
+beside it, so the make stopped at 19:13:46 with ``MAKE SIGNOFF FAIL`` on
+that part alone.
+
+The rest was then run in the same clone, each by its make target with the
+same settings: ``signoff-top-lvs`` alone (MemoryError at 42.5 GB in 6 min
+42 s, as the ``tool:`` row says) and ``signoff-summary`` (``MAKE SIGNOFF
+OPEN: no failure outside the pending list``); ``eco-picture`` and
+``eco-signoff``, which rebuilt release 1.1's top byte for byte (final DEF
+91807cb1c6cd) and ended ``MAKE SIGNOFF OPEN`` at 20:45:50 (checks 32 min
+15 s, DRC 22 min 56 s, LVS MemoryError at 42.5 GB in 6 min 48 s); then
+``status-picture``, which rebuilt release 1.2's top: final DEF
+ccee8b257e51 and GDS 214fa76248c9, equal to the kept build's. Its
+``status-signoff`` was stopped at 20:50, when the session's time ran out,
+so release 1.2's sign-off figures are the kept build's above. With
+``--record``, the clone's ``runs/signoff.csv`` came out equal to the
+committed one after the release 1.0 and 1.1 parts.
 
 ``runs/signoff.csv`` holds the kept build's checks part, written with
 ``--record``; against run 1201, setup, hold, cell area and wire length of

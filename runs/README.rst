@@ -87,8 +87,9 @@ release 1.2's changed top, so that ``fill_valid`` meets each in one gate:
 setup +15.8 ps at SS and hold +3.1 ps at FF, the first routed top of this
 block whose slack check passes. Its row is the changed top, and
 ``signoff_smem_top_status.txt`` is its excerpt. Beside it, ``make signoff``
-from a clean clone rebuilt the partitions and release 1.0's top byte for
-byte, with the recorded figures, before it was stopped.
+from a clean clone rebuilt every level byte for byte and passed release
+1.0's and 1.1's parts with the recorded figures; its release 1.2 part was
+stopped.
 
 Run 1201 signs release 1.2's changed top of run 1103 off again after the
 partitions' own runs, once the GDS stream writes the same bytes for the

@@ -202,9 +202,9 @@ in run 902):
 | DRC, LVS | clean | 9,822 DRC markers, all inside the partitions of 1.0; LVS stopped at the memory cap | run 902 |
 
 Release 1.2, the changed top (run 1202 on commit 82e2fcc, in parts on a
-kept build after the partitions' own runs on the same GDS; the partitions
-and the top of release 1.0 rebuilt byte for byte and signed off again from
-a clean clone in the same run):
+kept build after the partitions' own runs on the same GDS; every level,
+this top included, rebuilt byte for byte from a clean clone in the same
+run):
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
@@ -222,11 +222,15 @@ a clean clone in the same run):
 | DRC, LVS | clean | 9,288 DRC markers, all inside the partitions of 1.0; LVS not run on this layout (it stopped at the memory cap on run 1201's, 42.4 GB in 8 min 06 s, `tool:` row) | runs 1202 and 1201 |
 
 Run 1202 signed the changed top off in parts on a kept build (checks,
-DRC, levels and the scan simulation; not LVS), while `make signoff` ran
-from a clean clone of the same commit: that run rebuilt the partitions and
-release 1.0's top byte for byte and its figures matched `runs/signoff.csv`
-to the last digit, but it was stopped in release 1.1's part when the
-session's time ran out, so it is not a whole `make signoff` either
+DRC, levels and the scan simulation; not LVS). Beside it, `make signoff`
+ran from a clean clone of the same commit: it rebuilt the partitions and
+the tops of releases 1.0, 1.1 and 1.2 byte for byte (release 1.2's final
+DEF ccee8b257e51 and GDS 214fa76248c9 equal to the kept build's), and
+release 1.0's and 1.1's parts ended `MAKE SIGNOFF OPEN: no failure outside
+the pending list` with figures equal to `runs/signoff.csv`. It is still not
+one whole `make signoff`: its first LVS was killed for memory while the
+kept build's parts ran beside it and was run again alone, and its release
+1.2 part was stopped when the session's time ran out
 (`runs/1202_release_1_2_timing.rst`). Run 1103 read 7.9 mW of power
 because rewritten GDS carried new dates; the stream now writes none (run
 1201).
@@ -466,7 +470,9 @@ Open (run 802 unless named):
   Release 1.1's `stale_copy` is on no scan chain.
 - Runs 1101, 1102, 1103, 1201 and 1202 ran in parts, by make targets on a kept build
   folder, and are not one `make signoff` from a clean clone; the last such run is
-  run 1004, before the constraint changes of run 1101 and release 1.2.
+  run 1004, before the constraint changes of run 1101 and release 1.2. Run
+  1202's clean clone rebuilt every level byte for byte and passed the
+  release 1.0 and 1.1 parts, in three steps, but not the release 1.2 part.
 - `test_mode` is held in both sign-off modes, so no sign-off report times
   it into the reset bypasses (`timing:test_mode`).
 - Testbench weaknesses of the release 1.2 runs: a transfer sampled at the
