@@ -95,7 +95,7 @@ early-smem_collector early-smem_top: early-%: $(SYNTH_DIR)/%/synth.v
 
 # CI
 .PHONY: ci ci-function ci-flow ci-early
-ci: ci-function ci-flow ci-early check-budgets check-test-controls check-flat-derates
+ci: ci-function ci-flow ci-early check-budgets check-test-controls check-flat-derates check-spacing-selftest
 ci-function: $(addprefix function-,$(LEVELS)) bench-16 eco-bench-16 status-bench-16 status-bench-unmended-16
 ci-flow: place-smem_bank_group check-placed-smem_bank_group check-floorplan-smem_bank_group equiv-smem_bank_group \
 	scan-sim-smem_bank_group xcheck
@@ -121,7 +121,7 @@ views: layouts
 # the machine's size. Each part keeps its output in a log, and the summary
 # prints every verdict line and own check.
 SIGNOFF_LEVELS := smem_bank_group smem_collector smem_top
-OWN_CHECKS := scan-sim xcheck flat-timing ir-total check-routed check-budgets check-port-buffers check-test-controls
+OWN_CHECKS := scan-sim xcheck flat-timing ir-total check-routed check-budgets check-port-buffers check-test-controls check-spacing
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 TOP_PARTS := checks drc levels lvs

@@ -144,9 +144,10 @@ eco-signoff: eco-layout
 	rm -rf $(ECO_SIGNOFF_LOGS) && mkdir -p $(ECO_SIGNOFF_LOGS)
 	$(MAKE) -j 2 ABSTRACT_SOURCE=final eco-signoff-checks eco-signoff-drc
 	$(MAKE) ABSTRACT_SOURCE=final eco-signoff-levels
+	$(MAKE) ABSTRACT_SOURCE=final own-check-spacing-eco
 	$(MAKE) ABSTRACT_SOURCE=final eco-signoff-lvs
 	$(PYTHON) scripts/signoff_summary.py --logs $(ECO_SIGNOFF_LOGS) --pending signoff/pending \
-	  --runs $(addprefix eco-signoff-,$(ECO_PARTS)) --own
+	  --runs $(addprefix eco-signoff-,$(ECO_PARTS)) --own own-check-spacing-eco
 
 eco-signoff-checks:
 	$(ECO_TIME_RUN) signoff run signoff/smem_top_eco.toml --only $(TOP_CHECKS) $(RECORD) -j $(SIGNOFF_JOBS) \
@@ -159,6 +160,12 @@ eco-signoff-drc eco-signoff-levels: eco-signoff-%:
 eco-signoff-lvs:
 	ulimit -v $(LVS_MEMORY_KB); $(ECO_TIME_RUN) signoff run signoff/smem_top_eco.toml --only lvs -j 1 \
 	  --out $(ECO_SIGNOFF_OUT)/lvs > $(ECO_SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(ECO_SIGNOFF_LOGS)/$@.status
+
+# the changed top's M2 and M3 spacing at every edge, the project's own check
+$(eval $(call spacing_check,check-spacing-eco,smem_top,$(ECO_PNR)/final.gds,$(ECO_DIR)/spacing/smem_top.txt))
+.PHONY: own-check-spacing-eco
+own-check-spacing-eco:
+	$(MAKE) ABSTRACT_SOURCE=final check-spacing-eco > $(ECO_SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(ECO_SIGNOFF_LOGS)/$@.status
 
 # picture of the change: the cells around it, the new ones in red
 ECO_PICTURE := $(PICTURES)/smem_top_eco_change.png

@@ -199,9 +199,10 @@ status-signoff: status-layout
 	$(MAKE) -j 2 ABSTRACT_SOURCE=final status-signoff-checks status-signoff-drc
 	$(MAKE) ABSTRACT_SOURCE=final status-signoff-levels
 	$(MAKE) ABSTRACT_SOURCE=final status-own-scan-sim
+	$(MAKE) ABSTRACT_SOURCE=final own-check-spacing-status
 	$(MAKE) ABSTRACT_SOURCE=final status-signoff-lvs
 	$(PYTHON) scripts/signoff_summary.py --logs $(STATUS_SIGNOFF_LOGS) --pending signoff/pending \
-	  --runs $(addprefix status-signoff-,$(STATUS_PARTS)) --own status-own-scan-sim
+	  --runs $(addprefix status-signoff-,$(STATUS_PARTS)) --own status-own-scan-sim own-check-spacing-status
 
 status-signoff-checks:
 	$(STATUS_TIME_RUN) signoff run signoff/smem_top_status.toml --only $(TOP_CHECKS) $(RECORD) -j $(SIGNOFF_JOBS) \
@@ -215,6 +216,12 @@ status-signoff-drc status-signoff-levels: status-signoff-%:
 .PHONY: status-own-scan-sim
 status-own-scan-sim:
 	$(MAKE) ABSTRACT_SOURCE=final status-scan-sim > $(STATUS_SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(STATUS_SIGNOFF_LOGS)/$@.status
+
+# the changed top's M2 and M3 spacing at every edge, the project's own check
+$(eval $(call spacing_check,check-spacing-status,smem_top,$(STATUS_PNR)/final.gds,$(STATUS_DIR)/spacing/smem_top.txt))
+.PHONY: own-check-spacing-status
+own-check-spacing-status:
+	$(MAKE) ABSTRACT_SOURCE=final check-spacing-status > $(STATUS_SIGNOFF_LOGS)/$@.log 2>&1; echo $$? > $(STATUS_SIGNOFF_LOGS)/$@.status
 
 status-signoff-lvs:
 	ulimit -v $(LVS_MEMORY_KB); $(STATUS_TIME_RUN) signoff run signoff/smem_top_status.toml --only lvs -j 1 \

@@ -235,3 +235,35 @@ check-test-controls: $(foreach level,$(LEVELS),$(foreach mode,$(SIGNOFF_MODES),$
 check-port-buffers: $(foreach level,$(LEVELS),$(NETLIST_DIR)/$(level).v) scripts/check_port_buffers.py
 	$(PYTHON) scripts/check_port_buffers.py --top smem_top $(NETLIST_DIR)/smem_top.v \
 	  $(foreach partition,$(PARTITIONS),--partition $(partition) $(NETLIST_DIR)/$(partition).v)
+
+# spacing of M2 and M3 at every edge
+# The kit's design rule manual sets 18 nm between any two edges of M2
+# (M2.S.1) and of M3 (M3.S.1), whatever their lengths. The sign-off
+# command's DRC deck reports no gap at a short edge, such as a wire's line
+# end or a via pad, under these rules, and on a large die it reads only
+# some windows. This measures every gap of the two layers on the whole die
+# of a level's GDS; at the top, the gaps inside each partition's
+# placements are counted apart from the top's own wiring.
+SPACING_DIR ?= $(BUILD)/spacing
+SPACING_RULES := --rule M2.S.1 20/0 18 --rule M3.S.1 30/0 18
+spacing_blocks = $(if $(filter smem_top,$(1)),$(addprefix --block ,$(PARTITIONS)))
+
+# spacing_check: target, cell, GDS, report
+define spacing_check
+.PHONY: $(1)
+$(1): $(3) scripts/check_spacing.py
+	@mkdir -p $(dir $(4))
+	$(PYTHON) scripts/check_spacing.py --gds $(3) --top $(2) $(SPACING_RULES) $(call spacing_blocks,$(2)) \
+	  --markers $(basename $(4)).markers > $(4) 2>&1; status=$$$$?; cat $(4); exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call spacing_check,check-spacing-$(level),$(level),$(PNR_ROOT)/$(level)/final.gds,$(SPACING_DIR)/$(level).txt)))
+
+# Every level is measured, whatever an earlier one gave.
+.PHONY: check-spacing check-spacing-selftest
+check-spacing:
+	@status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory check-spacing-$$level || status=1; done; exit $$status
+
+# The check against drawn layouts: one to the rules must pass, one with
+# gaps at short edges must fail with the gaps drawn.
+check-spacing-selftest: scripts/check_spacing.py tests/spacing_selftest.py
+	$(PYTHON) tests/spacing_selftest.py --check scripts/check_spacing.py --out $(SPACING_DIR)/selftest
