@@ -267,3 +267,15 @@ check-spacing:
 # gaps at short edges must fail with the gaps drawn.
 check-spacing-selftest: scripts/check_spacing.py tests/spacing_selftest.py
 	$(PYTHON) tests/spacing_selftest.py --check scripts/check_spacing.py --out $(SPACING_DIR)/selftest
+
+# Excerpt of the spacing reports of every level and release, for runs/:
+# make spacing-excerpt RUN=N after make check-spacing, check-spacing-eco
+# and check-spacing-status.
+SPACING_REPORTS := $(foreach level,$(LEVELS),$(SPACING_DIR)/$(level).txt) $(BUILD)/eco/spacing/smem_top.txt \
+	$(BUILD)/status/spacing/smem_top.txt
+.PHONY: spacing-excerpt
+spacing-excerpt:
+	@test -n "$(RUN)" || { echo "spacing-excerpt needs RUN=N"; exit 1; }
+	{ echo "Reports of make check-spacing (scripts/check_spacing.py), run $(RUN); written by make spacing-excerpt."; \
+	  for report in $(SPACING_REPORTS); do test -s $$report || { echo "missing $$report" >&2; exit 1; }; \
+	    echo; echo "== $$report"; cat $$report; done; } > runs/spacing.txt
