@@ -358,4 +358,10 @@ leaves out the paths inside the partitions, which only flat timing
 The supply figures rest on the modelled bump array. The top was signed off
 in parts in run 802: its DRC ran on 174 of the die's 868 windows, and its
 LVS stopped at the machine's memory, so the views have not been through a
-whole sign-off run.
+whole sign-off run. The partitions' GDS also break the M2 and M3 spacing
+rules (M2.S.1 and M3.S.1, 18 nm between any two edges) at short edges of
+their unfinished routes, which the sign-off command's DRC check does not
+show: 1,747 and 1,717 gaps in each bank group and 1,190 and 1,339 in the
+collector, by the project's own check on the whole die (``make
+check-spacing``, run 1301). The top's own wiring, in every release, has
+none.

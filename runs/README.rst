@@ -82,6 +82,16 @@ pass electrical; both miss setup, first on their scan chain heads under the
 release's ``scan_in`` budget, so the study stops at +30.8%. Its rows are the
 final builds; its record tabulates every trial and build, and point 0.
 
+Run 1301 measures M2.S.1 and M3.S.1 (18 nm between any two edges) on the
+whole die of every level with the own check ``make check-spacing``, on
+layouts rebuilt byte for byte: the bank group has 1,747 and 1,717 gaps
+under 18 nm, the collector 1,190 and 1,339, each at a metal spacing fault
+of the router's unfinished route, and the tops of all three releases hold
+the same inside their partitions and none in their own wiring. The sign-off
+command's DRC check, drawn on windows of both partitions, showed none of
+them. It changed no layout, so it has no row; ``spacing.txt`` holds
+excerpts of the check's reports.
+
 Run 1202 rewrites the cones of the fill queue's two clock-gate enables on
 release 1.2's changed top, so that ``fill_valid`` meets each in one gate:
 setup +15.8 ps at SS and hold +3.1 ps at FF, the first routed top of this

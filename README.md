@@ -15,6 +15,26 @@ to the north and the L1 tag and miss unit to the south.
 
 ## Status
 
+**M2 and M3 spacing fails at short edges inside both partitions.** The
+kit's design rule manual sets 18 nm between any two edges of M2 (M2.S.1)
+and of M3 (M3.S.1). The sign-off command's DRC check reports no marker
+under either rule at a short edge, such as a wire's line end or a via pad,
+and reads only some windows of a large die, so the project's own check,
+`make check-spacing` (`scripts/check_spacing.py`), measures every gap of
+the two layers on the whole die of each level's GDS; it runs among the own
+checks of `make signoff`, `make eco-signoff` and `make status-signoff`. On
+the layouts that every release shares (run 1301,
+`runs/1301_spacing.rst`), the bank group has 1,747 gaps on M2 (7 to 17 nm)
+and 1,717 on M3 (2 to 17 nm), the collector 1,190 and 1,339, most of them
+8 nm between the line ends of two via pads on one track. Each lies at a
+metal spacing fault between two nets in the router's own report of the
+partition, which the router leaves with the rest of the unfinished route,
+so they are a miss with the routes (pending rows `check_spacing`,
+`check_spacing_eco`, `check_spacing_status`, and `drc:short_edges`, a
+`tool:` row for the command's DRC check). The tops of releases 1.0, 1.1
+and 1.2 hold the same gaps inside each partition's placements and none in
+their own wiring.
+
 **Release 1.2 is built but not signed off.** It is release 1.1 with a
 second functional change, the status copies change (two patches in `eco/`
 on release 1.1's copy; BANBURY-SMEM specification, Status copies at
@@ -175,6 +195,7 @@ also come from CI.
 | SLVT share | at most 35% of cells | 23.5% (bank group), 18.6% (collector), 6.8% (top) | floorplan check on the routed layouts, run 802 |
 | static IR drop | 3% per rail (1% partition, 2% top) | bank group 0.34%, collector 0.68%, top 0.84% VDD and 1.03% VSS; sum 1.46% and 1.71% | partitions run 802; top run 902 (its checks part again after the partitions' runs), `make ir-total` |
 | DRC, LVS | clean | bank group 6,358 DRC markers and 229 shorts, collector 6,108 and 245 shorts with one open net, from the unfinished routes; top: DRC 10,069 markers inside the partitions, LVS stopped at the memory cap | run 802 |
+| M2.S.1, M3.S.1 on the whole die (`make check-spacing`) | no gap under 18 nm | bank group 1,747 and 1,717 gaps, collector 1,190 and 1,339, at the unfinished routes; top: the same in each placement (8,178 and 8,207), none in its own wiring | run 1301 |
 | antennas | clean | not applicable: the kit has no antenna rules | run 802 |
 | coverage | 90% of lines and branches | 100% and 100% at every level | CI, run 802 |
 | mutants | 26 of 30, 14 of 20 control | 28, 30 and 27 of 30; 19, 20 and 19 of 20 (bank group, collector, top); survivors listed below | CI, run 802 |
@@ -200,6 +221,7 @@ in run 902):
 | nets routed again | at most 500 | 463 | run 902, frozen check |
 | pins, pin order, outline, clock tree | as release 1.0 | pass | run 902, frozen check |
 | DRC, LVS | clean | 9,822 DRC markers, all inside the partitions of 1.0; LVS stopped at the memory cap | run 902 |
+| M2.S.1, M3.S.1 on the whole die | no gap under 18 nm | 8,178 gaps on M2 and 8,207 on M3, all inside the partitions of 1.0, none in the top's own wiring or the change | run 1301 |
 
 Release 1.2, the changed top (run 1202 on commit 82e2fcc, in parts on a
 kept build after the partitions' own runs on the same GDS; every level,
@@ -220,6 +242,7 @@ run):
 | pins, pin order, outline, clock tree | as release 1.1 | pass | run 1202, frozen check |
 | static IR drop | 2% per rail at the top | 0.84% VDD, 1.03% VSS, with the partitions' power (290.4 mW) | run 1202 |
 | DRC, LVS | clean | 9,288 DRC markers, all inside the partitions of 1.0; LVS not run on this layout (it stopped at the memory cap on run 1201's, 42.4 GB in 8 min 06 s, `tool:` row) | runs 1202 and 1201 |
+| M2.S.1, M3.S.1 on the whole die | no gap under 18 nm | 8,178 gaps on M2 and 8,207 on M3, all inside the partitions of 1.0, none in the top's own wiring or the change | run 1301 |
 
 Run 1202 signed the changed top off in parts on a kept build (checks,
 DRC, levels and the scan simulation; not LVS). Beside it, `make signoff`
@@ -291,7 +314,9 @@ floorplan and scan check and the equivalence proof of its placed netlist,
 the scan shift simulation, the four-state reset check, the early sign-off
 checks of every level, the partition budgets against their SDCs, the test
 controls in every level's SDCs (`make check-test-controls`) and the SRAM
-derates of flat timing (`make check-flat-derates`).
+derates of flat timing (`make check-flat-derates`), and the spacing check
+against drawn layouts (`make check-spacing-selftest`: one to the rules
+passes, one with gaps at short edges fails with exactly those gaps).
 
 `make signoff` builds every level to GDS, partitions first, draws the
 routed pictures, and runs the sign-off command: each partition whole in its
@@ -303,7 +328,8 @@ their power), its levels check, and its LVS last, alone, on one
 thread and under a memory cap 4 GB below the machine's size. Between them
 run the project's own checks (scan shift simulation, four-state reset
 check, flat timing, IR sum, floorplan targets on the routed layouts,
-budgets, ports at partition pins, test controls). It ends by printing each run's and
+budgets, ports at partition pins, test controls, M2 and M3 spacing on the
+whole die). It ends by printing each run's and
 part's verdict line and each own check's result, and exits 0 only when
 every failure stands on the pending list. It then builds the release 1.1
 change into the routed top (`make eco-layout`), draws its picture and runs
@@ -323,6 +349,10 @@ are committed under `runs/` and held to the rebuilt ones by the sign-off
 command. Other targets: `make synth`, `make place`, `make layouts`,
 `make pin-tables`, `make check-budgets`, `make check-floorplan`,
 `make hold-compare` (the top's hold in a session against the command),
+`make check-spacing`, `make check-spacing-eco` and `make
+check-spacing-status` (M2 and M3 spacing on the whole die of each level
+and changed top), `make spacing-excerpt RUN=N` (their reports into
+`runs/spacing.txt`),
 `make flat-timing`, `make eco-views` (the release 1.1 top's hand-off views
 in `build/eco/views`, after `make signoff`; run on run 902's build),
 `make status-views` (the same for release 1.2, in `build/status/views`),
@@ -345,7 +375,8 @@ run to its end, see above).
 Required tools: the sign-off command `signoff`, and the synthesis, router,
 simulator and equivalence tools named in `tools/` (`tools/README.rst` gives
 their versions and which runs each step), with OpenROAD, KLayout and
-Verilator for pictures, streaming and the sign-off command's own runs. The
+Verilator for pictures, streaming and the sign-off command's own runs;
+the spacing check needs KLayout's Python module in `python3`. The
 protocol models need Debian's `rumur`, and the release 1.1 targets need
 `patch`. `build/` is a link to a folder under
 `/var/cache` on development machines.
@@ -396,7 +427,10 @@ Closed:
 - Own checks on the final data: scan shift through every chain, the
   four-state reset check, the floorplan and scan targets on the routed
   layouts, the ports at partition pins, the budgets and the IR sum, each
-  seen to fail on a bad input.
+  seen to fail on a bad input. The M2 and M3 spacing check fails on the
+  partitions' GDS (run 1301), passes and fails as drawn in its self-test,
+  and two weakened copies of it (the gap read by projection alone, and
+  polygons with an edge of 36 nm or less left out) fail the self-test.
 
 - Release 1.1 (run 902): the configuration-after-reset change, as a patch
   in `eco/` on a copy of the frozen RTL and testbench, built into the
@@ -441,6 +475,11 @@ Open (run 802 unless named):
   top's synthesis maps the path in seven stages, and the ECO stage's setup
   repair stopped at -36 ps. Releases 1.0 and 1.1 keep it; release 1.2's
   top rewrites the two enables' cones and meets setup (run 1202).
+- M2.S.1 and M3.S.1 at both partitions (`make check-spacing`, run 1301):
+  3,464 gaps under 18 nm in the bank group and 2,529 in the collector, at
+  the unfinished routes, and the same inside the partitions of every top.
+  The sign-off command's DRC check shows none of them (`drc:short_edges`,
+  a `tool:` row), so the own check stands in for the two rules.
 - The top's port-buffer item on the 2,101 ports at partition pins and its
   LVS, which stops at the machine's memory (both `tool:` rows), its levels
   check, which waits for the partitions, and its DRC, whose 10,069 markers
