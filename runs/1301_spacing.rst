@@ -34,7 +34,7 @@ fail with 5 gaps on M2 (4 in the block, 1 outside, smallest 8.00 nm) and
 4 on M3 (all in the block, smallest 2.83 nm). A missing GDS must fail.
 Two weakened copies of the check were run against the self-test, and it
 failed on both: one that measures the gap by projection alone (it finds
-no corner gap: 2 M3 gaps), and one that leaves out polygons with an edge
+neither M3 corner gap: 2 M3 gaps, smallest 10 nm), and one that leaves out polygons with an edge
 of 36 nm or less (every drawn wire has such a line end, so it judges
 nothing and reports empty layers).
 
@@ -93,8 +93,8 @@ track end 18 nm apart, and the pads of the via to M2 at each end reach
 5 nm past the wire's end, which leaves 8 nm: the most common case on both
 layers. At (58.581, 56.004) the M3 pads of two vias to M4 on one track
 stand 14 nm apart. At (0.225, 78.666) an M3 pad of a via to M4 and one of
-a via to M2 stand 2 nm apart. The 17 nm gaps on M2 are line ends 17 nm
-apart on one track, one of them at a pin's off-grid position.
+a via to M2 stand 2 nm apart. At (6.935, 32.013), one of the 17 nm gaps
+on M2, a wire's end and a via pad stand 17 nm apart on one track.
 
 Cause. Every gap, on both partitions, lies within 30 nm of a marker of the
 router's own report of the partition's route (``route_drc.rpt``), always a
